@@ -1,0 +1,28 @@
+{
+  "top": "asq_lane",
+  "files": ["rtl/asq_lane*.sv", "rtl/asq_sram_256x128.sv", "rtl/asq_sram_256x64.sv", "rtl/asq_clock_gate.sv"],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+  ],
+  "reset": {"port": "rst", "active": "high", "sync": true},
+  "bench": {
+    "top": "asq_tb",
+    "instance": "dut.u_lane0",
+    "files": ["rtl/asq_top*.sv", "rtl/asq_sram_64x256.sv", "rtl/asq_sync.sv", "rtl/asq_reset_sync.sv", "rtl/asq_clamp.sv",
+              "rtl/asq_ring_node.sv", "rtl/asq_config_regs.sv", "rtl/asq_neighbor_stage.sv", "tb/*.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload", "+test=resets", "+test=lanes_off", "+test=spill", "+test=short_tiles",
+                 "+test=bytes", "+test=axi_errors", "+test=ring", "+test=iso_phase", "+test=order"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/asq_model.py",
+  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/asq_lane_func.sdc"]},
+  "goal": {"figure": "cells", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

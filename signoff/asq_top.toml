@@ -1,0 +1,36 @@
+include = "signoff/asq_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/asq_top_func.sdc"]
+
+[[mode]]
+name = "lanes_off"
+sdc = ["constraints/asq_top_lanes_off.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/asq_top_shift.sdc"]
+
+[[macro]]
+name = "asq_lane"
+lef = "build/lane/asq_lane.lef"
+gds = "build/lane/final.gds"
+lib = { slow = "build/lane/asq_lane_slow.lib", typical = "build/lane/asq_lane_typical.lib", fast = "build/lane/asq_lane_fast.lib" }
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and stitched after the floorplan, so the chains exist only in the layout"
