@@ -1,0 +1,162 @@
+=============
+Design Review
+=============
+
+The plan was reviewed against the requirements before design work, by
+working concrete cases through it and recomputing its budgets. A second
+review covered the decisions on loss, ordering and power sequencing that
+followed. Each finding below has its failing case, the fix now in the
+specification and the interface reference, and the testbench run or flow
+check that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Every spilled beat needed a write from the lanes and a read to W on
+       the same single-port staging SRAM. A dense 64-row tile (144 beats)
+       took 288 cycles to spill, so with every tile spilling the producer fell
+       to one row per 4.5 cycles.
+     - serious
+     - The two staging SRAMs form a ping-pong pair used by both spill and fill,
+       one beat per cycle, with spill and fill taking turns a tile at a time.
+       The AXI-bound producer rate is stated.
+     - spill
+   * - DR-2
+     - With tiles read in write order, a low-water mark of 2 and tiles 1 to 14
+       resident, the oldest tile (the next one requested) was chosen as the
+       victim, and a filled tile could be spilled again before it was read.
+     - serious
+     - The victim is the resident, completed tile with no queued request and
+       the latest completion. Requested and read-ahead tiles are never
+       victims, and fills for queued requests start early.
+     - spill
+   * - DR-3
+     - One-row tiles needed three accesses a cycle on the single-port tile
+       table (0.33 rows per cycle). After a lane reset, a request for a tile
+       once in slot 3 could return the rows of another tile that had since
+       taken slot 3, because finding lane-held tiles meant a 256-entry walk
+       with the ports open.
+     - serious
+     - Slot state is kept in flops and searched by index, and the tile table
+       is written only at completion and free. A valid vector replaces the
+       clearing walk, and lost marking takes at most 16 cycles with the ports
+       closed. Tiles below 4 rows run at one tile per 4 cycles.
+     - short_tiles, resets
+   * - DR-4
+     - Credit loops take 3 cycles, but a one-row input stage and a two-row
+       consumer buffer allowed 0.33 and 0.67 rows per cycle, and a look-ahead
+       depth of 4 allowed 0.67.
+     - serious
+     - Every lane crossing has a 4-entry receive FIFO, and the read-side FIFO
+       passes a row through when empty. The look-ahead depth is 7 to 12.
+     - workload
+   * - DR-5
+     - An FP8 row holding 0x80 came back with 0x00, which is not bit-exact.
+     - minor
+     - Zero is only 0x00 and the format pin is removed.
+     - bytes
+   * - DR-6
+     - A core reset alone left look-ahead rows and the packer's offset in the
+       lanes, so stale rows reached the consumer and the next tile was packed
+       shifted. A lane reset alone lost three write credits for good.
+     - serious
+     - One top flop drives the lanes' reset from the synchronized
+       ``rst_n``, ``lane_rst_n`` and ``lane_iso_en``, and the same flop
+       clears the top's lane-facing state. Lane outputs are 0 in reset.
+     - resets
+   * - DR-7
+     - The lanes left reset on the raw isolation edge, seen on different
+       cycles by different flops, and no mode timed the pin.
+     - serious
+     - ``lane_iso_en`` is synchronized into ``clk`` for every clocked use,
+       only the clamps see the raw pin, and it has a crossing entry.
+     - iso_phase, clock-domain crossing check
+   * - DR-8
+     - Isolation with a write burst issued and 6 of 16 beats staged left W
+       waiting forever. A fill resumed after power-up into a slot that
+       another tile then owned, and a late write response turned a lost tile
+       into a spilled one.
+     - serious
+     - AW is issued only when every beat is staged, and issued bursts
+       complete from the staging buffer. Fill data for lost tiles is
+       discarded, responses for lost tiles change no state, and STATUS
+       reports when the AXI master is idle.
+     - lanes_off
+   * - DR-9
+     - Row 65 of a tile without ``prod_last`` overwrote the first word and
+       bitmap of the next slot.
+     - minor
+     - The tile ends at row 64 and is marked error, and rows are dropped up to
+       ``prod_last``.
+     - order
+   * - DR-10
+     - The planned top outline of 395 by 390 um was 53.4% full with the four
+       lanes and the top's SRAMs alone, and 55% with the top's cells.
+     - serious
+     - Both outlines are derived from the first synthesis at the starting
+       utilization of each level.
+     - floorplan check
+   * - DR-11
+     - Four value banks of 16.72 by 84 um, all pins on the west edge, could
+       not stand along one 140-um lane edge with their pins facing logic.
+       Side by side, three faced the back of the next bank.
+     - serious
+     - The banks stand as two mirrored pairs (MY and R0), each facing a logic
+       channel of about 10 um.
+     - lane floorplan picture and global-route congestion report
+   * - R2-1
+     - A lane reset in mid-tile cleared the slot, and the rest of the tile
+       was then stored as a complete tile of its own.
+     - serious
+     - The producer's receive state is always on and cleared only by
+       ``rst_n``, so the rest of a lost tile is dropped through
+       ``prod_last``.
+     - resets, lanes_off
+   * - R2-2
+     - A request waiting for a short tile could start reading it before its
+       last words and bitmap were in SRAM.
+     - serious
+     - A tile is read only after every lane has reported ``wr_done``, and a
+       fill only after every lane has reported ``xfer_done``.
+     - short_tiles, order
+   * - R2-3
+     - The lanes could not be clocked in reset before isolation ended, and
+       the raw clamp edge could cut a live row.
+     - serious
+     - The lane clock gate is off only while the synchronized
+       ``lane_iso_en`` and ``lane_rst_n`` are both asserted. The sequences
+       assert ``lane_rst_n`` before isolation and hold it 16 cycles after.
+     - lanes_off, iso_phase
+   * - R2-4
+     - A response from before a lane reset was applied to a new tile with the
+       same index.
+     - serious
+     - The ports stay closed, and no spill or fill starts, until every
+       response outstanding at the loss has returned.
+     - lanes_off, axi_errors
+   * - R2-5
+     - An FP8 negative zero was dropped.
+     - minor
+     - None needed: zero is only 0x00 and there is no format field.
+     - bytes
+   * - R2-6
+     - The outcome of a request before the write, or of a rewrite before the
+       read, was undefined.
+     - serious
+     - A completed read frees the index, a request for a free index waits,
+       the first row for an unread index stalls the producer, and at most 14
+       requests are queued.
+     - order
+
+The review found no fault in the slot, bank, bitmap and tile-table sizes,
+the 8 KB spill regions and their 4 KB burst split, or the SRAM timing. The
+unbuffered M7 crossings over the lanes (about 150 um, 20 to 70 ps), the
+registered port budgets, the neighbor bus band (513 of about 728 tracks in
+20 um), the IR split and the 20 scan chains were also found sound.
