@@ -1,0 +1,31 @@
+export DESIGN_NAME = asq_lane
+export PLATFORM = asap7
+
+# sources
+LANE_RTL = $(wildcard rtl/asq_lane_pkg.sv) $(filter-out rtl/asq_lane_pkg.sv,$(sort $(wildcard rtl/asq_lane*.sv))) \
+	rtl/asq_sram_256x128.sv rtl/asq_sram_256x64.sv rtl/asq_clock_gate.sv
+LANE_MACROS = fakeram_256x128 fakeram_256x64
+export SDC_FILE = constraints/asq_lane_func.sdc
+
+# synthesis
+export SYNTH_LEAK_PRICE ?= 0.04
+
+# floorplan
+export CORE_UTILIZATION = 53
+export CORE_MARGIN = 1.08
+export MACRO_HALO = 2.0
+export BANK_CHANNEL = 10.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export TAP_DISTANCE = 25
+export SCAN_CHAINS = 4
+
+# placement
+export PLACE_DENSITY ?= 0.62
+export PNR_SEED ?= 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export PIN_LAYERS_VERTICAL = M5
