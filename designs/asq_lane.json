@@ -1,28 +1,93 @@
 {
   "top": "asq_lane",
-  "files": ["rtl/asq_lane*.sv", "rtl/asq_sram_256x128.sv", "rtl/asq_sram_256x64.sv", "rtl/asq_clock_gate.sv"],
+  "files": [
+    "rtl/asq_lane_pkg.sv",
+    "rtl/asq_lane.sv",
+    "rtl/asq_lane_bank_arbiter.sv",
+    "rtl/asq_lane_bitmap_fetch.sv",
+    "rtl/asq_lane_fifo.sv",
+    "rtl/asq_lane_lookahead.sv",
+    "rtl/asq_lane_packer.sv",
+    "rtl/asq_lane_refill.sv",
+    "rtl/asq_lane_register.sv",
+    "rtl/asq_lane_transfer.sv",
+    "rtl/asq_lane_write_queue.sv",
+    "rtl/asq_sram_256x128.sv",
+    "rtl/asq_sram_256x64.sv",
+    "rtl/asq_clock_gate.sv"
+  ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.943, "target_ns": 0.943}
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    }
   ],
-  "reset": {"port": "rst", "active": "high", "sync": true},
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
   "bench": {
     "top": "asq_tb",
     "instance": "dut.u_lane0",
-    "files": ["rtl/asq_top*.sv", "rtl/asq_sram_64x256.sv", "rtl/asq_sync.sv", "rtl/asq_reset_sync.sv", "rtl/asq_clamp.sv",
-              "rtl/asq_ring_node.sv", "rtl/asq_config_regs.sv", "rtl/asq_neighbor_stage.sv", "tb/*.sv"],
+    "files": [
+      "rtl/asq_clamp.sv",
+      "rtl/asq_config_regs.sv",
+      "rtl/asq_neighbor_stage.sv",
+      "rtl/asq_reset_sync.sv",
+      "rtl/asq_ring_node.sv",
+      "rtl/asq_sram_64x256.sv",
+      "rtl/asq_sync.sv",
+      "rtl/asq_top.sv",
+      "rtl/asq_top_axi_master.sv",
+      "rtl/asq_top_consumer_port.sv",
+      "rtl/asq_top_fifo.sv",
+      "rtl/asq_top_lane_fifo.sv",
+      "rtl/asq_top_read_assembly.sv",
+      "rtl/asq_top_request_queue.sv",
+      "rtl/asq_top_tile_manager.sv",
+      "rtl/asq_top_transfer.sv",
+      "rtl/asq_top_write_dist.sv",
+      "tb/*.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=resets", "+test=lanes_off", "+test=spill", "+test=short_tiles",
-                 "+test=bytes", "+test=axi_errors", "+test=ring", "+test=iso_phase", "+test=order"]
+    "plusargs": [
+      "+test=workload",
+      "+test=resets",
+      "+test=lanes_off",
+      "+test=spill",
+      "+test=short_tiles",
+      "+test=bytes",
+      "+test=axi_errors",
+      "+test=ring",
+      "+test=iso_phase",
+      "+test=order"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/asq_model.py",
-  "macros": ["fakeram_256x128", "fakeram_256x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/lane/config.mk", "sdc": ["constraints/asq_lane_func.sdc"]},
-  "goal": {"figure": "cells", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/lane/config.mk",
+    "sdc": [
+      "constraints/asq_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

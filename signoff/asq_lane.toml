@@ -6,6 +6,12 @@ synth = "build/lane/synth.v"
 def = "build/lane/final.def"
 gds = "build/lane/final.gds"
 
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/asq_lane_func.sdc"]

@@ -26,8 +26,21 @@ gds = "build/lane/final.gds"
 lib = { slow = "build/lane/asq_lane_slow.lib", typical = "build/lane/asq_lane_typical.lib", fast = "build/lane/asq_lane_fast.lib" }
 
 [[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
+
+# scan ports enter on the west edge with the AXI and control pins, so they get the AXI budget outside shift
+[[timing.port]]
+name = ["scan_*"]
+modes = ["func", "lanes_off"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
