@@ -1,5 +1,5 @@
 module asq_lane #(
-  parameter int LOOKAHEAD_DEPTH = 8
+  parameter int LOOKAHEAD_DEPTH = 12
 ) (
   input  logic         clk,
   input  logic         rst,
