@@ -1,0 +1,46 @@
+export DESIGN_NAME = asq_top
+export PLATFORM = asap7
+
+# sources
+TOP_RTL = $(sort $(wildcard rtl/*.sv))
+TOP_MACROS = fakeram_256x64 fakeram7_64x256
+export TOP_SDC_FILE = constraints/asq_top_func.sdc
+
+# hardened lane views
+LANE_LEF ?= $(BUILD)/lane/asq_lane.lef
+LANE_LIB_SLOW ?= $(BUILD)/lane/asq_lane_slow.lib
+LANE_LIB_FAST ?= $(BUILD)/lane/asq_lane_fast.lib
+
+# synthesis
+export SYNTH_LEAK_PRICE ?= 0.04
+
+# floorplan
+export CORE_UTILIZATION = 52
+export CORE_MARGIN = 2.16
+export LANE_CHANNEL = 10.8
+export WEST_BAND = 70.2
+export NEIGHBOR_STRIP = 20.25
+export NEIGHBOR_STAGE_WIDTH = 16.2
+export LANE_INTERFACE_DEPTH = 10.8
+export MACRO_HALO = 2.0
+export MACRO_ROWS_HALO_X = 2.0
+export MACRO_ROWS_HALO_Y = 2.0
+export TAP_DISTANCE = 25
+
+# power grid
+export MESH_PITCH = 25.0
+export MESH_WIDTH = 1.6
+export MESH_OFFSET = 3.0
+export MESH_GAP = 1.0
+export STUB_PITCH = 12.5
+export STUB_WIDTH = 0.544
+
+# placement
+export PLACE_DENSITY ?= 0.55
+export PNR_SEED ?= 1
+
+# routing
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+export PIN_LAYERS_HORIZONTAL = M4 M6
+export PIN_LAYERS_VERTICAL = M5 M7

@@ -1,0 +1,48 @@
+source flow/top/read.tcl
+source flow/lane/scan.tcl
+source flow/top/scan.tcl
+read_db $top/floorplan.odb
+read_sdc $env(TOP_SDC_FILE)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
+
+global_placement -timing_driven -density $env(PLACE_DENSITY) -random_seed $env(PNR_SEED)
+estimate_parasitics -placement
+write_db $top/global_place.odb
+write_def $top/global_place.def
+
+# the fences have done their work; legalization would keep repair buffers out of them
+set block [ord::get_db_block]
+foreach group [$block getGroups] { odb::dbGroup_destroy $group }
+foreach region [$block getRegions] { odb::dbRegion_destroy $region }
+
+# scan chains by clock domain and location, then supplies for the new buffers
+stitch_top_chains $block 5.0
+global_connect
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+            error "supply pin [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+
+# slew, capacitance and fanout repair, then legal places
+repair_design
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+write_db $top/placed.odb
+write_def $top/placed.def
+write_verilog -remove_cells {TAPCELL*} $top/placed.v
+
+source flow/top/report.tcl
+
+# netlist for the equivalence check, without the scan outputs that the RTL ties low or passes from the lanes
+foreach port [$block getBTerms] {
+    if {[string match scan_out* [$port getName]]} { odb::dbBTerm_destroy $port }
+}
+write_verilog -remove_cells {TAPCELL*} $top/placed_functional.v
+
