@@ -2,14 +2,26 @@ include flow/platform.mk
 include flow/lane/config.mk
 
 LANE := $(BUILD)/lane
+
+# the top's settings reuse these names, so the lane's values are bound to the lane's own targets
+LANE_SETTINGS := $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/lane/config.mk)
+$(foreach setting,$(LANE_SETTINGS),$(eval $(LANE)/%: export $(setting) := $($(setting))))
+
 LANE_SYNTH_NETLIST := $(LANE)/synth.v
 LANE_FLOORPLAN_DEF := $(LANE)/floorplan.def
 LANE_PLACED_DEF := $(LANE)/placed.def
 
-.PHONY: lane-synth lane-floorplan lane-place floorplan-check slvt
+LANE_CTS_DEF := $(LANE)/cts.def
+LANE_FINAL_DEF := $(LANE)/final.def
+LANE_VIEWS := $(LANE)/asq_lane.lef $(foreach corner,slow typical fast,$(LANE)/asq_lane_$(corner).lib)
+
+.PHONY: lane-synth lane-floorplan lane-place lane-cts lane-route lane-abstract floorplan-check slvt
 lane-synth: $(LANE_SYNTH_NETLIST)
 lane-floorplan: $(LANE_FLOORPLAN_DEF)
 lane-place: $(LANE_PLACED_DEF) $(LANE)/placed.png
+lane-cts: $(LANE_CTS_DEF)
+lane-route: $(LANE_FINAL_DEF) $(LANE)/final.gds $(LANE)/final.png
+lane-abstract: $(LANE_VIEWS)
 
 # a stamp is rewritten only when the content of its inputs or settings changes
 define lane_stamp
@@ -58,8 +70,59 @@ $(LANE_PLACED_DEF): $(LANE)/place.stamp $(LANE_FLOORPLAN_DEF)
 	  --netlist $(LANE_SYNTH_NETLIST) --scan-netlist $(LANE)/placed.v
 	python3 scripts/vt_share.py --max 28 $@ | tee $(LANE)/vt_share.txt
 
+$(LANE)/placed.png: export PICTURE_STAGE = placed
 $(LANE)/placed.png: $(LANE_PLACED_DEF) flow/lane/picture.tcl
 	$(call picture,flow/lane/picture.tcl,$(LANE)/picture.log)
+
+# clock tree and timing repair
+# later stages wait for the earlier DEF but run again only when the content of their inputs changes
+LANE_LAYOUT_SCRIPTS := flow/lane/read.tcl flow/lane/scan.tcl flow/lane/summary.tcl flow/lane/config.mk
+
+$(LANE)/cts.stamp: lane-always | $(LANE_PLACED_DEF)
+	$(call lane_stamp,$(LANE_PLACED_DEF) $(LANE_SDC) flow/lane/cts.tcl $(LANE_LAYOUT_SCRIPTS),)
+
+$(LANE_CTS_DEF): $(LANE)/cts.stamp
+	$(call layout,flow/lane/cts.tcl,$(LANE)/cts.log)
+
+# routing, fill and the final layout
+$(LANE)/route.stamp: lane-always | $(LANE_CTS_DEF)
+	$(call lane_stamp,$(LANE_CTS_DEF) $(LANE_SDC) flow/lane/route.tcl $(LANE_LAYOUT_SCRIPTS),)
+
+$(LANE_FINAL_DEF): $(LANE)/route.stamp
+	$(call layout,flow/lane/route.tcl,$(LANE)/route.log)
+
+LANE_CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(LANE)/final.gds: $(LANE_FINAL_DEF) flow/lane/stream.py
+	$(PIN_CPUS) klayout -zz -r flow/lane/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(LANE_LEFS)" -rd cells="$(LANE_CELL_GDS)" -rd allow_empty='fakeram.*' \
+	  -rd design=$(LANE_FINAL_DEF) -rd top=asq_lane -rd output=$(LANE)/final_stream.gds > $(LANE)/stream.log 2>&1 \
+	  || { tail -20 $(LANE)/stream.log; exit 1; }
+	mv $(LANE)/final_stream.gds $@
+
+$(LANE)/final.png: export PICTURE_STAGE = final
+$(LANE)/final.png: $(LANE_FINAL_DEF) flow/lane/picture.tcl
+	$(call picture,flow/lane/picture.tcl,$(LANE)/final_picture.log)
+
+# timing views for the top, one corner a session, from constraints without the ports' driving cell
+$(LANE)/views/asq_lane_func.sdc: $(LANE_SDC)
+	@mkdir -p $(@D)
+	cp constraints/asq_lane_func.sdc $@
+	grep -v '^set_driving_cell' constraints/asq_lane_ports.sdc > $(@D)/asq_lane_ports.sdc
+
+$(LANE)/views.stamp: lane-always | $(LANE_FINAL_DEF)
+	$(call lane_stamp,$(LANE_FINAL_DEF) $(LANE_SDC) flow/lane/views.tcl flow/lane/config.mk,$(SLOW_CELL_LIBS) $(TYPICAL_CELL_LIBS) $(FAST_CELL_LIBS))
+
+LANE_VIEW_LIBS_slow := $(LANE_LIBS_SLOW)
+LANE_VIEW_LIBS_typical := $(TYPICAL_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))
+LANE_VIEW_LIBS_fast := $(LANE_LIBS_FAST)
+
+$(LANE)/asq_lane_%.lib: export VIEW_CORNER = $*
+$(LANE)/asq_lane_%.lib: export VIEW_LIBS = $(LANE_VIEW_LIBS_$*)
+$(LANE)/asq_lane_%.lib: $(LANE)/views.stamp $(LANE)/views/asq_lane_func.sdc
+	$(call layout,flow/lane/views.tcl,$(LANE)/views_$*.log)
+
+$(LANE)/asq_lane.lef: $(LANE)/asq_lane_slow.lib
 
 # project checks on the placed lane
 floorplan-check: $(LANE_PLACED_DEF)

@@ -24,8 +24,21 @@ export SCAN_CHAINS = 4
 export PLACE_DENSITY ?= 0.62
 export PNR_SEED ?= 1
 
+# clock tree
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
+export CLOCK_MAX_SLEW = 50
+export CLOCK_MAX_SKEW = 30
+export MIN_CLOCK_LAYER = M4
+
+# timing repair, in ps
+export SETUP_MARGIN = 10
+export HOLD_MARGIN = 10
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_LAYERS_VERTICAL = M5
+export ROUTING_ADJUSTMENT = 0.15
+export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -54,7 +54,7 @@ proc swap_scan_flops {block} {
 
 # chain c takes the c-th horizontal band of flops, bottom up, and snakes through strips of it,
 # an even number so that it starts and ends at the west edge beside its ports
-proc stitch_scan_chains {block chain_count strip_height} {
+proc stitch_scan_chains {block chain_count strip_height {order_by location}} {
     set dbu [$block getDefUnits]
     set flops {}
     foreach inst [$block getInsts] {
@@ -64,6 +64,26 @@ proc stitch_scan_chains {block chain_count strip_height} {
         }
     }
     set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+
+    # once the clock tree stands, a flop sorts at the centre of its clock net, so that the flops of one
+    # leaf follow each other and only the steps between leaves see clock skew in hold
+    if {$order_by eq "clock"} {
+        set members {}
+        foreach flop $flops {
+            dict lappend members [[[lindex $flop 2] findITerm CLK] getNet] $flop
+        }
+        set centres {}
+        dict for {net group} $members {
+            set count [llength $group]
+            dict set centres $net [list [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 0 }]] / $count}] \
+                [expr {[tcl::mathop::+ {*}[lmap flop $group { lindex $flop 1 }]] / $count}]]
+        }
+        set flops [lmap flop [lsort -integer -index 0 $flops] {
+            set inst [lindex $flop 2]
+            list {*}[dict get $centres [[$inst findITerm CLK] getNet]] $inst
+        }]
+        set flops [lsort -integer -index 1 [lsort -integer -index 0 $flops]]
+    }
     set total [llength $flops]
     set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
 
@@ -93,19 +113,60 @@ proc stitch_scan_chains {block chain_count strip_height} {
 
         # the tie that holds the port low in the RTL gives way to a buffer from the last flop
         set out [port_net $block scan_out\[$chain\]]
+        set buffer [$block findInst scan_out_buffer_$chain]
         foreach iterm [$out getITerms] {
             if {[$iterm isOutputSignal]} {
                 set driver [$iterm getInst]
+                if {$driver eq $buffer} continue
                 if {![string match TIE* [[$driver getMaster] getName]]} { error "scan_out\[$chain\] is driven by [$driver getName]" }
                 odb::dbInst_destroy $driver
             }
         }
-        set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+        if {$buffer eq "NULL"} {
+            set buffer [odb::dbInst_create $block $buffer_master scan_out_buffer_$chain]
+            [$buffer findITerm Y] connect $out
+        }
         [$buffer findITerm A] connect $previous
-        [$buffer findITerm Y] connect $out
         lassign [[lindex $order end 2] getLocation] x y
         $buffer setLocation $x $y
         $buffer setPlacementStatus PLACED
         puts "scan chain $chain: [llength $order] flops"
     }
+}
+
+# each chain runs from its scan_in to its scan_out through every flop once, across the buffers and
+# inverter pairs that repair puts in
+proc scan_reach {net} {
+    set found {}
+    foreach bterm [$net getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} { lappend found [list port [$bterm getName]] }
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "SI"} {
+            lappend found [list flop $inst]
+        } elseif {[string match BUF* $master] || [string match INV* $master]} {
+            lappend found {*}[scan_reach [[$inst findITerm Y] getNet]]
+        }
+    }
+    return $found
+}
+
+proc check_scan_chains {block chain_count} {
+    set flops [llength [lsearch -all [lmap inst [$block getInsts] { string match SDFH* [[$inst getMaster] getName] }] 1]]
+    set total 0
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set net [[$block findBTerm scan_in\[$chain\]] getNet]
+        set length 0
+        while {[llength [set reached [scan_reach $net]]] == 1 && [lindex $reached 0 0] eq "flop"} {
+            incr length
+            set net [[[lindex $reached 0 1] findITerm QN] getNet]
+        }
+        if {$reached ne [list [list port scan_out\[$chain\]]]} { error "scan chain $chain ends at {$reached} after $length flops" }
+        puts "scan chain $chain: $length flops"
+        incr total $length
+    }
+    if {$total != $flops} { error "scan chains hold $total of $flops scan flops" }
 }

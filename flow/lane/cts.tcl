@@ -1,0 +1,95 @@
+source flow/lane/read.tcl
+source flow/lane/scan.tcl
+source flow/lane/summary.tcl
+read_db $lane/placed.odb
+read_constraints
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+
+# the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers,
+# so their clock pins stay off the clock net until the register tree is built
+set clock_net [[$block findBTerm clk] getNet]
+set srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set pin [$inst findITerm clk]
+        if {[$pin getNet] ne $clock_net} { error "[$inst getName]/clk is not on the clock port's net" }
+        $pin disconnect
+        lappend srams $inst
+    }
+}
+
+clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUFFER) \
+    -max_slew $env(CLOCK_MAX_SLEW) -max_skew $env(CLOCK_MAX_SKEW)
+
+# leaf buffers of the ungated tree, those that drive registers without a clock gate between
+set leaves {}
+set pending [list $clock_net]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        lappend pending $out
+        foreach load [$out getITerms] {
+            if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                lappend leaves $inst
+                break
+            }
+        }
+    }
+}
+if {![llength $leaves]} { error "the clock tree has no ungated leaf buffer" }
+
+# each SRAM gets a root buffer of its own, fed from two levels above the nearest ungated leaf, because
+# one strong stage into its heavy clock pin takes about as long as the two levels it skips
+foreach sram $srams {
+    set pin [$sram findITerm clk]
+    lassign [$pin getAvgXY] found pin_x pin_y
+    set nearest [lindex $leaves 0]
+    set best inf
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best} {
+            set nearest $leaf
+            set best $distance
+        }
+    }
+    set parent [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+    set feed [[$parent findITerm A] getNet]
+    set name [$sram getName]
+    $pin connect $feed
+    insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins [get_pins $name/clk] \
+        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
+    puts [format "%s fed from %s, above %s, %.1f um away" $name [$feed getName] [$nearest getName] \
+        [expr {$best / double([$block getDefUnits])}]]
+}
+
+# chains again, leaf by leaf of the tree
+stitch_scan_chains $block $env(SCAN_CHAINS) 5.0 clock
+
+# a buffer at every port that switches
+buffer_ports
+
+# port budgets now count from the tree's mean arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+report_stage cts_built
+
+# drivers and loads, then setup at the slow corner and hold at both
+repair_design
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+detailed_placement
+check_placement
+check_scan_chains $block $env(SCAN_CHAINS)
+estimate_parasitics -placement
+report_stage cts
+
+write_db $lane/cts.odb
+write_def $lane/cts.def
