@@ -12,6 +12,11 @@ name = "fakeram_256x128"
 [[macro]]
 name = "fakeram_256x64"
 
+# the staging SRAM stands in the top, which the lane's bench simulates around it
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/asq_lane_func.sdc"]
