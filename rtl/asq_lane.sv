@@ -57,7 +57,7 @@ module asq_lane #(
 
   asq_lane_fifo #(
     .WIDTH (139),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_write_fifo (
     .clk       (clk),
     .rst       (rst),

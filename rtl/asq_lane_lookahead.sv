@@ -43,7 +43,7 @@ module asq_lane_lookahead #(
       head <= '0;
       tail <= '0;
       count <= '0;
-      port_credit <= 3'd4;
+      port_credit <= 3'd5;
       credit_return <= 1'b0;
       row_sent <= 1'b0;
     end else begin

@@ -168,7 +168,7 @@ module asq_lane_transfer (
       reserved <= 2'd0;
       read_pending <= 1'b0;
       chunk_high <= 1'b0;
-      spill_credit <= 3'd4;
+      spill_credit <= 3'd5;
       spill_return <= 1'b0;
       sp_valid <= 1'b0;
       sp_data <= 64'd0;
@@ -203,7 +203,7 @@ module asq_lane_transfer (
 
   asq_lane_fifo #(
     .WIDTH (64),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_fill_fifo (
     .clk       (clk),
     .rst       (rst),

@@ -98,11 +98,16 @@ module asq_top (
     .q   (iso_sync)
   );
 
-  // lane reset flop, shared by the lanes and the lane-facing state of the top
+  // lane reset flop of the top's lane-facing state, and one copy in front of each lane
+  logic [3:0] lane_reset;
+  logic       lane_live;
+
   assign lane_reset_next = rst || lane_rst_sync || iso_sync;
 
   always_ff @(posedge clk) begin
     lane_reset_q <= lane_reset_next;
+    lane_reset <= {4{lane_reset_next}};
+    lane_live <= !lane_reset_q;
   end
 
   // lane clocks stop only while the lanes are both isolated and held in reset
@@ -117,21 +122,21 @@ module asq_top (
     );
   end
 
-  // signals to the lanes
+  // signals to the lanes, each from a register of its own lane
   logic [3:0]   wr_valid;
   logic [511:0] wr_data;
-  logic [3:0]   wr_slot;
-  logic [5:0]   wr_row;
-  logic         wr_last;
-  logic         rd_cmd_valid;
-  logic [3:0]   rd_cmd_slot;
-  logic [6:0]   rd_cmd_rows;
+  logic [15:0]  wr_slot;
+  logic [23:0]  wr_row;
+  logic [3:0]   wr_last;
+  logic [3:0]   rd_cmd_valid;
+  logic [15:0]  rd_cmd_slot;
+  logic [27:0]  rd_cmd_rows;
   logic [3:0]   rd_credit;
-  logic         xfer_cmd_valid;
-  logic         xfer_cmd_fill;
-  logic [3:0]   xfer_cmd_slot;
-  logic [6:0]   xfer_cmd_words;
-  logic [4:0]   xfer_cmd_bitmaps;
+  logic [3:0]   xfer_cmd_valid;
+  logic [3:0]   xfer_cmd_fill;
+  logic [15:0]  xfer_cmd_slot;
+  logic [27:0]  xfer_cmd_words;
+  logic [19:0]  xfer_cmd_bitmaps;
   logic [3:0]   sp_credit;
   logic [3:0]   fl_valid;
   logic [255:0] fl_data;
@@ -140,7 +145,7 @@ module asq_top (
   logic [214:0] lane_raw [4];
   logic [214:0] lane_clamped [4];
 
-  // lane outputs after the clamps, valids masked while the lanes are in reset
+  // lane outputs registered after the clamps, valids masked while the lanes are in reset
   logic [3:0]   wr_credit;
   logic [3:0]   wr_done_valid;
   logic [15:0]  wr_done_slot;
@@ -158,32 +163,32 @@ module asq_top (
   // lane partitions
   asq_lane u_lane0 (
     .clk              (lane_clk[0]),
-    .rst              (lane_reset_q),
+    .rst              (lane_reset[0]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[3:0]),
     .scan_out         (lane_raw[0][214:211]),
     .wr_valid         (wr_valid[0]),
     .wr_data          (wr_data[127:0]),
-    .wr_slot          (wr_slot),
-    .wr_row           (wr_row),
-    .wr_last          (wr_last),
+    .wr_slot          (wr_slot[3:0]),
+    .wr_row           (wr_row[5:0]),
+    .wr_last          (wr_last[0]),
     .wr_credit        (lane_raw[0][0]),
     .wr_done_valid    (lane_raw[0][1]),
     .wr_done_slot     (lane_raw[0][5:2]),
     .wr_done_words    (lane_raw[0][12:6]),
-    .rd_cmd_valid     (rd_cmd_valid),
-    .rd_cmd_slot      (rd_cmd_slot),
-    .rd_cmd_rows      (rd_cmd_rows),
+    .rd_cmd_valid     (rd_cmd_valid[0]),
+    .rd_cmd_slot      (rd_cmd_slot[3:0]),
+    .rd_cmd_rows      (rd_cmd_rows[6:0]),
     .rd_cmd_credit    (lane_raw[0][13]),
     .rd_row_valid     (lane_raw[0][14]),
     .rd_row_data      (lane_raw[0][142:15]),
     .rd_row_last      (lane_raw[0][143]),
     .rd_credit        (rd_credit[0]),
-    .xfer_cmd_valid   (xfer_cmd_valid),
-    .xfer_cmd_fill    (xfer_cmd_fill),
-    .xfer_cmd_slot    (xfer_cmd_slot),
-    .xfer_cmd_words   (xfer_cmd_words),
-    .xfer_cmd_bitmaps (xfer_cmd_bitmaps),
+    .xfer_cmd_valid   (xfer_cmd_valid[0]),
+    .xfer_cmd_fill    (xfer_cmd_fill[0]),
+    .xfer_cmd_slot    (xfer_cmd_slot[3:0]),
+    .xfer_cmd_words   (xfer_cmd_words[6:0]),
+    .xfer_cmd_bitmaps (xfer_cmd_bitmaps[4:0]),
     .xfer_done        (lane_raw[0][144]),
     .sp_valid         (lane_raw[0][145]),
     .sp_data          (lane_raw[0][209:146]),
@@ -195,32 +200,32 @@ module asq_top (
 
   asq_lane u_lane1 (
     .clk              (lane_clk[1]),
-    .rst              (lane_reset_q),
+    .rst              (lane_reset[1]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[7:4]),
     .scan_out         (lane_raw[1][214:211]),
     .wr_valid         (wr_valid[1]),
     .wr_data          (wr_data[255:128]),
-    .wr_slot          (wr_slot),
-    .wr_row           (wr_row),
-    .wr_last          (wr_last),
+    .wr_slot          (wr_slot[7:4]),
+    .wr_row           (wr_row[11:6]),
+    .wr_last          (wr_last[1]),
     .wr_credit        (lane_raw[1][0]),
     .wr_done_valid    (lane_raw[1][1]),
     .wr_done_slot     (lane_raw[1][5:2]),
     .wr_done_words    (lane_raw[1][12:6]),
-    .rd_cmd_valid     (rd_cmd_valid),
-    .rd_cmd_slot      (rd_cmd_slot),
-    .rd_cmd_rows      (rd_cmd_rows),
+    .rd_cmd_valid     (rd_cmd_valid[1]),
+    .rd_cmd_slot      (rd_cmd_slot[7:4]),
+    .rd_cmd_rows      (rd_cmd_rows[13:7]),
     .rd_cmd_credit    (lane_raw[1][13]),
     .rd_row_valid     (lane_raw[1][14]),
     .rd_row_data      (lane_raw[1][142:15]),
     .rd_row_last      (lane_raw[1][143]),
     .rd_credit        (rd_credit[1]),
-    .xfer_cmd_valid   (xfer_cmd_valid),
-    .xfer_cmd_fill    (xfer_cmd_fill),
-    .xfer_cmd_slot    (xfer_cmd_slot),
-    .xfer_cmd_words   (xfer_cmd_words),
-    .xfer_cmd_bitmaps (xfer_cmd_bitmaps),
+    .xfer_cmd_valid   (xfer_cmd_valid[1]),
+    .xfer_cmd_fill    (xfer_cmd_fill[1]),
+    .xfer_cmd_slot    (xfer_cmd_slot[7:4]),
+    .xfer_cmd_words   (xfer_cmd_words[13:7]),
+    .xfer_cmd_bitmaps (xfer_cmd_bitmaps[9:5]),
     .xfer_done        (lane_raw[1][144]),
     .sp_valid         (lane_raw[1][145]),
     .sp_data          (lane_raw[1][209:146]),
@@ -232,32 +237,32 @@ module asq_top (
 
   asq_lane u_lane2 (
     .clk              (lane_clk[2]),
-    .rst              (lane_reset_q),
+    .rst              (lane_reset[2]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[11:8]),
     .scan_out         (lane_raw[2][214:211]),
     .wr_valid         (wr_valid[2]),
     .wr_data          (wr_data[383:256]),
-    .wr_slot          (wr_slot),
-    .wr_row           (wr_row),
-    .wr_last          (wr_last),
+    .wr_slot          (wr_slot[11:8]),
+    .wr_row           (wr_row[17:12]),
+    .wr_last          (wr_last[2]),
     .wr_credit        (lane_raw[2][0]),
     .wr_done_valid    (lane_raw[2][1]),
     .wr_done_slot     (lane_raw[2][5:2]),
     .wr_done_words    (lane_raw[2][12:6]),
-    .rd_cmd_valid     (rd_cmd_valid),
-    .rd_cmd_slot      (rd_cmd_slot),
-    .rd_cmd_rows      (rd_cmd_rows),
+    .rd_cmd_valid     (rd_cmd_valid[2]),
+    .rd_cmd_slot      (rd_cmd_slot[11:8]),
+    .rd_cmd_rows      (rd_cmd_rows[20:14]),
     .rd_cmd_credit    (lane_raw[2][13]),
     .rd_row_valid     (lane_raw[2][14]),
     .rd_row_data      (lane_raw[2][142:15]),
     .rd_row_last      (lane_raw[2][143]),
     .rd_credit        (rd_credit[2]),
-    .xfer_cmd_valid   (xfer_cmd_valid),
-    .xfer_cmd_fill    (xfer_cmd_fill),
-    .xfer_cmd_slot    (xfer_cmd_slot),
-    .xfer_cmd_words   (xfer_cmd_words),
-    .xfer_cmd_bitmaps (xfer_cmd_bitmaps),
+    .xfer_cmd_valid   (xfer_cmd_valid[2]),
+    .xfer_cmd_fill    (xfer_cmd_fill[2]),
+    .xfer_cmd_slot    (xfer_cmd_slot[11:8]),
+    .xfer_cmd_words   (xfer_cmd_words[20:14]),
+    .xfer_cmd_bitmaps (xfer_cmd_bitmaps[14:10]),
     .xfer_done        (lane_raw[2][144]),
     .sp_valid         (lane_raw[2][145]),
     .sp_data          (lane_raw[2][209:146]),
@@ -269,32 +274,32 @@ module asq_top (
 
   asq_lane u_lane3 (
     .clk              (lane_clk[3]),
-    .rst              (lane_reset_q),
+    .rst              (lane_reset[3]),
     .scan_en          (scan_en),
     .scan_in          (scan_in[15:12]),
     .scan_out         (lane_raw[3][214:211]),
     .wr_valid         (wr_valid[3]),
     .wr_data          (wr_data[511:384]),
-    .wr_slot          (wr_slot),
-    .wr_row           (wr_row),
-    .wr_last          (wr_last),
+    .wr_slot          (wr_slot[15:12]),
+    .wr_row           (wr_row[23:18]),
+    .wr_last          (wr_last[3]),
     .wr_credit        (lane_raw[3][0]),
     .wr_done_valid    (lane_raw[3][1]),
     .wr_done_slot     (lane_raw[3][5:2]),
     .wr_done_words    (lane_raw[3][12:6]),
-    .rd_cmd_valid     (rd_cmd_valid),
-    .rd_cmd_slot      (rd_cmd_slot),
-    .rd_cmd_rows      (rd_cmd_rows),
+    .rd_cmd_valid     (rd_cmd_valid[3]),
+    .rd_cmd_slot      (rd_cmd_slot[15:12]),
+    .rd_cmd_rows      (rd_cmd_rows[27:21]),
     .rd_cmd_credit    (lane_raw[3][13]),
     .rd_row_valid     (lane_raw[3][14]),
     .rd_row_data      (lane_raw[3][142:15]),
     .rd_row_last      (lane_raw[3][143]),
     .rd_credit        (rd_credit[3]),
-    .xfer_cmd_valid   (xfer_cmd_valid),
-    .xfer_cmd_fill    (xfer_cmd_fill),
-    .xfer_cmd_slot    (xfer_cmd_slot),
-    .xfer_cmd_words   (xfer_cmd_words),
-    .xfer_cmd_bitmaps (xfer_cmd_bitmaps),
+    .xfer_cmd_valid   (xfer_cmd_valid[3]),
+    .xfer_cmd_fill    (xfer_cmd_fill[3]),
+    .xfer_cmd_slot    (xfer_cmd_slot[15:12]),
+    .xfer_cmd_words   (xfer_cmd_words[27:21]),
+    .xfer_cmd_bitmaps (xfer_cmd_bitmaps[19:15]),
     .xfer_done        (lane_raw[3][144]),
     .sp_valid         (lane_raw[3][145]),
     .sp_data          (lane_raw[3][209:146]),
@@ -306,7 +311,8 @@ module asq_top (
 
   // clamps on every lane output, enabled by the raw isolation pin
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane_out
-    logic lane_live;
+    logic [15:0] status;
+    logic [64:0] spill;
 
     asq_clamp #(
       .WIDTH (215)
@@ -316,21 +322,27 @@ module asq_top (
       .q      (lane_clamped[lane])
     );
 
-    // The valids are also masked with the lane reset so that unknown outputs of a lane
-    // coming out of power-down never reach the always-on flops.
-    assign lane_live = !lane_reset_q;
-    assign wr_credit[lane] = lane_clamped[lane][0] && lane_live;
-    assign wr_done_valid[lane] = lane_clamped[lane][1] && lane_live;
-    assign wr_done_slot[4*lane +: 4] = lane_clamped[lane][5:2];
-    assign wr_done_words[7*lane +: 7] = lane_clamped[lane][12:6];
-    assign rd_cmd_credit[lane] = lane_clamped[lane][13] && lane_live;
-    assign rd_row_valid[lane] = lane_clamped[lane][14] && lane_live;
+    // Every output except the read row is registered straight after its clamp, and the read
+    // row passes on to the read FIFOs, which register it there.
+    always_ff @(posedge clk) begin
+      status <= {lane_clamped[lane][210], lane_clamped[lane][144], lane_clamped[lane][13:0]};
+      spill <= lane_clamped[lane][209:145];
+    end
+
+    // The valids are masked with the lane reset of the cycle they were taken in, so that
+    // unknown outputs of a lane coming out of power-down never reach the always-on flops.
+    assign wr_credit[lane] = status[0] && lane_live;
+    assign wr_done_valid[lane] = status[1] && lane_live;
+    assign wr_done_slot[4*lane +: 4] = status[5:2];
+    assign wr_done_words[7*lane +: 7] = status[12:6];
+    assign rd_cmd_credit[lane] = status[13] && lane_live;
+    assign rd_row_valid[lane] = lane_clamped[lane][14];
     assign rd_row_data[128*lane +: 128] = lane_clamped[lane][142:15];
     assign rd_row_last[lane] = lane_clamped[lane][143];
-    assign xfer_done[lane] = lane_clamped[lane][144] && lane_live;
-    assign sp_valid[lane] = lane_clamped[lane][145] && lane_live;
-    assign sp_data[64*lane +: 64] = lane_clamped[lane][209:146];
-    assign fl_credit[lane] = lane_clamped[lane][210] && lane_live;
+    assign xfer_done[lane] = status[14] && lane_live;
+    assign sp_valid[lane] = spill[0] && lane_live;
+    assign sp_data[64*lane +: 64] = spill[64:1];
+    assign fl_credit[lane] = status[15] && lane_live;
     assign lane_scan_out[4*lane +: 4] = lane_clamped[lane][214:211];
   end
 
@@ -512,6 +524,7 @@ module asq_top (
   logic [6:0]   xfer_words;
   logic [27:0]  xfer_lane_words;
   logic [4:0]   xfer_bitmaps;
+  logic [8:0]   xfer_beats;
   logic         xfer_busy;
   logic         spill_staged;
   logic [3:0]   spill_staged_slot;
@@ -574,6 +587,7 @@ module asq_top (
     .xfer_words        (xfer_words),
     .xfer_lane_words   (xfer_lane_words),
     .xfer_bitmaps      (xfer_bitmaps),
+    .xfer_beats        (xfer_beats),
     .xfer_busy         (xfer_busy),
     .spill_staged      (spill_staged),
     .spill_staged_slot (spill_staged_slot),
@@ -636,6 +650,7 @@ module asq_top (
     .start_words       (xfer_words),
     .start_lane_words  (xfer_lane_words),
     .start_bitmaps     (xfer_bitmaps),
+    .start_beats       (xfer_beats),
     .busy              (xfer_busy),
     .spill_staged      (spill_staged),
     .spill_staged_slot (spill_staged_slot),

@@ -29,8 +29,9 @@ module asq_top_consumer_port (
   logic       head_has_slot;
 
   asq_top_fifo #(
-    .WIDTH (527),
-    .DEPTH (2)
+    .WIDTH     (527),
+    .DEPTH     (2),
+    .LOAD_FREE (1'b1)
   ) u_skid (
     .clk       (clk),
     .rst       (rst),

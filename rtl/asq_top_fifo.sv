@@ -1,7 +1,8 @@
 module asq_top_fifo #(
   parameter int WIDTH = 8,
   parameter int DEPTH = 2,
-  parameter bit GATED = 1'b1
+  parameter bit GATED = 1'b1,
+  parameter bit LOAD_FREE = 1'b0
 ) (
   input  logic             clk,
   input  logic             rst,
@@ -37,7 +38,9 @@ module asq_top_fifo #(
       logic shift_in;
       first_free = !filled_after_pop[i] && (i == 0 || filled_after_pop[(i == 0) ? 0 : i-1]);
       shift_in = pop && (i + 1 < DEPTH) && filled[(i + 1 < DEPTH) ? i+1 : i];
-      load[i] = shift_in || (push && first_free);
+      // A free entry may also take the input without a push, which keeps in_valid off the
+      // load enables. Its data is then never read, because the entry stays empty.
+      load[i] = shift_in || (first_free && (push || LOAD_FREE));
       // The source depends on occupancy alone, so out_ready reaches only the load enables.
       source[i] = ((i + 1 < DEPTH) && filled[(i + 1 < DEPTH) ? i+1 : i]) ? entry[(i + 1 < DEPTH) ? i+1 : i] : in_data;
       filled_next[i] = filled_after_pop[i] || (push && first_free);

@@ -1,5 +1,6 @@
 module asq_top_lane_fifo #(
   parameter int WIDTH = 64,
+  parameter int DEPTH = 4,
   parameter bit PASS_THROUGH = 1'b0
 ) (
   input  logic             clk,
@@ -16,17 +17,21 @@ module asq_top_lane_fifo #(
   output logic             credit
 );
 
-  // four entries, matching the four credits held by the lane
-  logic [WIDTH-1:0] entry [4];
-  logic [1:0]       read_index;
-  logic [1:0]       write_index;
-  logic [2:0]       count;
-  logic             empty;
-  logic             bypass;
-  logic             store;
-  logic             take;
+  localparam int IndexWidth = $clog2(DEPTH);
+  localparam int CountWidth = $clog2(DEPTH + 1);
+  localparam logic [IndexWidth-1:0] LastIndex = IndexWidth'(DEPTH - 1);
 
-  assign empty = (count == 3'd0);
+  // as many entries as the lane holds credits for
+  logic [WIDTH-1:0]      entry [2**IndexWidth];
+  logic [IndexWidth-1:0] read_index;
+  logic [IndexWidth-1:0] write_index;
+  logic [CountWidth-1:0] count;
+  logic                  empty;
+  logic                  bypass;
+  logic                  store;
+  logic                  take;
+
+  assign empty = (count == '0);
 
   if (PASS_THROUGH) begin : g_pass
     assign bypass = empty && in_valid && out_pop;
@@ -49,23 +54,23 @@ module asq_top_lane_fifo #(
       credit <= 1'b0;
     end else begin
       if (store) begin
-        write_index <= write_index + 2'd1;
+        write_index <= (write_index == LastIndex) ? '0 : write_index + 1'b1;
       end
       if (take) begin
-        read_index <= read_index + 2'd1;
+        read_index <= (read_index == LastIndex) ? '0 : read_index + 1'b1;
       end
-      count <= count + {2'b00, store} - {2'b00, take};
+      count <= count + CountWidth'(store) - CountWidth'(take);
       credit <= out_pop && out_valid;
     end
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_entry
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
     logic [WIDTH-1:0] value;
     logic             entry_clk;
 
     asq_clock_gate u_gate (
       .clk         (clk),
-      .enable      (store && (write_index == i[1:0])),
+      .enable      (store && (write_index == IndexWidth'(i))),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -75,6 +80,11 @@ module asq_top_lane_fifo #(
     end
 
     assign entry[i] = value;
+  end
+
+  // indices past the last entry are never reached, and read as zero
+  for (genvar i = DEPTH; i < 2**IndexWidth; i++) begin : g_spare
+    assign entry[i] = '0;
   end
 
 endmodule

@@ -1,4 +1,6 @@
-module asq_top_read_assembly (
+module asq_top_read_assembly #(
+  parameter int DEPTH = 5
+) (
   input  logic         clk,
   input  logic         lane_rst,
   input  logic         scan_en,
@@ -25,42 +27,121 @@ module asq_top_read_assembly (
   output logic         out_has_slot
 );
 
-  logic [3:0]   row_valid;
-  logic [128:0] row_entry [4];
-  logic         lane_pop;
-  logic         error_row;
-  logic         lane_row;
-  logic         row_last;
+  localparam int IndexWidth = $clog2(DEPTH);
+  localparam int CountWidth = $clog2(DEPTH + 1);
+  localparam logic [IndexWidth-1:0] LastIndex = IndexWidth'(DEPTH - 1);
 
-  // read row fifos, passed straight through when empty
+  logic [3:0]   row_ready;
+  logic [128:0] row_head [4];
+  logic         lane_row;
+  logic         error_row;
+  logic         row_last;
+  logic         pop;
+  logic         popped;
+  logic         row_live;
+
+  // The lane pins drive only the pass-through, the row valid and the port register load.
+  // Every pointer, count and credit follows one cycle later from the registered copies.
+  always_ff @(posedge clk) begin
+    if (lane_rst) begin
+      popped <= 1'b0;
+    end else begin
+      popped <= pop;
+    end
+    row_live <= !lane_rst;
+  end
+
   for (genvar lane = 0; lane < 4; lane++) begin : g_lane
-    asq_top_lane_fifo #(
-      .WIDTH        (129),
-      .PASS_THROUGH (1'b1)
-    ) u_fifo (
-      .clk       (clk),
-      .rst       (lane_rst),
-      .scan_en   (scan_en),
-      .in_valid  (rd_row_valid[lane]),
-      .in_data   ({rd_row_last[lane], rd_row_data[128*lane +: 128]}),
-      .out_valid (row_valid[lane]),
-      .out_data  (row_entry[lane]),
-      .out_pop   (lane_pop),
-      .credit    (rd_credit[lane])
-    );
+    logic                  arrived;
+    logic                  arrived_live;
+    logic [128:0]          stage;
+    logic [128:0]          entry [2**IndexWidth];
+    logic [IndexWidth-1:0] read_index;
+    logic [IndexWidth-1:0] read_index_next;
+    logic [IndexWidth-1:0] write_index;
+    logic [CountWidth-1:0] count;
+    logic                  stored_ready;
+    logic                  stage_ready;
+
+    // registers right after the clamps
+    always_ff @(posedge clk) begin
+      arrived <= rd_row_valid[lane];
+      stage <= {rd_row_last[lane], rd_row_data[128*lane +: 128]};
+    end
+
+    assign arrived_live = arrived && row_live;
+
+    // a row popped last cycle is still counted, and a row that passed straight through is
+    // still written, so both are skipped here
+    assign stored_ready = (count > CountWidth'(popped));
+    assign stage_ready = arrived_live && (count == CountWidth'(popped));
+    assign row_ready[lane] = stored_ready || stage_ready;
+
+    always_comb begin
+      if (stored_ready) begin
+        row_head[lane] = entry[popped ? read_index_next : read_index];
+      end else if (stage_ready) begin
+        row_head[lane] = stage;
+      end else begin
+        row_head[lane] = {rd_row_last[lane], rd_row_data[128*lane +: 128]};
+      end
+    end
+
+    // bookkeeping
+    always_ff @(posedge clk) begin
+      if (lane_rst) begin
+        read_index <= '0;
+        read_index_next <= IndexWidth'(1);
+        write_index <= '0;
+        count <= '0;
+        rd_credit[lane] <= 1'b0;
+      end else begin
+        if (arrived_live) begin
+          write_index <= (write_index == LastIndex) ? '0 : write_index + 1'b1;
+        end
+        if (popped) begin
+          read_index <= read_index_next;
+          read_index_next <= (read_index_next == LastIndex) ? '0 : read_index_next + 1'b1;
+        end
+        count <= count + CountWidth'(arrived_live) - CountWidth'(popped);
+        rd_credit[lane] <= popped;
+      end
+    end
+
+    for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+      logic [128:0] value;
+      logic         entry_clk;
+
+      asq_clock_gate u_gate (
+        .clk         (clk),
+        .enable      (arrived_live && (write_index == IndexWidth'(i))),
+        .test_enable (scan_en),
+        .gated_clk   (entry_clk)
+      );
+
+      always_ff @(posedge entry_clk) begin
+        value <= stage;
+      end
+
+      assign entry[i] = value;
+    end
+
+    for (genvar i = DEPTH; i < 2**IndexWidth; i++) begin : g_spare
+      assign entry[i] = '0;
+    end
   end
 
   // row assembly
   assign error_row = deliver_valid && deliver_error;
-  assign lane_row = deliver_valid && !deliver_error && (&row_valid) && !lane_rst;
-  assign row_last = row_entry[0][128];
+  assign lane_row = deliver_valid && !deliver_error && (&(row_ready | rd_row_valid)) && !lane_rst;
+  assign row_last = row_head[0][128];
   assign out_valid = error_row || lane_row;
-  assign lane_pop = lane_row && out_ready;
+  assign pop = lane_row && out_ready;
   assign deliver_pop = out_ready && (error_row || (lane_row && row_last));
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      out_data[128*lane +: 128] = error_row ? 128'd0 : row_entry[lane][127:0];
+      out_data[128*lane +: 128] = deliver_error ? 128'd0 : row_head[lane][127:0];
     end
   end
 

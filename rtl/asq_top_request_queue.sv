@@ -40,19 +40,81 @@ module asq_top_request_queue (
   logic [15:0] entry_has_slot;
   logic [15:0] converting;
 
-  assign head_valid = waiting_mask[serve_ptr];
-  assign head_tile = entry_tile[serve_ptr];
+  // the head entry is kept in registers, so the head lookup starts from flops
+  logic [3:0] serve_ptr_following;
+  logic       push_at_head;
+  logic       push_at_following;
+
+  assign serve_ptr_following = serve_ptr + 4'd1;
+  assign push_at_head = push_valid && tail_ptr == serve_ptr;
+  assign push_at_following = push_valid && tail_ptr == serve_ptr_following;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      head_valid <= 1'b0;
+    end else if (serve) begin
+      head_valid <= waiting_mask[serve_ptr_following] || push_at_following;
+    end else begin
+      head_valid <= waiting_mask[serve_ptr] || push_at_head;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (serve) begin
+      head_tile <= push_at_following ? push_tile : entry_tile[serve_ptr_following];
+    end else begin
+      head_tile <= push_at_head ? push_tile : entry_tile[serve_ptr];
+    end
+  end
   assign scan_valid = waiting_mask[scan_ptr];
   assign scan_tile = entry_tile[scan_ptr];
   assign scan_at_head = (scan_ptr == serve_ptr);
-  assign deliver_valid = delivery_mask[deliver_ptr];
-  assign deliver_tile = entry_tile[deliver_ptr];
-  assign deliver_slot = entry_slot[deliver_ptr];
-  assign deliver_has_slot = entry_has_slot[deliver_ptr];
-  assign deliver_error = !entry_lane_read[deliver_ptr];
+  // A delivery pop is taken a cycle late, so the entry at the pointer and the one after it
+  // are both held in registers, and the late pop selects between them.
+  logic        deliver_step;
+  logic [3:0]  deliver_ptr_next;
+  logic [15:0] finishing;
+  logic [14:0] current_info;
+  logic [14:0] following_info;
+
+  assign {deliver_valid, deliver_tile, deliver_slot, deliver_has_slot, deliver_error} = deliver_step ? following_info : current_info;
+
+  assign deliver_ptr_next = deliver_ptr + {3'd0, deliver_step};
+  assign finishing = deliver_step ? (16'd1 << deliver_ptr) : '0;
 
   // lane reads still in delivery end with an error row after a lane reset
-  assign converting = lane_rst ? (delivery_mask & entry_lane_read) : '0;
+  assign converting = lane_rst ? (delivery_mask & entry_lane_read & ~finishing) : '0;
+
+  // entry fields as they stand after this cycle, with a serve in this cycle forwarded last
+  function automatic logic [14:0] entry_info(input logic [3:0] index);
+    logic       valid;
+    logic [3:0] slot;
+    logic       has_slot;
+    logic       lane_read;
+    valid = delivery_mask[index] && !finishing[index];
+    slot = entry_slot[index];
+    has_slot = entry_has_slot[index];
+    lane_read = entry_lane_read[index] && !converting[index];
+    if (serve && serve_ptr == index) begin
+      valid = 1'b1;
+      slot = serve_slot;
+      has_slot = serve_lane_read;
+      lane_read = serve_lane_read;
+    end
+    return {valid, entry_tile[index], slot, has_slot, !lane_read};
+  endfunction
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      deliver_step <= 1'b0;
+      current_info <= '0;
+      following_info <= '0;
+    end else begin
+      deliver_step <= deliver_pop;
+      current_info <= entry_info(deliver_ptr_next);
+      following_info <= entry_info(deliver_ptr_next + 4'd1);
+    end
+  end
 
   always_comb begin
     converted_count = '0;
@@ -77,9 +139,7 @@ module asq_top_request_queue (
       if (serve) begin
         serve_ptr <= serve_ptr + 4'd1;
       end
-      if (deliver_pop) begin
-        deliver_ptr <= deliver_ptr + 4'd1;
-      end
+      deliver_ptr <= deliver_ptr_next;
 
       if (serve && scan_at_head) begin
         scan_ptr <= serve_ptr + 4'd1;
@@ -96,7 +156,7 @@ module asq_top_request_queue (
 
         if (serve && serve_ptr == i[3:0]) begin
           delivery_mask[i] <= 1'b1;
-        end else if (deliver_pop && deliver_ptr == i[3:0]) begin
+        end else if (finishing[i]) begin
           delivery_mask[i] <= 1'b0;
         end
       end

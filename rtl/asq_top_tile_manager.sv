@@ -33,9 +33,9 @@ module asq_top_tile_manager (
   output logic         cons_req_ready,
   input  logic [7:0]   cons_req_tile,
 
-  output logic         rd_cmd_valid,
-  output logic [3:0]   rd_cmd_slot,
-  output logic [6:0]   rd_cmd_rows,
+  output logic [3:0]   rd_cmd_valid,
+  output logic [15:0]  rd_cmd_slot,
+  output logic [27:0]  rd_cmd_rows,
   input  logic [3:0]   rd_cmd_credit,
 
   output logic         deliver_valid,
@@ -58,6 +58,7 @@ module asq_top_tile_manager (
   output logic [6:0]   xfer_words,
   output logic [27:0]  xfer_lane_words,
   output logic [4:0]   xfer_bitmaps,
+  output logic [8:0]   xfer_beats,
   input  logic         xfer_busy,
   input  logic         spill_staged,
   input  logic [3:0]   spill_staged_slot,
@@ -453,9 +454,42 @@ module asq_top_tile_manager (
     end
   end
 
+  function automatic logic [4:0] bitmap_count(input logic [6:0] rows);
+    return 5'((rows + 7'd3) >> 2);
+  endfunction
+
+  // The victim's table fields are read into registers a cycle after its choice. A resident
+  // slot keeps its fields, so they still hold while the same slot stays the victim.
+  logic        victim_read;
+  logic [3:0]  victim_read_slot;
+  logic [7:0]  victim_tile;
+  logic [6:0]  victim_rows;
+  logic [4:0]  victim_bitmaps;
+  logic [8:0]  victim_beats;
+  logic [6:0]  victim_words;
+  logic [27:0] victim_lane_words;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      victim_read <= 1'b0;
+    end else begin
+      victim_read <= victim_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    victim_read_slot <= victim_slot;
+    victim_tile <= slot_tile[victim_slot];
+    victim_rows <= slot_rows[victim_slot];
+    victim_bitmaps <= bitmap_count(slot_rows[victim_slot]);
+    victim_beats <= {1'b0, slot_max_words[victim_slot], 1'b0} + {4'd0, bitmap_count(slot_rows[victim_slot])};
+    victim_words <= slot_max_words[victim_slot];
+    victim_lane_words <= {slot_words[victim_slot][3], slot_words[victim_slot][2], slot_words[victim_slot][1], slot_words[victim_slot][0]};
+  end
+
   assign low_water = (cfg_low_water > 5'd16) ? 5'd16 : cfg_low_water;
   assign spill_wanted = cfg_drain || (free_slots < low_water);
-  assign victim_ok = victim_valid && eligible[victim_slot] && !(push_valid && push_tile == slot_tile[victim_slot]);
+  assign victim_ok = victim_valid && victim_read && victim_read_slot == victim_slot && eligible[victim_slot] && !(push_valid && push_tile == victim_tile);
 
   // head of the queue
   localparam logic [1:0] LOOK = 2'd0;
@@ -566,28 +600,34 @@ module asq_top_tile_manager (
     end
   end
 
-  // read commands to the lanes
+  // read commands, one register copy per lane
   always_ff @(posedge clk) begin
     if (lane_rst) begin
-      rd_cmd_valid <= 1'b0;
+      rd_cmd_valid <= '0;
     end else begin
-      rd_cmd_valid <= serve_read;
+      rd_cmd_valid <= {4{serve_read}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (serve_read) begin
-      rd_cmd_slot <= head_slot;
-      rd_cmd_rows <= slot_rows[head_slot];
+      rd_cmd_slot <= {4{head_slot}};
+      rd_cmd_rows <= {4{slot_rows[head_slot]}};
     end
   end
 
   for (genvar lane = 0; lane < 4; lane++) begin : g_command_credit
+    logic [2:0] kept;
+    logic [2:0] spent;
+
+    assign kept = command_credit[lane] + {2'd0, rd_cmd_credit[lane]};
+    assign spent = kept - 3'd1;
+
     always_ff @(posedge clk) begin
       if (lane_rst) begin
         command_credit[lane] <= 3'd4;
       end else begin
-        command_credit[lane] <= command_credit[lane] - {2'd0, serve_read} + {2'd0, rd_cmd_credit[lane]};
+        command_credit[lane] <= serve_read ? spent : kept;
       end
     end
   end
@@ -610,6 +650,10 @@ module asq_top_tile_manager (
   logic [6:0]  fill_rows;
   logic [27:0] fill_words;
   logic [7:0]  fill_tile;
+  logic        fill_armed;
+  logic [6:0]  fill_max_words;
+  logic [4:0]  fill_bitmaps;
+  logic [8:0]  fill_beats;
 
   // A tile found spilling will leave its slot and then need a fill, so its entry is looked at again.
   logic [15:0] slot_spilling;
@@ -702,9 +746,6 @@ module asq_top_tile_manager (
   // spill and fill take turns when both are ready
   logic        fill_ready;
   logic        spill_ready;
-  logic [27:0] victim_lane_words;
-  logic [6:0]  victim_words;
-  logic [6:0]  fill_max_words;
 
   function automatic logic [6:0] max_words(input logic [27:0] words);
     logic [6:0] low;
@@ -714,15 +755,27 @@ module asq_top_tile_manager (
     return (low > high) ? low : high;
   endfunction
 
+  // The sizes of a fill are formed in its first ready cycle, and the fill starts a cycle later.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      fill_armed <= 1'b0;
+    end else begin
+      fill_armed <= (scan_step == SCAN_READY);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fill_max_words <= max_words(fill_words);
+    fill_bitmaps <= bitmap_count(fill_rows);
+    fill_beats <= {1'b0, max_words(fill_words), 1'b0} + {4'd0, bitmap_count(fill_rows)};
+  end
+
   // the head never serves a spilled tile, so the entry of a ready fill cannot be dragged away
-  assign fill_ready = (scan_step == SCAN_READY) && slot_available && !xfer_busy && !closed;
+  assign fill_ready = (scan_step == SCAN_READY) && fill_armed && slot_available && !xfer_busy && !closed;
   assign spill_ready = spill_wanted && victim_ok && flight_space && !commit_pending && !xfer_busy && !closed;
   assign fill_start = fill_ready && (!spill_ready || !last_was_fill);
   assign spill_start = spill_ready && !fill_start;
   assign alloc_block = (scan_step == SCAN_READY) && !xfer_busy;
-  assign victim_lane_words = {slot_words[victim_slot][3], slot_words[victim_slot][2], slot_words[victim_slot][1], slot_words[victim_slot][0]};
-  assign victim_words = slot_max_words[victim_slot];
-  assign fill_max_words = max_words(fill_words);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -737,10 +790,11 @@ module asq_top_tile_manager (
   assign xfer_start = fill_start || spill_start;
   assign xfer_fill = fill_start;
   assign xfer_slot = fill_start ? slot_index : victim_slot;
-  assign xfer_tile = fill_start ? fill_tile : slot_tile[victim_slot];
+  assign xfer_tile = fill_start ? fill_tile : victim_tile;
   assign xfer_words = fill_start ? fill_max_words : victim_words;
   assign xfer_lane_words = victim_lane_words;
-  assign xfer_bitmaps = fill_start ? 5'((fill_rows + 7'd3) >> 2) : 5'((slot_rows[victim_slot] + 7'd3) >> 2);
+  assign xfer_bitmaps = fill_start ? fill_bitmaps : victim_bitmaps;
+  assign xfer_beats = fill_start ? fill_beats : victim_beats;
 
   // tile table record of a spill, written before the slot can be freed
   always_ff @(posedge clk) begin
@@ -755,9 +809,9 @@ module asq_top_tile_manager (
 
   always_ff @(posedge clk) begin
     if (spill_start) begin
-      commit_tile <= slot_tile[victim_slot];
-      commit_data <= table_entry(TABLE_SPILLED, slot_rows[victim_slot], victim_lane_words);
-      spill_tile <= slot_tile[victim_slot];
+      commit_tile <= victim_tile;
+      commit_data <= table_entry(TABLE_SPILLED, victim_rows, victim_lane_words);
+      spill_tile <= victim_tile;
     end
   end
 
@@ -788,7 +842,7 @@ module asq_top_tile_manager (
 
   always_ff @(posedge clk) begin
     if (spill_start) begin
-      flight_tile[flight_free] <= slot_tile[victim_slot];
+      flight_tile[flight_free] <= victim_tile;
     end
   end
 
@@ -913,12 +967,16 @@ module asq_top_tile_manager (
     end
   end
 
-  // lost tiles
+  // lost tiles, the converted deliveries counted a cycle later
+  logic [4:0] converted_late;
+
   always_ff @(posedge clk) begin
     if (rst) begin
+      converted_late <= '0;
       lost_event <= '0;
     end else begin
-      lost_event <= converted_count + {4'd0, grant_mark} + (loss_start ? ({1'b0, flight_count} - {4'd0, spilling_in_slot}) : 5'd0);
+      converted_late <= converted_count;
+      lost_event <= converted_late + {4'd0, grant_mark} + (loss_start ? ({1'b0, flight_count} - {4'd0, spilling_in_slot}) : 5'd0);
     end
   end
 

@@ -1,4 +1,7 @@
-module asq_top_transfer (
+module asq_top_transfer #(
+  parameter int SPILL_DEPTH = 5,
+  parameter logic [3:0] FILL_CREDITS = 4'd8
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         lane_rst,
@@ -11,6 +14,7 @@ module asq_top_transfer (
   input  logic [6:0]   start_words,
   input  logic [27:0]  start_lane_words,
   input  logic [4:0]   start_bitmaps,
+  input  logic [8:0]   start_beats,
   output logic         busy,
   output logic         spill_staged,
   output logic [3:0]   spill_staged_slot,
@@ -19,11 +23,11 @@ module asq_top_transfer (
   output logic         fill_done_error,
   output logic         idle,
 
-  output logic         xfer_cmd_valid,
-  output logic         xfer_cmd_fill,
-  output logic [3:0]   xfer_cmd_slot,
-  output logic [6:0]   xfer_cmd_words,
-  output logic [4:0]   xfer_cmd_bitmaps,
+  output logic [3:0]   xfer_cmd_valid,
+  output logic [3:0]   xfer_cmd_fill,
+  output logic [15:0]  xfer_cmd_slot,
+  output logic [27:0]  xfer_cmd_words,
+  output logic [19:0]  xfer_cmd_bitmaps,
   input  logic [3:0]   xfer_done,
   input  logic [3:0]   sp_valid,
   input  logic [255:0] sp_data,
@@ -136,7 +140,7 @@ module asq_top_transfer (
   logic       ready_pop;
   logic [3:0] read_beat;
   logic [8:0] fill_beats_left;
-  logic [2:0] fill_credit [4];
+  logic [3:0] fill_credit [4];
   logic       fill_credits_ok;
   logic       fill_read;
   logic [1:0] fill_read_q;
@@ -174,7 +178,7 @@ module asq_top_transfer (
       burst_first <= 1'b1;
       tile_error <= 1'b0;
       spill_all_staged <= 1'b0;
-      fill_beats_left <= {1'b0, start_words, 1'b0} + {4'd0, start_bitmaps};
+      fill_beats_left <= start_beats;
     end else begin
       done_mask <= done_mask | xfer_done;
       if (burst_advance) begin
@@ -222,21 +226,21 @@ module asq_top_transfer (
   assign fill_done_slot = tile_slot;
   assign fill_done_error = tile_error;
 
-  // lane transfer command
+  // lane transfer command, one register copy per lane
   always_ff @(posedge clk) begin
     if (lane_rst) begin
-      xfer_cmd_valid <= 1'b0;
+      xfer_cmd_valid <= '0;
     end else begin
-      xfer_cmd_valid <= start_valid;
+      xfer_cmd_valid <= {4{start_valid}};
     end
   end
 
   always_ff @(posedge clk) begin
     if (start_valid) begin
-      xfer_cmd_fill <= start_fill;
-      xfer_cmd_slot <= start_slot;
-      xfer_cmd_words <= start_words;
-      xfer_cmd_bitmaps <= start_bitmaps;
+      xfer_cmd_fill <= {4{start_fill}};
+      xfer_cmd_slot <= {4{start_slot}};
+      xfer_cmd_words <= {4{start_words}};
+      xfer_cmd_bitmaps <= {4{start_bitmaps}};
     end
   end
 
@@ -340,6 +344,7 @@ module asq_top_transfer (
   for (genvar lane = 0; lane < 4; lane++) begin : g_spill_fifo
     asq_top_lane_fifo #(
       .WIDTH        (64),
+      .DEPTH        (SPILL_DEPTH),
       .PASS_THROUGH (1'b1)
     ) u_fifo (
       .clk       (clk),
@@ -504,8 +509,7 @@ module asq_top_transfer (
   end
 
   // fill reader
-  // a credit is used in the cycle it arrives, to keep the loop within the four credits
-  assign fill_credits_ok = (fill_credit[0] != 3'd0 || fl_credit[0]) && (fill_credit[1] != 3'd0 || fl_credit[1]) && (fill_credit[2] != 3'd0 || fl_credit[2]) && (fill_credit[3] != 3'd0 || fl_credit[3]);
+  assign fill_credits_ok = (fill_credit[0] != 4'd0) && (fill_credit[1] != 4'd0) && (fill_credit[2] != 4'd0) && (fill_credit[3] != 4'd0);
   assign fill_read = (grant_f != 2'b00);
   assign ready_pop = fill_read && (read_beat == buffer_len[ready_buffer[ready_read]]);
 
@@ -526,9 +530,9 @@ module asq_top_transfer (
   for (genvar lane = 0; lane < 4; lane++) begin : g_fill_credit
     always_ff @(posedge clk) begin
       if (lane_rst) begin
-        fill_credit[lane] <= 3'd4;
+        fill_credit[lane] <= FILL_CREDITS;
       end else begin
-        fill_credit[lane] <= fill_credit[lane] - {2'd0, fill_read} + {2'd0, fl_credit[lane]};
+        fill_credit[lane] <= fill_credit[lane] - {3'd0, fill_read} + {3'd0, fl_credit[lane]};
       end
     end
   end

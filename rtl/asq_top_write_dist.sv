@@ -1,4 +1,6 @@
-module asq_top_write_dist (
+module asq_top_write_dist #(
+  parameter logic [3:0] WRITE_CREDITS = 4'd8
+) (
   input  logic         clk,
   input  logic         rst,
   input  logic         lane_rst,
@@ -30,9 +32,9 @@ module asq_top_write_dist (
   input  logic [3:0]   wr_credit,
   output logic [3:0]   wr_valid,
   output logic [511:0] wr_data,
-  output logic [3:0]   wr_slot,
-  output logic [5:0]   wr_row,
-  output logic         wr_last
+  output logic [15:0]  wr_slot,
+  output logic [23:0]  wr_row,
+  output logic [3:0]   wr_last
 );
 
   // head row register
@@ -52,7 +54,7 @@ module asq_top_write_dist (
   logic [3:0]   tile_slot;
 
   // lane write credits
-  logic [2:0]   credit_count [4];
+  logic [3:0]   credit_count [4];
   logic         credits_ok;
 
   logic         issue_first;
@@ -61,7 +63,7 @@ module asq_top_write_dist (
   logic         drop;
   logic         row_is_64;
 
-  assign credits_ok = (credit_count[0] != 3'd0) && (credit_count[1] != 3'd0) && (credit_count[2] != 3'd0) && (credit_count[3] != 3'd0);
+  assign credits_ok = (credit_count[0] != 4'd0) && (credit_count[1] != 4'd0) && (credit_count[2] != 4'd0) && (credit_count[3] != 4'd0);
 
   // issue decision
   assign drop = head_valid && !ports_closed && dropping;
@@ -159,18 +161,24 @@ module asq_top_write_dist (
 
   assign overflow_event = end_overflow;
 
-  // credits
+  // credits, both sums formed ahead so that the late issue only selects
   for (genvar lane = 0; lane < 4; lane++) begin : g_credit
+    logic [3:0] kept;
+    logic [3:0] spent;
+
+    assign kept = credit_count[lane] + {3'd0, wr_credit[lane]};
+    assign spent = kept - 4'd1;
+
     always_ff @(posedge clk) begin
       if (lane_rst) begin
-        credit_count[lane] <= 3'd4;
+        credit_count[lane] <= WRITE_CREDITS;
       end else begin
-        credit_count[lane] <= credit_count[lane] - {2'b00, issue} + {2'b00, wr_credit[lane]};
+        credit_count[lane] <= issue ? spent : kept;
       end
     end
   end
 
-  // lane write port
+  // lane write port, one register copy per lane
   always_ff @(posedge clk) begin
     if (lane_rst) begin
       wr_valid <= '0;
@@ -190,9 +198,9 @@ module asq_top_write_dist (
 
   always_ff @(posedge lane_clk) begin
     wr_data <= head_data;
-    wr_slot <= issue_first ? slot_index : tile_slot;
-    wr_row <= issue_first ? 6'd0 : row_count;
-    wr_last <= head_last || row_is_64;
+    wr_slot <= {4{issue_first ? slot_index : tile_slot}};
+    wr_row <= {4{issue_first ? 6'd0 : row_count}};
+    wr_last <= {4{head_last || row_is_64}};
   end
 
 endmodule
