@@ -45,17 +45,20 @@ check that covers it.
        with the ports open.
      - serious
      - Slot state is kept in flops and searched by index, and the tile table
-       is written only at completion and free. A valid vector replaces the
-       clearing walk, and lost marking takes at most 16 cycles with the ports
-       closed. Tiles below 4 rows run at one tile per 4 cycles.
+       holds only tiles outside the slots, so it is never written at
+       completion or free. A valid vector replaces the clearing walk, and
+       lost marking takes at most 16 cycles with the ports closed. Tiles
+       below 4 rows run at one tile per 4 cycles.
      - short_tiles, resets
    * - DR-4
      - Credit loops take 3 cycles, but a one-row input stage and a two-row
        consumer buffer allowed 0.33 and 0.67 rows per cycle, and a look-ahead
        depth of 4 allowed 0.67.
      - serious
-     - Every lane crossing has a 4-entry receive FIFO, and the read-side FIFO
-       passes a row through when empty. The look-ahead depth is 7 to 12.
+     - Every lane crossing has a receive FIFO that covers its credit loop,
+       and the read-side FIFO passes a row through when empty. The loops
+       became 5 cycles with the lane boundary registers, so the top's FIFOs
+       hold 5 entries and the lane's 8. The look-ahead depth is 7 to 12.
      - workload
    * - DR-5
      - An FP8 row holding 0x80 came back with 0x00, which is not bit-exact.
@@ -77,7 +80,7 @@ check that covers it.
      - serious
      - ``lane_iso_en`` is synchronized into ``clk`` for every clocked use,
        only the clamps see the raw pin, and it has a crossing entry.
-     - iso_phase, clock-domain crossing check
+     - iso_phase, sign-off crossings check
    * - DR-8
      - Isolation with a write burst issued and 6 of 16 beats staged left W
        waiting forever. A fill resumed after power-up into a slot that
@@ -95,7 +98,7 @@ check that covers it.
      - minor
      - The tile ends at row 64 and is marked error, and rows are dropped up to
        ``prod_last``.
-     - order
+     - bytes
    * - DR-10
      - The planned top outline of 395 by 390 um was 53.4% full with the four
        lanes and the top's SRAMs alone, and 55% with the top's cells.
@@ -140,7 +143,7 @@ check that covers it.
      - serious
      - The ports stay closed, and no spill or fill starts, until every
        response outstanding at the loss has returned.
-     - lanes_off, axi_errors
+     - lanes_off
    * - R2-5
      - An FP8 negative zero was dropped.
      - minor

@@ -315,32 +315,41 @@ taken by the consumer, frees the index.
      - the first row of a tile (to writing)
    * - writing
      - rows are being stored in a slot
-     - every lane has its last word and bitmap in SRAM (to resident)
+     - every lane has its last word and bitmap in SRAM (to resident, or to
+       error after 64 rows without ``prod_last``)
    * - resident
      - complete in a slot
      - a spill (to spilling) or the read of its request (to reading)
    * - spilling
      - being written to the system cache
-     - the last write response (to spilled)
+     - the last write response and the lanes' transfer done (every chunk
+       sent), in either order (to spilled, or to error after an error
+       response)
    * - spilled
      - held only in the system cache
      - a fill (to filling)
    * - filling
      - being read back into a free slot
-     - the last read beat written into the lanes (to resident)
+     - the last beat written into the lanes (to resident, or to error after
+       an error response)
    * - reading
      - rows going to the consumer
      - the last row taken (to free)
    * - lost
-     - its slot was cleared by a lane reset or isolation
+     - its slot was cleared, or its spill was cut, by a lane reset or
+       isolation
      - the error row taken (to free)
    * - error
-     - 64 rows without ``prod_last``, or an AXI error response
+     - 64 rows without ``prod_last``, or an AXI error response in its spill
+       or fill
      - the error row taken (to free)
 
-A tile that becomes lost or error gives up its slot at once. The slot of a
-spilling tile can be freed once every beat is in the staging buffer, while
-the tile stays spilling until the last write response.
+The slot of a spilling tile is freed once every beat is in the staging
+buffer, while the tile stays spilling until the last write response. A tile
+that ends at 64 rows gives up its slot when every lane has stored it. A tile
+whose fill saw an error keeps its slot until the fill has written every beat
+into the lanes, and a lost tile gives up its slot when the lost marking
+reaches it, or, if it was being read, when its error row is taken.
 
 Producer port
 =============
@@ -368,7 +377,14 @@ Requests are accepted in order and served strictly in order. A request is
 queued from its transfer until the last row or the error row of its tile is
 taken at the consumer port. At most 14 requests are queued, and
 ``cons_req_ready`` is low while 14 are queued. It is also low in reset,
-while ``STATUS.ports_closed`` is 1, and while ``CONTROL.enable`` is 0.
+while ``STATUS.ports_closed`` is 1, and while ``CONTROL.enable`` is 0. The
+head of the queue serves at most one request every two cycles.
+
+The queue must never be deeper than the 16 slots. With a deeper queue, a
+request at the head for a tile not yet written, with requests for every
+resident tile behind it, leaves no tile to spill and no free slot for the
+producer, and the queue deadlocks. Any change of the queue depth or the slot
+count must keep the depth at or below the slot count.
 
 A served tile gives its rows in order with ``cons_tile`` set to the index and
 ``cons_err`` 0. The last row has ``cons_last`` 1. An error row has
@@ -391,16 +407,21 @@ head of the queue:
    * - resident
      - reads
    * - spilling
-     - waits for every write response of the spill, then fills and reads
+     - waits until every write response of the spill has returned and every
+       chunk has left the lanes, then fills and reads. If a write response
+       of the spill was an error, one error row follows instead.
    * - spilled
      - fills into a free slot, then reads
    * - filling
-     - waits for the fill, then reads
+     - waits for the fill, then reads. If a read beat of the fill was an
+       error, one error row follows once every beat of the fill has been
+       read and passed to the lanes.
    * - lost, error
      - one error row, after which the index is free
 
 Fills for queued requests start as soon as a slot is free, in queue order,
-and may start before the request reaches the head.
+and may start before the request reaches the head. A free slot goes to a
+fill that is ready before it goes to the producer.
 
 Where requests meet
 ===================
@@ -429,8 +450,14 @@ Where requests meet
      - the resident, completed tile that has no queued request and is not
        being read, with the latest completion. Requested tiles and tiles in
        the read-ahead are never spilled.
+   * - request for a tile in the cycle that its spill starts
+     - A request counts as queued from the cycle after its transfer, so the
+       spill goes ahead, and the request waits for the spill and then the
+       fill.
    * - request for the tile being spilled
-     - the spill runs to its last write response, then the tile is filled
+     - the spill runs until its last write response and the lanes' transfer
+       done, then the tile is filled, or answered with an error row if a
+       write response of the spill was an error
    * - spill and fill both waiting
      - they take turns, one tile at a time
    * - fill of a tile whose spill has responses outstanding
@@ -461,14 +488,19 @@ Where requests meet
      - the tile is lost and answered with one error row at its turn
    * - lane reset or isolation with spilled tiles
      - spilled tiles stay valid and are filled after the lanes return
+   * - lane reset or isolation while a tile spills
+     - the tile is lost, also when every beat is already staged and its slot
+       is free, and its write responses change no state
    * - lane reset or isolation with bursts outstanding
-     - Issued write bursts complete from the staging buffer. Read data for
-       lost tiles is discarded, and responses for lost tiles change no state.
-       The ports stay closed, and no spill or fill starts, until every
-       response outstanding at the loss has returned.
+     - A write burst whose AW is already valid completes from the staging
+       buffer, and staged bursts without an AW are dropped. Read data for
+       lost tiles is discarded, and responses for lost tiles change no state
+       but are still counted in ``AXI_ERRORS``. The ports stay closed, and no
+       spill or fill starts, until every response outstanding at the loss has
+       returned.
    * - error responses of one tile
-     - the tile becomes error once, whatever the number of error responses,
-       and ``AXI_ERRORS`` counts every one
+     - the tile becomes error once, at the end of its spill or fill, whatever
+       the number of error responses, and ``AXI_ERRORS`` counts every one
    * - ``SPILL_BASE`` written while tiles are spilled or spilling
      - Their fills read the new region, so it must be written only while no
        tile is spilled or spilling.
@@ -477,16 +509,18 @@ Lost marking
 ------------
 
 On a lane reset (from ``lane_rst_n``, ``lane_iso_en`` or ``rst_n``) every
-tile whose data is in a slot (writing, resident, reading, spilling or
-filling) is marked lost within 16 ``clk`` cycles, and ``LOST_TILES`` counts
-one for each. The producer's receive state (tile in progress, index, row
-count, dropping) is always on and is cleared only by ``rst_n``.
+tile that is writing, resident, reading or filling, and every tile that is
+spilling, is marked lost within 16 ``clk`` cycles. A spilling tile is lost
+even when every beat is already staged and its slot is free. A tile whose
+spill has ended (spilled) stays valid. ``LOST_TILES`` counts one for each
+lost tile. The producer's receive state (tile in progress, index, row count,
+dropping) is always on and is cleared only by ``rst_n``.
 
-While ``lane_iso_en`` is high no row and no request is accepted. Queued
-requests for lost or error tiles are answered with their error rows in order,
-and a request for a spilled tile waits at the head, together with every
-request behind it, until the lanes return. The ring and the neighbor bus work
-as usual.
+While the lanes are in reset or isolated, no row and no request is accepted.
+Queued requests for lost or error tiles are answered with their error rows in
+order, except during the 16 cycles of the marking, and a request for a
+spilled tile waits at the head, together with every request behind it, until
+the lanes return. The ring and the neighbor bus work as usual.
 
 System-cache image
 ==================
@@ -514,7 +548,8 @@ row 4j+r, and bit b is 1 if byte b of the lane's 16 bytes is nonzero.
 A tile of R rows whose lanes used W0 to W3 value words moves the value beats 0
 to 2 max(Wi) - 1 and the bitmap beats 0 to ceil(R/4) - 1, so it needs
 B = 2 max(Wi) + ceil(R/4) beats. Bytes beyond a lane's own stream, and the
-rows of the last bitmap entry beyond R, are don't-care in memory.
+rows of the last bitmap entry beyond R, are don't-care in memory (the queue
+writes the value chunks beyond a lane's own words as 0).
 
 Bursts
 ------
@@ -524,18 +559,36 @@ on, with the last one shorter, in ascending order. The bitmap beats follow in
 one burst at offset 4096. An all-zero tile has no value burst. A fill reads
 the same bursts in the same order. No burst crosses a 4 KB boundary.
 
-Up to four write bursts and four read bursts are outstanding. An AW is issued
-only when every beat of its burst is in the staging buffer, and its W beats
-follow in order at up to one per cycle. An AR is issued only when staging
-space for its beats is reserved.
+Up to four write bursts and four read bursts are outstanding, and an address
+that waits for its ready counts as outstanding. At most one AW and one AR are
+issued every other cycle. An AW is issued only when every beat of its burst
+is in the staging buffer, so W beats never precede their AW, and once the AW
+is issued the W beats of the burst follow in order with no idle cycle between
+them. An AR is issued only when staging space for its beats is reserved, so
+``axi_rready`` is high whenever a read beat can arrive and R is never held
+back. Verification relies on both rules.
 
 Responses are expected in order on each channel. A write response, or a read
 beat, whose ID is not 0 or whose response is not OKAY (0) or EXOKAY (1) is an
 error response, and it is taken as the response of the oldest outstanding
 burst. ``AXI_ERRORS`` counts one for each error response (one for a B, one
-for each R beat). An error response in the spill of a tile or in its fill
-makes the tile error. ``axi_rlast`` is expected on the last beat of every
-burst.
+for each R beat) as it arrives. ``axi_rlast`` is expected on the last beat of
+every burst.
+
+An error response makes its tile error only at the end of that spill or
+fill:
+
+- In a spill, the tile stays spilling until every write response of the
+  spill has returned and the lanes have sent every chunk, and then becomes
+  error. Its slot is freed as in any spill, once every beat is staged.
+- In a fill, the remaining bursts of the fill are still read and every beat
+  is passed to the lanes, whose data is then don't-care. The tile keeps its
+  slot until the lanes have written every beat, and then becomes error and
+  frees the slot.
+
+A request for such a tile gets its error row only after that, so the index
+cannot be written again while a response of the failed transfer is
+outstanding.
 
 On ``rst_n`` the queue abandons its outstanding bursts, so the AXI slave must
 be reset together with it.
@@ -567,12 +620,23 @@ A read or write for this node is not forwarded. The node performs it in the
 the node id with op 2 (read) or 3 (write), B1 the address, and B2 to B5 the
 register value (after the write for op 3). The last response byte is on
 ``ring_out`` within 40 ``ring_clk`` cycles of the request's last byte, while
-``clk`` runs and ``rst_n`` is high.
+``clk`` runs and ``rst_n`` is high. As built, the first response byte is
+sampled 5 ``ring_clk`` cycles after the edge that samples the request's last
+byte.
 
 The ring carries one packet at a time, so the controller must wait for a
-response before it sends the next request. After ``ring_rst_n`` is released
-the controller must wait 4 ``ring_clk`` cycles before the first byte, because
-bytes that arrive while the release is synchronized are ignored.
+response before it sends the next request. The node does not check this, and
+a breach has these outcomes:
+
+- A request for this node that arrives while the previous one is still open
+  is dropped, with no forwarding and no response.
+- Response bytes take the output ahead of forwarding, so a byte of another
+  packet that arrives while a response is sent is lost.
+
+``ring_out_valid`` is low while the ring side is in reset. After
+``ring_rst_n`` is released the controller must wait 4 ``ring_clk`` cycles
+before the first byte, because bytes that arrive while the release is
+synchronized are ignored.
 
 Registers
 ---------
@@ -615,13 +679,16 @@ write to an address not listed returns 0, changes nothing, and is answered.
      - 4:0
      - read, write
      - 2
-     - spill when fewer slots than this are free (values above 16 act as 16)
+     - spill when fewer slots than this are free. Reads back the 5 bits as
+       written, and values above 16 act as 16. The value 0 must not be used
+       (see below).
    * - 3
      - STATUS
      - 0
      - read
      - 1
-     - axi_idle: no burst outstanding or waiting to issue
+     - axi_idle: no burst outstanding or waiting to issue, no staging
+       buffer in use and no transfer running
    * -
      -
      - 1
@@ -672,8 +739,18 @@ write to an address not listed returns 0, changes nothing, and is answered.
      - tiles marked lost, saturating
 
 A write to STATUS changes nothing and is answered with the status. A write to
-a counter clears it whatever the data, so its response carries 0. A new
-``LOW_WATER`` value is used from the next victim choice.
+a counter clears it whatever the data, so its response carries 0, and a clear
+wins over an event in the same cycle. STATUS and the counters follow the
+queue one ``clk`` cycle late, and the free-slot count of STATUS one cycle
+later still. A new ``LOW_WATER`` value is used from the next victim choice.
+
+``LOW_WATER`` 0 is a configuration that the system must not use. At 0 nothing
+is spilled except under ``CONTROL.drain``, and the queue deadlocks as soon as
+no slot is free while the request at the head of the queue waits for a tile
+that holds no slot (one not yet written, or a spilled tile that needs a
+fill). The producer and the fill then both wait for a slot, and no tile is
+spilled to free one. Writing ``LOW_WATER`` with a value of 1 or more ends
+the deadlock.
 
 Neighbor bus
 ============
@@ -713,9 +790,10 @@ synchronous reset. The minimum lengths hold with the named clock running.
        progress. Registers keep their values.
    * - ``lane_rst_n``
      - 16 ``clk`` cycles
-     - The four lanes and the top's lane-facing state. Tiles in slots are
-       lost and spilled tiles stay valid (see lost marking). Queued requests,
-       registers and the producer's receive state are kept.
+     - The four lanes and the top's lane-facing state. Tiles in slots and
+       spills in flight are lost, and spilled tiles stay valid (see Lost
+       marking). Queued requests, registers and the producer's receive
+       state are kept.
    * - ``lane_iso_en``
      - 4 ``clk`` cycles high
      - Clamps every lane output to 0 at once, and after synchronization
@@ -799,12 +877,12 @@ least 0.8 R / B.
 Lane partition
 ==============
 
-``asq_lane`` (parameter ``LOOKAHEAD_DEPTH``, default 8) is placed four times
-as ``u_lane0`` to ``u_lane3``, and lane i handles bytes 16i to 16i+15. Every
-output comes from a flop and is 0 from the first rising edge at which ``rst``
-is high until ``rst`` falls, and every input is registered in the lane before
-use. Inputs have a budget of 300 ps and outputs
-350 ps of the 0.943 ns ``clk`` period. The lane's modes are func and shift.
+``asq_lane`` (parameter ``LOOKAHEAD_DEPTH``, 7 to 12, set to 12) is placed
+four times as ``u_lane0`` to ``u_lane3``, and lane i handles bytes 16i to
+16i+15. Every output comes from a flop and is 0 from the first rising edge at
+which ``rst`` is high until ``rst`` falls, and every input is registered in
+the lane before use. Inputs have a budget of 300 ps and outputs 350 ps of the
+0.943 ns ``clk`` period. The lane's modes are func and shift.
 
 .. list-table::
    :header-rows: 1
@@ -845,7 +923,7 @@ use. Inputs have a budget of 300 ps and outputs
    * - ``wr_credit``
      - out
      - north
-     - pulse: a row left the 4-row input FIFO
+     - pulse: a row left the 8-row input FIFO
    * - ``wr_done_valid``, ``wr_done_slot[3:0]``, ``wr_done_words[6:0]``
      - out
      - north
@@ -866,7 +944,7 @@ use. Inputs have a budget of 300 ps and outputs
    * - ``rd_credit``
      - in
      - south
-     - pulse: the top's 4-row read FIFO of this lane freed a row
+     - pulse: the top's 5-row read FIFO of this lane freed a row
    * - ``xfer_cmd_valid``, ``xfer_cmd_fill``, ``xfer_cmd_slot[3:0]``,
        ``xfer_cmd_words[6:0]``, ``xfer_cmd_bitmaps[4:0]``
      - in
@@ -885,7 +963,7 @@ use. Inputs have a budget of 300 ps and outputs
    * - ``sp_credit``
      - in
      - west
-     - pulse: the top's 4-chunk spill FIFO of this lane freed one
+     - pulse: the top's 5-chunk spill FIFO of this lane freed one
    * - ``fl_valid``, ``fl_data[63:0]``
      - in
      - west
@@ -893,13 +971,20 @@ use. Inputs have a budget of 300 ps and outputs
    * - ``fl_credit``
      - out
      - west
-     - pulse: a chunk left the 4-chunk fill FIFO
+     - pulse: a chunk left the 8-chunk fill FIFO
 
-Every sender starts with 4 credits after reset: the top for write rows, read
-commands and fill chunks, and the lane for read rows and spill chunks. The
-top sends a lane its next transfer command only after that lane's
-``xfer_done`` for the previous one, and gives every lane the same word count,
-max(Wi) of the tile, so that every beat has a chunk from each lane. Chunks
-go and come in the order of the command. The value word address 64 slot + w
-selects bank bits 1:0 and entry bits 9:2, and bitmap entry j of a slot is at
-16 slot + j.
+After reset the top holds 8 credits for write rows, 4 for read commands and 8
+for fill chunks of each lane, and each lane holds 5 for read rows and 5 for
+spill chunks. In the top every lane output but the read row passes one
+register right behind its clamp, and every lane input comes from a register
+of its own for that lane, so each row and chunk credit loop takes 5 cycles
+and the buffers cover it at one transfer per cycle.
+
+The lane reports ``wr_done`` 1 to 2 cycles after the tile's last write reaches
+SRAM, and ``xfer_done`` 2 cycles after the last ``sp_valid`` of a spill and 3
+cycles after the last SRAM write of a fill. The top sends a lane its next
+transfer command only after that lane's ``xfer_done`` for the previous one,
+and gives every lane the same word count, max(Wi) of the tile, so that every
+beat has a chunk from each lane. Chunks go and come in the order of the
+command. The value word address 64 slot + w selects bank bits 1:0 and entry
+bits 9:2, and bitmap entry j of a slot is at 16 slot + j.

@@ -18,31 +18,38 @@ Levels
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 12 16 14 48
+   :widths: 10 12 16 12 12 38
 
    * - level
      - module
      - instances
      - cell estimate
+     - first synthesis
      - macros
    * - top
      - ``asq_top``
      - 1
      - 16,000
+     - 34,158
      - tile table ``fakeram_256x64``, staging buffers ``fakeram7_64x256`` (2)
    * - lane
      - ``asq_lane``
      - ``u_lane0`` to ``u_lane3``
      - 26,000 each
+     - 17,258 each
      - value banks ``fakeram_256x128`` (4), bitmap ``fakeram_256x64`` (1)
 
-The estimate is 120,000 cells and 23 macros in all. Lane i owns bytes 16i to
+The plan was 120,000 cells and 23 macros in all. Lane i owns bytes 16i to
 16i+15 of every row. SRAMs, clock gates, synchronizers and clamps are
 instantiated only through the wrapper modules ``asq_sram_256x128``,
 ``asq_sram_256x64``, ``asq_sram_64x256``, ``asq_clock_gate``, ``asq_sync``,
-``asq_reset_sync`` and ``asq_clamp``, which both levels share. An SRAM gives
-its read data after the clock edge that samples a read, and its read data
-register holds until the next read.
+``asq_reset_sync`` and ``asq_clamp``, which both levels share.
+
+An SRAM gives its read data in the one cycle after the clock edge that
+samples a read. The kit's models drive the read data unknown after every
+edge with ``ce`` low and change it on write cycles, so every user captures
+the data into a register in that cycle and never relies on the SRAM output
+holding.
 
 The cells may use RVT and LVT freely. SLVT cells are at most 28% of the cells
 of each level.
@@ -51,29 +58,63 @@ Look-ahead depth
 ----------------
 
 The sizing parameter is ``LOOKAHEAD_DEPTH``, the number of entries of each
-lane's look-ahead buffer (default 8). A refill credit is taken when the bank
-read is issued and comes back, through a registered return, about 7 cycles
-later (see the lane pipeline), so full rate needs at least 7 entries. The
-requirements allow 4 to 12, so the parameter moves within 7 to 12. It is set
-after the first synthesis to bring the total nearest 120,000 cells.
+lane's look-ahead buffer. A refill credit is taken when the bank read is
+issued and comes back, through a registered return, about 7 cycles later (see
+the lane pipeline), so full rate needs at least 7 entries. The requirements
+allow 4 to 12, so the parameter moves within 7 to 12, and the lane stops
+elaboration outside that range.
+
+At depth 8 the first synthesis gave 4 x 17,258 + 34,158 = 103,190 cells.
+Each look-ahead entry adds about 200 cells to a lane, so depth 12, the top of
+the range, gives about 106,400 cells, the nearest to the planned 120,000.
+``LOOKAHEAD_DEPTH`` is therefore 12. Synthesized at depth 12 the lane has
+18,117 cells, as predicted, and 19,423 (7,312 registers) with the deeper
+receive FIFOs of the lane boundary (see Credit loops), so the total is about
+111,850 cells with the top's figure from its first synthesis.
+
+The total stays about 8,150 cells (7%) under the plan because the lane
+came in 34% under its estimate of 26,000, since the byte crossbars and prefix
+sums map to fewer cells than were estimated. The top is more than twice its
+estimate of 16,000, mostly in the skid FIFOs (9,002 cells), the tile manager
+(9,285), the transfer unit (3,363), the lane FIFOs (3,342) and the neighbor
+bus (1,539), but no parameter of the top sizes it. No logic is added to reach
+the planned figure, because cells without a function would only cost area
+and power.
 
 Measured figures
 ----------------
 
-The figures below are filled in from the first synthesis and the first
-floorplan. They are recorded in the run record of that run, and this table
-is updated from it.
+The figures below come from the first synthesis and placement of each level
+at ``LOOKAHEAD_DEPTH`` 8, as recorded in the run records Lane placement,
+first full-size run and Top placement, first full-size run. At the top, each
+lane stood in as an abstract written from the lane's floorplan (134.352 by
+134.46 um), and synthesis counts the SRAMs at their Liberty area, which is a little under
+their outline.
 
-=====================================  ======================  ======================
-figure                                 lane                    top
-=====================================  ======================  ======================
-cells after synthesis                  see the run record      see the run record
-standard-cell area (um2)               see the run record      see the run record
-chosen ``LOOKAHEAD_DEPTH``             see the run record
-core outline (um)                      see the run record      see the run record
-starting utilization                   see the run record      see the run record
-scan chain lengths                     see the run record      see the run record
-=====================================  ======================  ======================
+=====================================  =======================  ==================================
+figure                                 lane                     top
+=====================================  =======================  ==================================
+cells after synthesis                  17,258                   34,158
+registers                              5,976                    12,075
+standard-cell area (um2)               2,930.9                  5,541.5
+macro area (um2)                       6,192 (SRAMs)            76,074.3 (lanes 72,260, SRAMs 3,814)
+chosen ``LOOKAHEAD_DEPTH``             12
+die (um)                               134.30 x 134.46          400.518 x 400.680
+core (um)                              132.14 x 132.30          396.198 x 396.360
+starting utilization                   52.9%                    51.97%
+scan chains                            4 of 1,494 flops         3 of 3,994 on ``clk``, 1 of 89 on ``ring_clk``
+setup WNS after placement, SS          +13.6 ps                 -850.1 ps
+=====================================  =======================  ==================================
+
+The top's first placement missed setup by 850 ps, almost all of it at the
+lane boundary, and led to the rules given under Lane boundary registers.
+
+The routed lane at depth 12, with the deeper write and fill FIFOs, has a die
+of 137.754 by 137.970 um and 10,772 um2 of cells and SRAMs (58% of its core).
+It meets setup by +56.4 ps at SS and hold by +10.8 ps at FF in sign-off
+timing (run record Lane routing, deeper input and fill FIFOs). The top's lane
+array and core grow with it, so the top's outline in the table holds only for
+the planned lane outline.
 
 Clocks, resets and modes
 ========================
@@ -110,12 +151,14 @@ ring side's reset in ``ring_clk``. ``lane_rst_n`` and ``lane_iso_en`` are
 brought into ``clk`` by two-flop ``asq_sync`` instances (``lane_rst_sync``
 and ``iso_sync``). Only the clamps see the raw ``lane_iso_en``.
 
-Every lane's ``rst`` pin is driven from one flop in the top,
-``lane_reset_q <= rst | lane_rst_sync | iso_sync``. The same flop output
-clears the top's lane-facing state: write credit counters, lane read-row
-FIFOs, read assembly in progress, the lane side of the transfer sequencer and
-the read command credit counters. Both ends of every lane crossing are
-therefore cleared on the same edge, and no credit is lost or counted twice.
+The top forms one lane reset, ``lane_reset_q <= rst | lane_rst_sync |
+iso_sync``. Its flop clears the top's lane-facing state: write credit
+counters, lane read-row FIFOs, read assembly in progress, the lane side of
+the transfer sequencer and the read command credit counters. Each lane's
+``rst`` pin is driven by a copy of that flop of its own, which loads the same
+value on the same edge and stands at the lane's edge. Both ends of every lane
+crossing are therefore cleared on the same edge, and no credit is lost or
+counted twice.
 A rising edge of ``lane_reset_q`` also starts the lost marking of the tile
 manager.
 
@@ -218,18 +261,49 @@ four consecutive rows at address 16 slot + row/4 of the bitmap SRAM.
 A zero byte is exactly 0x00. An FP8 negative zero (0x80) is stored as a
 value, so the queue returns every byte exactly and needs no format pin.
 
+A tile that reaches its 64th row without ``prod_last`` goes to the lanes with
+``wr_last`` on that row. It becomes error once every lane has reported
+``wr_done``, which frees its slot, and the producer port drops the rows that
+follow through ``prod_last``.
+
 Tile table and slot table
 -------------------------
 
-The tile table SRAM holds one 64-bit entry per index: state, slot, row count
-(1 to 64) and the value word count of each lane (0 to 64). A 256-bit valid
-vector in flops, cleared by ``rst``, qualifies every entry, so no clearing
-walk follows a reset. The state of the 16 slots (index, state, row count,
-word counts and a completion sequence number) is also held in flops and
-searched by index. A request for a resident tile therefore needs no SRAM
-read, and the SRAM is written once when a tile completes and once when it is
-freed. This leaves two tile-table accesses for each tile, which gives the
-rate of one tile per 4 cycles for short tiles.
+A tile in a slot (writing, resident, reading, spilling before its slot is
+freed, filling) is described only by the slot table, which is held in flops
+and searched by index. Each of its 16 entries holds the index, the state, the
+row count and the value word count of each lane. A 256-bit valid vector in
+flops, cleared by ``rst``, marks the indexes that are not free, so no clearing
+walk follows a reset.
+
+The tile table SRAM holds one 64-bit entry per index for tiles outside the
+slots:
+
+==========  ==============================================
+bits        field
+==========  ==============================================
+3:0         state: 1 spilled, 2 lost, 3 error
+10:4        row count (1 to 64)
+17:11       value words of lane 0 (0 to 64)
+24:18       value words of lane 1
+31:25       value words of lane 2
+38:32       value words of lane 3
+63:39       0
+==========  ==============================================
+
+An entry is written when a spill starts, before the spill can free the slot,
+when a tile is marked lost, and when a tile ends in error (an AXI error or an
+overflow). It is never written at completion or when the index is freed,
+because the slot table and the valid vector cover those. An entry is read
+only for a valid index that holds no slot, so a tile that is written and read
+without a spill never touches the SRAM. Short tiles are therefore bound by
+the slot table update and by the head of the request queue, which serves at
+most one request every two cycles, and run at one tile per 4 cycles.
+
+Every spill is tracked from its start to its last write response in an
+in-flight list of 8 entries, each with its tile index and a loss bit. For a
+spill whose slot has already been freed (every beat staged) the list is the
+only record besides the table entry. A ninth spill waits for a free entry.
 
 Spill regions
 -------------
@@ -248,7 +322,7 @@ Lane pipeline
 Write path
 ----------
 
-Rows arrive in the lane's 4-row write input FIFO and pass the packer stages
+Rows arrive in the lane's 8-row write input FIFO and pass the packer stages
 below at one row per cycle while the bank accepts the words.
 
 .. list-table::
@@ -285,7 +359,9 @@ Bank arbiter
 
 Each value bank takes one access per cycle. Refill reads go first, packer
 writes second and spill or fill transfers last, and the packer and transfer
-sides each have a two-word buffer.
+sides each have a two-word buffer. The bitmap SRAM serves the bitmap fetch of
+the refill first, packer bitmap writes second and transfers last, except that
+a full packer bitmap buffer goes ahead of the fetch.
 
 Refill
 ------
@@ -316,21 +392,87 @@ to the consumer port is budgeted at 7 cycles:
      - lane output register
    * - 6
      - top clamp, the read-row FIFO passing the row straight through when
-       empty, and the consumer port register, visible at the port after the
-       seventh edge
+       empty, the join of the four lanes' rows and the consumer port
+       register, visible at the port after the seventh edge
 
 The bitmap entry of a row must be read ahead of its value words, so that the
-prefix sums are ready at cycle 3.
+prefix sums are ready at cycle 3. The read row is the one lane output that
+the top does not register right after its clamp (see Lane boundary
+registers), which keeps this budget at 7 cycles. A register there would make
+it 8.
+
+Lane boundary registers
+-----------------------
+
+The first top placement showed that the lane's output budget of 350 ps
+covers only the wire, the clamp and a register's setup, and that the input
+budget of 300 ps leaves no time for logic ahead of a lane pin. The top
+therefore keeps these rules at every lane:
+
+- Every lane output is registered in the top right after its clamp, with no
+  logic between clamp and register. This covers ``wr_credit``, ``wr_done_*``,
+  ``rd_cmd_credit``, ``xfer_done``, ``sp_valid``, ``sp_data`` and
+  ``fl_credit``. The valids are then masked with a registered copy of the
+  inverted lane reset, so that unknown outputs of a lane coming out of
+  power-down never reach the always-on state.
+- The read row (``rd_row_valid``, ``rd_row_data``, ``rd_row_last``) is the
+  exception. It passes from the clamp into the read FIFO's pass-through and
+  the consumer port register, and a register right after the clamp captures
+  it at the same time for the FIFO entries, which are written a cycle later.
+  Every pointer, count and credit of the read FIFO works from that register.
+- Every lane input comes from a register of its own for that lane, placed at
+  that lane's edge with no logic between register and pin: ``wr_*``,
+  ``rd_cmd_*``, ``rd_credit``, ``xfer_cmd_*``, ``sp_credit``, ``fl_*`` and
+  the lane's ``rst``, which is one copy of ``lane_reset_q`` per lane.
+
+Three long paths of the tile manager were also cut by a register: the
+delivery select into the consumer port (about 30 levels and a select of 512
+loads), the victim's sizes, which are read into registers a cycle after the
+victim is chosen, and the head of the request queue, which is kept in
+registers so that its lookup starts from flops.
 
 Credit loops
 ------------
 
-Every signal that crosses the lane boundary starts and ends at a flop, and
-rows, commands and chunks cross with credits. A credit loop takes 3 cycles
-(the sender's flop, the receiver's FIFO and the registered credit), so each
-receiver has a FIFO of 4 entries: the lane's write input FIFO and fill FIFO,
-and the top's read-row FIFO and spill FIFO of each lane. Every sender starts
-with 4 credits after reset.
+Rows, commands and chunks cross the lane boundary with credits. With the
+boundary registers, a row or chunk credit loop takes 5 cycles from the cycle
+in which a credit is spent to the first cycle in which it can be spent again,
+so 5 credits keep one transfer per cycle. The lane's FIFOs have a power-of-two
+depth, so they hold 8 entries, and their senders start with 8 credits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 12 46 20
+
+   * - crossing
+     - sender
+     - receiver
+     - credits after reset
+   * - write rows
+     - top
+     - lane write input FIFO, 8 rows
+     - 8 per lane
+   * - read commands
+     - top
+     - lane read command FIFO, 4 entries
+     - 4 per lane
+   * - read rows
+     - lane
+     - top read FIFO of the lane, 5 rows
+     - 5
+   * - spill chunks
+     - lane
+     - top spill FIFO of the lane, 5 chunks
+     - 5
+   * - fill chunks
+     - top
+     - lane fill FIFO, 8 chunks
+     - 8 per lane
+
+Read commands need no more than 4 credits, because the head of the queue
+sends at most one command every two cycles. Each counter and FIFO is cleared
+by the lane reset of its own side, so both ends of a crossing restart
+together.
 
 Top
 ===
@@ -346,12 +488,15 @@ Top
        state (tile in progress, index, row count, dropping), and the write
        distribution to the four lanes with their write credits
    * - tile manager
-     - tile table, slot table, slot allocator, victim choice, spill and fill
-       sequencing, the request queue of 14 entries, and lost marking
+     - tile table, slot table, valid vector, slot allocator, victim choice,
+       spill and fill sequencing with the in-flight list, the request queue
+       (one ring of 16 entries for waiting requests and those in delivery,
+       at most 14 open), and lost marking
    * - transfer unit and AXI master
-     - the two staging SRAMs as a ping-pong pair, the lane spill and fill
-       FIFOs, AW, W, B, AR and R handling with up to four writes and four
-       reads outstanding
+     - eight staging buffers of 16 beats in the two staging SRAMs, the lane
+       spill and fill FIFOs, AW, W, B, AR and R handling with up to four
+       writes and four reads outstanding, each tagged with its tile index
+       and a loss bit
    * - read assembly and consumer port
      - the four lanes' read-row FIFOs, the row assembly, the error row, and
        the consumer port register with ``cons_ready`` loading only local
@@ -370,37 +515,157 @@ Victim choice and fills
 
 When fewer than ``LOW_WATER`` slots are free, the tile manager spills one
 victim at a time: the resident, completed tile that has no queued request
-and is not being read, with the latest completion sequence number. A tile
-that is requested or in the read-ahead is never a victim, so a filled tile
-is not spilled again before it is read, and the victim is the tile that is
-needed last when tiles are consumed in write order. With the request queue
-limited to 14, at most 14 slots hold tiles that cannot be spilled (13
-requested tiles and the one being written), so a victim always exists while
-the producer waits for a slot.
+and is not being read, and that completed last. A tile that is requested or
+in the read-ahead is never a victim, so a filled tile is not spilled again
+before it is read, and the victim is the tile that is needed last when tiles
+are consumed in write order. The completion order is kept as a 16 by 16
+matrix of flops, one bit for each pair of slots, so it never wraps. When two
+slots complete in the same cycle, the lower slot counts as the newer one.
 
-Fills for queued requests start as soon as a slot is free, in queue order.
-Spill and fill take turns a tile at a time when both wait, and a fill never
-starts before every write response of that tile's spill has returned.
+The victim is chosen into a register one cycle ahead of the spill start. The
+spill start checks that slot again (still resident and unrequested) and
+compares its index with the request taken in the previous cycle, so that a
+tile whose request was accepted in between is not spilled. A request counts
+as queued from the cycle after its transfer. A spill that starts in the
+cycle of the request's transfer goes ahead, and the request then waits for
+the spill and the fill.
+
+With the request queue limited to 14, at most 14 slots hold tiles that cannot
+be spilled (13 requested tiles and the one being written), so a victim always
+exists while the producer waits for a slot. This holds only while the queue
+is no deeper than the number of slots. A deeper queue lets a head request for
+an unwritten tile, with requests for every resident tile behind it, leave no
+victim and no free slot, so any change of either number must keep the queue
+depth at or below the slot count.
+
+Fills for queued requests start as soon as a slot is free, in queue order. A
+fill scan walks the queue and takes the first request whose tile is spilled,
+when the sequencer is idle and any slot is free, and it may take the last
+free slot. A free slot goes to a ready fill before the producer. Spill and
+fill take turns a tile at a time when both wait.
+
+Spill and fill sequencing
+-------------------------
+
+The tile manager sends every lane the same word count, the tile's largest,
+so that every beat has a chunk from each lane. Chunks beyond a lane's own
+words go to memory as 0, and a fill writes them back. A spill then proceeds
+as follows:
+
+#. The spill start sets the slot to spilling, enters the tile in the
+   in-flight list and writes its table entry as spilled.
+#. The lanes send their chunks. When every beat is staged, the lanes report
+   ``xfer_done`` and the slot is freed.
+#. The tile is spilled only when both ``xfer_done`` and the last write
+   response have arrived, in either order.
+
+A write error response counts in ``AXI_ERRORS`` at once but does not end the
+spill. The tile stays spilling until every write response of that spill has
+returned and ``xfer_done`` was taken, and then becomes error. A request for
+it waits until then and gets the error row.
+
+A fill never starts before every write response of that tile's spill has
+returned, and its reads wait until no spill data remains in staging. A read
+error response does not free the slot, because the lanes' fill cannot be
+cancelled and keeps writing its slot. The remaining bursts of the fill are
+still read, every beat goes to the lanes (its data is then don't-care), and
+the slot is freed and the tile marked error at the fill's ``xfer_done``. No
+new transfer command goes to a lane before its ``xfer_done`` for the
+previous one.
+
+Every outstanding burst carries its tile index and a loss bit, which is set
+on every burst outstanding when ``lane_reset_q`` rises. Responses come back
+in order, because every ID is 0. A write response counts for its tile only
+while that tile is spilling. A response whose burst has the loss bit changes
+no tile state, and the read data of such a burst is dropped.
 
 Staging
 -------
 
-The two staging SRAMs of 64 entries of 256 bits are single-port, so they
-work as a ping-pong pair: the lanes fill one while the other is read to W,
-and the fill direction works the same way from R. One beat per cycle moves in
-each direction of a transfer. An AW is issued only when every beat of its
-burst is staged, so W never waits on a lane, and an AR only when staging
-space for its beats is reserved.
+The two staging SRAMs of 64 entries of 256 bits are single-port and together
+hold eight buffers of 16 beats, one burst each. Beat k of buffer b is in SRAM
+k[0] at entry {b, k[3:1]}, so consecutive beats alternate between the SRAMs.
+Each SRAM takes one access per cycle in the order R, W, fill beats to the
+lanes, spill beats from the lanes. R is therefore never held back, the W
+beats of a burst go out back to back, and a stream that yields one cycle to
+the other then runs on the opposite SRAM, so both directions keep one beat
+per cycle.
+
+An AW is issued only when every beat of its burst is staged, so W never waits
+on a lane, and an AR only when staging space for its beats is reserved. At
+most one AW and one AR are issued every other cycle, so that ``axi_awready``
+and ``axi_arready`` load only the valid flop and the pointers. An address
+that waits for its ready counts as outstanding.
 
 Lost marking
 ------------
 
-On a rising edge of ``lane_reset_q``, the tile manager walks the 16 slots,
-one a cycle, and marks every tile that holds one lost in the tile table. The
-ports stay closed during the walk, and until every AXI response outstanding
-at the loss has returned, so that no response from before the loss is taken
-for a new tile with the same index. Issued write bursts complete from the
-staging buffer, which the lane reset does not clear.
+On a rising edge of ``lane_reset_q``, the tile manager walks the 16 slots, one
+a cycle, and writes the tile of every busy slot as lost into the tile table,
+except a tile that is being read. A read in delivery is not marked. Its queue
+entry is turned into an error row instead, so the rows already taken stay
+correct and one error row ends the tile, and its slot is freed when that row
+is taken.
+
+Every spill in flight is lost as well, including one whose slot was already
+freed because every beat was staged. Such a spill is marked in the in-flight
+list at once, its table entry is rewritten as lost, one a cycle after the
+walk, before the ports open again, and its late write responses change no
+state. Staged bursts without an AW are dropped, and a write burst whose AW is
+already valid completes from the staging buffer, which the lane reset does
+not clear. ``LOST_TILES`` counts the marked slots, the cut deliveries and the
+spills whose slot was already free.
+
+The ports stay closed during the walk, and until every AXI response
+outstanding at the loss has returned, so that no response from before the
+loss is taken for a new tile with the same index. Error rows for lost and
+error tiles are still served while the lanes are in reset or isolated,
+except during the 16 marking cycles.
+
+Pipeline hazards
+----------------
+
+The tile manager is pipelined, and the protocol models found five places
+where a change of a tile in the same or the next cycle breaks the plain
+reading. They are decisions 9 to 13 of the chapter Protocol models, called P1
+to P5 here, and the RTL handles them as follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 42 50
+
+   * - rule
+     - hazard
+     - design
+   * - P1
+     - the victim register is one cycle old at the spill start, and a
+       request for the victim may have been accepted in between
+     - the spill start checks the slot and the request register again (see
+       Victim choice and fills)
+   * - P2
+     - a lookup in flight while its tile changes state keeps a stale class
+     - no class is kept. The head compares its index with the slot table in
+       flops in one cycle and decides in the next from the current slot
+       state, and it goes back to the lookup after every decision. A table
+       read is abandoned when its index is freed or the marking runs, and
+       the table holds only states outside the slots, which change only
+       when the index is freed, a fill takes it or a failed spill ends.
+   * - P3
+     - a completion write to the tile table lands after the loss mark and
+       makes a lost tile look resident
+     - the table is never written at completion. A pending spill record is
+       dropped at the loss, because that spill is lost and its entry is
+       written as lost anyway.
+   * - P4
+     - a read started as the lane reset rises delivers a row of a reset lane
+     - the read assembly and the lane read commands are cleared by
+       ``lane_reset_q``, no read starts while it is high, and the request
+       gets the error row
+   * - P5
+     - with a short ``lane_reset_q`` pulse the lanes run again before every
+       slot is marked
+     - no read, spill or fill starts while the ports are closed, which
+       includes the 16 marking cycles
 
 Power domains
 =============
@@ -497,6 +762,27 @@ distribution, and a south band the clamps and the consumer output stage. The
 horizontal channel between the lane rows carries the write rows of the
 southern lanes and the read rows of the northern lanes, with their flops and
 clamps at the lane edges.
+
+The first top floorplan, built around the planned lane outline of 134.352 by
+134.46 um, has these parts. The core of 396.198 by 396.360 um comes from the
+first synthesis (5,541.5 um2 of cells and 76,074.3 um2 of macros over 0.52),
+rounded up to whole rows and sites, and sits in a die of 400.518 by
+400.680 um. The lane array and the west band are fixed, and the rest of the
+core goes to the other bands.
+
+==========================  ==============================================================
+part                        size (um)
+==========================  ==============================================================
+lane array                  279.504 x 279.180
+channel between columns     10.800
+channel between rows        10.260, with the lane corners on the 2.16 um M4 grid
+west band                   70.224, the three SRAMs mirrored and flush with the core edge,
+                            pins facing east, with the AXI master, transfer unit and tile
+                            manager
+east band                   46.470, ring node and east neighbor stage
+north band                  58.860, of which the outer 20.25 carry the neighbor bus
+south band                  58.320, read FIFOs and consumer port
+==========================  ==============================================================
 
 The neighbor bus runs in an outer band and never in a 12-um channel, because
 its 513 wires need about 20 um of M4 and M6 tracks (513 of about 728). Its
@@ -612,31 +898,35 @@ Throughput). They follow from the design as below.
 Sparse rows, with at most 8 nonzero bytes in each lane's share of a row, need
 at most half a value word per row in each direction, so the banks and the
 32-byte windows keep one row per cycle. The look-ahead depth of at least 7
-covers the refill credit loop, and the 4-entry FIFOs cover the 3-cycle credit
-loops of the crossings. Dense rows need a full value word per row each way,
-two accesses per row on four single-port banks. The promised rate of one row
-per two cycles leaves margin for bank collisions and the refill's priority.
+covers the refill credit loop, and the receive buffers of 5 and 8 entries
+cover the 5-cycle credit loops of the crossings. Dense rows need a full value
+word per row each way, two accesses per row on four single-port banks. The
+promised rate of one row per two cycles leaves margin for bank collisions and
+the refill's priority.
 
-Tiles shorter than 4 rows are limited by the two tile-table accesses and the
-slot-table update of each tile, and by the refill window's restart at each
-tile, so they run at one tile per 4 cycles.
+Tiles shorter than 4 rows are limited by the slot-table update of each tile,
+by the head of the queue, which serves at most one request every two cycles,
+and by the refill window's restart at each tile, so they run at one tile per
+4 cycles.
 
-A request for a resident tile reaches the consumer port within 16 cycles:
+A request for a resident tile reaches the consumer port within 16 cycles. The
+steps below were seen in simulation of the order run, in the cycle given:
 
 =========  ==========================================================
 cycle      step
 =========  ==========================================================
 0          request transfer at the port
-1          request register
-2          slot table search by index
-3          read command register in the top
+1          request register, and the slot table compared by index
+2          head decision and serve
+3          read command register of each lane
 4          lane read command FIFO
-5          refill issue, cycle 0 of the 7-cycle budget
-12         first row at ``cons_valid``
+5 to 7     bitmap entry read ahead of the value words
+8          refill issue, cycle 0 of the 7-cycle budget
+15         first row at ``cons_valid``
 =========  ==========================================================
 
-The 4 remaining cycles are margin for the bitmap read ahead of the first
-value word.
+One cycle is left. A register added anywhere on this path, such as one behind
+the read-row clamps, uses it up.
 
 While tiles spill, every new tile needs a victim's spill, and a tile of R rows
 whose lanes used W0 to W3 value words needs B = 2 max(Wi) + ceil(R/4) W beats
@@ -667,44 +957,98 @@ Testbench runs
    * - workload
      - Sustained sparse and dense traffic both ways at full offered rate. It
        measures ``bench_sparse_rows_per_cycle`` and
-       ``bench_dense_rows_per_cycle``, asserts the 7-cycle refill latency, and
-       writes the activity for power from dense traffic both ways with spills
-       and a toggling neighbor bus.
+       ``bench_dense_rows_per_cycle``, and writes the activity for power from
+       dense traffic both ways with spills and a toggling neighbor bus.
    * - resets
      - Each reset alone and together, at its minimum length, in mid-traffic,
-       from a random start state and in each cycle of a ring handshake, with
-       an access in the first cycle after each ends. Credit counts are
-       checked after recovery. A request for a lane-held tile is made in each
-       of the first 20 cycles after a lane reset, and a lane reset falls in
-       mid-tile at both ports.
+       from scrambled inputs and in each cycle of a ring register access,
+       with the rate checked after recovery.
    * - lanes_off
      - The power-down and power-up sequences with bursts outstanding both
-       ways and a slow AXI responder. Spilled tiles are served after
-       power-up and lost tiles are answered with error rows, while the
-       neighbor bus and the ring are checked throughout.
+       ways and a slow AXI responder, and after a drain. Spilled tiles are
+       served after power-up and lost tiles are answered with error rows,
+       while the neighbor bus and the ring are checked throughout.
    * - spill
      - More tiles than slots, consumed in write order. No requested tile may
        be spilled, and the W and R beat rates, the AXI-bound producer rate,
        every burst and every region image are checked.
    * - short_tiles
-     - Tiles of 1, 2, 3 and 4 rows at full offered rate, and requests for
-       tiles that are still being written.
+     - Tiles of 1, 2, 3 and 4 rows at full offered rate, and a lost tile and
+       a new one requested in each of the first 20 cycles after a lane reset.
    * - bytes
      - Rows with 0x80 and 0xFF bytes, all-zero rows and dense rows, compared
-       bit for bit.
+       bit for bit, with offers withdrawn and changed before they are taken,
+       tiles of 65 and 130 rows with no ``prod_last`` on row 64, and the same
+       patterns through the system cache.
    * - axi_errors
-     - SLVERR, DECERR and nonzero IDs on spills and fills, the
-       ``AXI_ERRORS`` count, and responses outstanding across a lane reset.
+     - SLVERR, DECERR, EXOKAY and nonzero IDs on spills and fills, and the
+       ``AXI_ERRORS`` count.
    * - ring
      - Every register, forwarding of other nodes' packets and of responses
-       with gaps, unknown addresses, counter clearing and the 40-cycle bound.
+       with gaps, unknown addresses, counter clearing, ``CONTROL.enable`` and
+       drain, ``LOW_WATER`` above 16 and the 40-cycle bound.
    * - iso_phase
      - ``lane_iso_en`` raised and lowered at each phase of a ``clk`` cycle
-       within the sequences.
+       within the sequences, and short pulses of it alone.
    * - order
-     - A request before the write, a rewrite before the read, two requests
-       for one index, the 14-request limit, the order of error rows, and
-       tiles of 65 and 130 rows with no ``prod_last`` on row 64.
+     - A request before the write, a rewrite before the read, requests served
+       in order, the 14-request limit, the first-row latency of resident
+       tiles, requests during the write and during a spill, two requests for
+       one index, a spill error and a fill error with held responses, and
+       write responses in the cycle after the last beat.
+
+The testbench also relies on two properties of the AXI master and checks
+them in every run. The W beats of a burst follow one another without a gap
+once its AW is issued, because the whole burst is staged, and R is never held
+back after an AR, because its staging space is reserved.
+
+Protocol model counterexamples
+------------------------------
+
+Each counterexample of the protocol models (chapter Protocol models, section
+Counterexamples, under the names given here) is a case for the testbench.
+Only the first three are in it so far.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 40
+
+   * - case
+     - what it breaks
+     - testbench
+   * - CE-1, spill error
+     - a write error ends the spill at once, and the index is rewritten while
+       the old spill's second response is outstanding
+     - order, spill error with a held response, then the rewrite and a
+       second spill
+   * - CE-2, fill error
+     - a read error frees the slot while the fill still writes it
+     - order, fill error with held beats while 16 one-row tiles are written
+   * - CE-3, early response
+     - the last write response arrives before the lanes' ``xfer_done``
+     - order, write responses in the cycle after the last beat, with 20
+       one-row and 20 four-row tiles and then a drain of 16 tiles
+   * - CE-4, low-water mark 0
+     - ``LOW_WATER`` 0 deadlocks
+     - not in the testbench (see Known limitations)
+   * - CE-5, deep queue
+     - a queue deeper than the slots leaves no victim and no free slot
+     - not in the testbench. The 14-request limit in the order run uses
+       unwritten tiles only, not 13 requests for resident tiles behind one
+       for an unwritten tile.
+   * - CE-P1, victim register
+     - the victim register against a request accepted in between
+     - not in the testbench. The spill run fails a spill of a tile requested
+       more than 64 cycles earlier, which does not reach this case.
+   * - CE-P2, lookup in flight
+     - a lookup in flight when the lane reset rises
+     - not in the testbench
+   * - CE-P3, buffered write
+     - a completion write buffered behind the loss mark
+     - not in the testbench
+   * - CE-P4, read at reset
+     - a read started as the lane reset rises
+     - not in the testbench
 
 Mutants and coverage
 --------------------
@@ -741,3 +1085,36 @@ Own scripts
        in CI
    * - SLVT share
      - SLVT cells at most 28% of the cells of each level
+
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - case
+     - consequence
+   * - ``LOW_WATER`` 0 is used as written
+     - Nothing spills except under drain, while the protocol models ask for
+       a low-water mark of at least 1 (decision 7). The queue deadlocks once
+       no slot is free and the request at the head waits for a tile that
+       holds no slot, so the system must not use 0 (interface reference,
+       section Registers). The testbench has no case for it.
+   * - every spill in flight is lost at a lane reset
+     - A spill whose beats were all staged is lost too, so its tile gets an
+       error row where it could have been filled after the lanes return. The
+       message model passes with this reading (decision 5), but the pipeline
+       model marks only the slots and so checks the other one.
+   * - the tile manager is not organized as the pipeline model
+     - The RTL has no completion writes, no table write buffer and no class
+       per request, so it meets P2 and P3 by construction (see Pipeline
+       hazards) rather than by the mechanism that the model checked. With
+       CE-4, CE-5 and CE-P1 to CE-P4 not yet in the testbench (see Protocol
+       model counterexamples), these cases rest on that argument.
+   * - read rows are not registered behind the clamps
+     - The top's share of these paths holds the clamp, the read FIFO's
+       pass-through, the join of the four lanes and the load of the consumer
+       port register, more than the wire, clamp and setup that the 350 ps
+       output budget was set for. The top has not yet been placed with this
+       RTL, so these paths are not yet timed.
