@@ -47,3 +47,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and stitched after the floorplan, so the chains exist only in the layout"
+
+[[allow]]
+what = "unread_input"
+names = ["rd_cmd_rows[6]"]
+reason = "a read command carries 1 to 64 rows, so the port needs seven bits, but the lane counts to the last row index (rows - 1), whose six bits do not depend on bit 6"
