@@ -8,7 +8,7 @@ JOBS ?= 4
 include tools/tools.mk
 include flow/lane.mk
 -include flow/top.mk
--include model/murphi/model.mk
+include model/murphi/model.mk
 
 .PHONY: help ci check-lock bench-top bench-lane early-lane early-top model-test floorplan-check slvt signoff
 
