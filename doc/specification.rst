@@ -1007,7 +1007,7 @@ Protocol model counterexamples
 
 Each counterexample of the protocol models (chapter Protocol models, section
 Counterexamples, under the names given here) is a case for the testbench.
-Only the first three are in it so far.
+Each is a directed case in the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1030,25 +1030,31 @@ Only the first three are in it so far.
        one-row and 20 four-row tiles and then a drain of 16 tiles
    * - CE-4, low-water mark 0
      - ``LOW_WATER`` 0 deadlocks
-     - not in the testbench (see Known limitations)
+     - order, low-water mark of one: 16 one-row tiles at ``LOW_WATER`` 1 leave
+       one free slot after exactly one spill, and a request for a tile written
+       afterwards is answered. ``LOW_WATER`` 0 itself is forbidden, so only
+       the recovery after writing 1 is checked.
    * - CE-5, deep queue
      - a queue deeper than the slots leaves no victim and no free slot
-     - not in the testbench. The 14-request limit in the order run uses
-       unwritten tiles only, not 13 requests for resident tiles behind one
-       for an unwritten tile.
+     - order, deep queue: a request for an unwritten tile and 13 requests for
+       resident tiles, with 14 queued and 2 free slots in ``STATUS``
    * - CE-P1, victim register
      - the victim register against a request accepted in between
-     - not in the testbench. The spill run fails a spill of a tile requested
-       more than 64 cycles earlier, which does not reach this case.
+     - order, victim register: at ``LOW_WATER`` 16 a request follows the row
+       by 0 to 32 cycles. The ports cannot show on which side of the request
+       the spill began, so the rule itself rests on the model.
    * - CE-P2, lookup in flight
      - a lookup in flight when the lane reset rises
-     - not in the testbench
+     - resets, lookup in flight: a tile and its request in one cycle, with a
+       lane reset from 4 cycles before to 20 cycles after the request
    * - CE-P3, buffered write
      - a completion write buffered behind the loss mark
-     - not in the testbench
+     - resets, buffered write: a lane reset 0 to 16 cycles after a one-row
+       tile's row, then the request and a rewrite
    * - CE-P4, read at reset
      - a read started as the lane reset rises
-     - not in the testbench
+     - resets, read at reset: an 8-row resident tile with a lane reset 0 to
+       14 cycles after its request
 
 Mutants and coverage
 --------------------
@@ -1100,7 +1106,7 @@ Known limitations
        a low-water mark of at least 1 (decision 7). The queue deadlocks once
        no slot is free and the request at the head waits for a tile that
        holds no slot, so the system must not use 0 (interface reference,
-       section Registers). The testbench has no case for it.
+       section Registers). The testbench checks only the recovery after writing 1.
    * - every spill in flight is lost at a lane reset
      - A spill whose beats were all staged is lost too, so its tile gets an
        error row where it could have been filled after the lanes return. The
@@ -1109,9 +1115,9 @@ Known limitations
    * - the tile manager is not organized as the pipeline model
      - The RTL has no completion writes, no table write buffer and no class
        per request, so it meets P2 and P3 by construction (see Pipeline
-       hazards) rather than by the mechanism that the model checked. With
-       CE-4, CE-5 and CE-P1 to CE-P4 not yet in the testbench (see Protocol
-       model counterexamples), these cases rest on that argument.
+       hazards) rather than by the mechanism that the model checked. The
+       testbench cases of Protocol model counterexamples exercise them at
+       the ports only.
    * - read rows are not registered behind the clamps
      - The top's share of these paths holds the clamp, the read FIFO's
        pass-through, the join of the four lanes and the load of the consumer
