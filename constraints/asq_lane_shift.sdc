@@ -3,8 +3,9 @@ create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
-# every scan flop shifts in this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, which times both the shift and the capture path of every scan flop.
+# Held at 1, it leaves only the conditional fall arc of each ICG to the timer, and every register behind a
+# clock gate would lose its clock.
 
 # tester budgets
 set input_budget 3000

@@ -24,3 +24,11 @@ set ring_budget 3200
 set test_budget 500
 
 source [file join [file dirname [info script]] asq_top_ports.sdc]
+
+# The lane chains run from scan_in[15:0] to scan_out[15:0] across the west band, and for lanes 2
+# and 3 across the western lane column too, so their wires take more than the test budget leaves.
+# The ports and the scan input of each chain's first flop carry data only while scan_en is 1, and
+# this mode holds it at 0, so setup on these paths is false here. Hold stays timed, and shift times
+# them at the shift clock.
+set_false_path -setup -from [get_ports $lane_scan_in]
+set_false_path -setup -to [get_ports $lane_scan_out]

@@ -49,22 +49,41 @@ set_output_delay {*}$core -max $neighbor_budget $outputs
 set_output_delay {*}$core -min 0 $outputs
 
 # configuration ring, east edge
-set inputs [get_ports {ring_in_valid ring_in_data[*]}]
+# ring_node_id is a strap, held constant, and is timed with the ring inputs
+set inputs [get_ports {ring_in_valid ring_in_data[*] ring_node_id[*]}]
 set outputs [get_ports {ring_out_valid ring_out_data[*]}]
 set_input_delay {*}$ring -max $ring_budget $inputs
 set_input_delay {*}$ring -min 0 $inputs
 set_output_delay {*}$ring -max $ring_budget $outputs
 set_output_delay {*}$ring -min 0 $outputs
 
-# scan ports, west edge
-set_input_delay {*}$core -max $test_budget [get_ports {scan_in[*]}]
-set_input_delay {*}$core -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core -max $test_budget [get_ports {scan_out[*]}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out[*]}]
+# scan, west edge
+# ports 0 to 15 carry the lane chains, 16 to 18 the top's chains on clk and 19 the ring_clk chain
+set lane_scan_in {}
+set lane_scan_out {}
+for {set port 0} {$port < 16} {incr port} {
+    lappend lane_scan_in "scan_in\[$port\]"
+    lappend lane_scan_out "scan_out\[$port\]"
+}
+set inputs [get_ports [concat scan_en $lane_scan_in {scan_in[16] scan_in[17] scan_in[18]}]]
+set outputs [get_ports [concat $lane_scan_out {scan_out[16] scan_out[17] scan_out[18]}]]
+set_input_delay {*}$core -max $test_budget $inputs
+set_input_delay {*}$core -min 0 $inputs
+set_output_delay {*}$core -max $test_budget $outputs
+set_output_delay {*}$core -min 0 $outputs
+set_input_delay {*}$ring -max $test_budget [get_ports {scan_in[19]}]
+set_input_delay {*}$ring -min 0 [get_ports {scan_in[19]}]
+set_output_delay {*}$ring -max $test_budget [get_ports {scan_out[19]}]
+set_output_delay {*}$ring -min 0 [get_ports {scan_out[19]}]
 
 # asynchronous inputs and crossings, bounded by one cycle of the capturing clock
 set core_bound [get_property [get_clocks clk] period]
 set ring_bound [get_property [get_clocks ring_clk] period]
+
+# The zero input delays give each asynchronous pin its capturing clock, which check_setup asks for.
+# The maximum delays below replace the timing that the delays would start.
+set_input_delay {*}$core 0 [get_ports {rst_n lane_rst_n lane_iso_en}]
+set_input_delay {*}$ring 0 [get_ports ring_rst_n]
 
 # rst_n is asserted asynchronously and released through the reset synchronizer
 set_max_delay -ignore_clock_latency $core_bound -from [get_ports rst_n]
@@ -82,10 +101,6 @@ set_false_path -hold -from [get_ports lane_iso_en]
 set_max_delay -ignore_clock_latency $ring_bound -from [get_ports ring_rst_n]
 # no hold check on the asynchronous ring reset
 set_false_path -hold -from [get_ports ring_rst_n]
-# ring_node_id is static while the ring runs
-set_max_delay -ignore_clock_latency $ring_bound -from [get_ports {ring_node_id[*]}]
-# no hold check on the static node number
-set_false_path -hold -from [get_ports {ring_node_id[*]}]
 
 # The ring request crosses into clk through a two-flop synchronizer, and the command that
 # it qualifies is held until the acknowledge, so both are bounded by one core cycle.

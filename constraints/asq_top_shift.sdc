@@ -6,8 +6,10 @@ create_clock -name ring_clk -period 10000 [get_ports ring_clk]
 set_clock_uncertainty -setup 30 [get_clocks ring_clk]
 set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
-# every scan flop shifts in this mode
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode, which times both the shift and the capture path of every scan flop.
+# Held at 1, it leaves only the conditional fall arc of each ICG to the timer, and every register behind a
+# clock gate would lose its clock.
+
 # the reset synchronizers are bypassed during shift
 set_case_analysis 1 [get_ports test_mode]
 

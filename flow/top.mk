@@ -53,7 +53,7 @@ $(TOP_FLOORPLAN_DEF): $(TOP)/floorplan.stamp $(TOP_SYNTH_NETLIST) $(LANE_LEF) $(
 	$(call layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
 
 $(TOP)/place.stamp: top-always
-	$(call top_stamp,$(TOP_FLOORPLAN_DEF) flow/top/read.tcl flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl flow/top/report.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED))
+	$(call top_stamp,$(TOP_FLOORPLAN_DEF) flow/top/read.tcl flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl flow/top/report.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED) SETUP_MARGIN=$(SETUP_MARGIN))
 
 $(TOP_PLACED_DEF): $(TOP)/place.stamp $(TOP_FLOORPLAN_DEF)
 	$(call layout,flow/top/place.tcl,$(TOP)/place.log)

@@ -7,3 +7,5 @@ lane_cts_01,lane,cts,26.2,0,3.6,,,10375,e632dd7
 lane_route_01,lane,route,94.2,0,10.5,0,0,10443,e632dd7
 lane_route_02,lane,route,46.9,0,11.6,0,0,10477,e632dd7
 lane_route_03,lane,route,48.0,0,11.3,0,0,10772,8aa97e4
+top_place_03a,top,place,42.7,0,-5.7,1245,,88390,1076a28
+top_place_03b,top,place,29.7,0,-5.8,1025,,88486,1076a28

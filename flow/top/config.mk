@@ -36,8 +36,11 @@ export STUB_PITCH = 12.5
 export STUB_WIDTH = 0.544
 
 # placement
-export PLACE_DENSITY ?= 0.55
-export PNR_SEED ?= 1
+export PLACE_DENSITY = 0.62
+export PNR_SEED = 3
+
+# setup repair at placement, in ps
+export SETUP_MARGIN = 10
 
 # routing
 export MIN_ROUTING_LAYER = M2

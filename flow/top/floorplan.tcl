@@ -54,12 +54,12 @@ proc grid_up {value pitch} { return [expr {ceil($value / $pitch - 1e-6) * $pitch
 proc grid_down {value pitch} { return [expr {floor($value / $pitch + 1e-6) * $pitch}] }
 
 # a macro's pins sit on its own routing tracks, so its corner goes on a multiple of the track
-# pitch: 0.048 um across (M5) and 2.16 um up (M4, and a whole number of rows); the channel
-# between the lane rows is therefore a little under the one between the columns
+# pitch: 0.048 um across (M5) and 2.16 um up (M4, and a whole number of rows); both channels
+# round up, so that neither is under LANE_CHANNEL
 set lane_width [um [[[lindex $lanes 0] getMaster] getWidth]]
 set lane_height [um [[[lindex $lanes 0] getMaster] getHeight]]
 set column_step [grid_up [expr {$lane_width + $env(LANE_CHANNEL)}] 0.048]
-set row_step [grid_down [expr {$lane_height + $env(LANE_CHANNEL)}] 2.16]
+set row_step [grid_up [expr {$lane_height + $env(LANE_CHANNEL)}] 2.16]
 set array_width [expr {$column_step + $lane_width}]
 set array_height [expr {$row_step + $lane_height}]
 set side [expr {sqrt(($cell_area + $macro_area) / ($env(CORE_UTILIZATION) / 100.0))}]
@@ -183,7 +183,7 @@ proc fence {block name box registers} {
     odb::dbBox_create $region {*}[lmap value $box { dbu $value }]
     set group [odb::dbGroup_create $region $name]
     foreach inst $registers { $group addInst $inst }
-    puts [format "%-24s %4d registers in %s um" $name [llength $registers] [join [lmap value $box { format %.2f $value }] " "]]
+    puts [format "%-24s %4d cells in %s um" $name [llength $registers] [join [lmap value $box { format %.2f $value }] " "]]
 }
 
 # neighbor bus stages in the outer strip of the north band, one at each end
@@ -204,20 +204,23 @@ foreach {name pattern box} [list \
     fence $block $name $box $registers
 }
 
-# registers that drive lane inputs, in front of the lane edge that they serve
-# the lane input budget (300 ps of the period) leaves no time for a wire across a lane, while the logic
-# ahead of these registers has the whole cycle; a register that serves several lanes or edges is left free,
-# and so are the registers behind lane outputs, because the read and spill FIFOs there feed wide logic
-set depth_up [expr {min($env(LANE_INTERFACE_DEPTH), $row_step - $lane_height)}]
+# registers that drive lane inputs, and the lane output clamps with the registers right behind them, in
+# front of the lane edge that they serve
+# the lane budgets (300 ps in, 350 ps out) leave no time for a wire across a lane, while the logic on
+# the far side of these registers has the whole cycle; a register that serves several lanes or edges is
+# left free, and so is a lane output that reaches more than one register, such as a FIFO's entries
+# the channel between the lane rows holds the south strip of one lane and the north strip of the other
+set depth_up [expr {min($env(LANE_INTERFACE_DEPTH), ($row_step - $lane_height) / 2.0)}]
 set depth_across [expr {min($env(LANE_INTERFACE_DEPTH), $column_step - $lane_width)}]
 set owners {}
 set strip_names {}
+set row_registers {}
 foreach inst $lanes {
     set box [$inst getBBox]
     lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] { um $value }] left bottom right top_edge
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net eq "NULL" || ![$iterm isInputSignal] || [$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [[$iterm getMTerm] getName] eq "clk"} continue
         set pin [$iterm getBBox]
         if {[um [$pin yMax]] >= $top_edge - 0.001} {
             set edge north
@@ -231,8 +234,21 @@ foreach inst $lanes {
         }
         set strip [lmap value $strip { format %.3f $value }]
         if {![dict exists $strip_names $strip]} { dict set strip_names $strip [$inst getName]_$edge }
-        foreach register [net_registers $net 0] {
+        # the clamp goes with its pin, or the read rows' second load pulls it to the end of the channel
+        if {[$iterm isOutputSignal]} {
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [string match *u_clamp* [[$load getInst] getName]]} {
+                    dict lappend owners [$load getInst] $strip
+                }
+            }
+        }
+        set registers [net_registers $net [$iterm isOutputSignal]]
+        if {[$iterm isOutputSignal] && [llength $registers] != 1} continue
+        foreach register $registers {
             dict lappend owners $register $strip
+        }
+        if {[$iterm isOutputSignal] && $edge eq "south"} {
+            dict lappend row_registers [format %.3f $left] {*}$registers
         }
     }
 }
@@ -242,6 +258,20 @@ dict for {register boxes} $owners {
 }
 dict for {box registers} $strips {
     fence $block [dict get $strip_names $box] $box [lsort -unique $registers]
+}
+
+# the registers one stage behind the read rows (the read FIFOs) in the south band below their lane column
+# left free, the placer puts the northern lanes' FIFOs beside the mouths of the channel between the lane
+# rows, and their rows then leave that channel along its length, for which it has too few horizontal tracks
+dict for {column registers} $row_registers {
+    set fifo {}
+    foreach register [lsort -unique $registers] {
+        foreach next [net_registers [[$register findITerm QN] getNet] 1] {
+            if {[$next getGroup] eq "NULL"} { lappend fifo $next }
+        }
+    }
+    set box [list $column [expr {$core_bottom + 2.0}] [expr {$column + $lane_width}] [expr {$array_bottom - $depth_up}]]
+    fence $block read_rows_[expr {$column < $array_left + $lane_width ? "west" : "east"}] $box [lsort -unique $fifo]
 }
 
 # rows end a halo away from every macro, which keeps cells off the SRAM and lane pins

@@ -31,6 +31,12 @@ foreach inst [$block getInsts] {
 # slew, capacitance and fanout repair, then legal places
 repair_design
 detailed_placement
+estimate_parasitics -placement
+
+# setup repair on the placed wires, so that the long nets to the lanes and ports are buffered for delay
+# rather than for slew alone
+repair_timing -setup -setup_margin $env(SETUP_MARGIN)
+detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 

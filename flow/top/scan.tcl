@@ -77,6 +77,28 @@ proc stitch_chain {block port registers} {
     puts "scan chain $port: [llength $registers] registers"
 }
 
+# registers of one chain in a snake over an even number of strips, so that it starts and ends at the
+# west edge beside the scan ports
+proc west_snake {registers strip_height} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set rows [lsort -integer -index 0 [lmap inst $registers { list [lindex [$inst getLocation] 1] $inst }]]
+    set low [lindex $rows 0 0]
+    set high [lindex $rows end 0]
+    set strips [expr {max(2, 2 * int(round(($high - $low) / (2.0 * $strip_height * $dbu))))}]
+    set count [llength $rows]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set members [lmap row [lrange $rows [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]] {
+            set inst [lindex $row 1]
+            list [lindex [$inst getLocation] 0] $inst
+        }]
+        set members [lsort -integer -index 0 $members]
+        if {$strip % 2} { set members [lreverse $members] }
+        lappend order {*}[lmap member $members { lindex $member 1 }]
+    }
+    return $order
+}
+
 proc stitch_top_chains {block strip_height} {
     set domains [dict create clk {} ring_clk {}]
     foreach inst [$block getInsts] {
@@ -85,10 +107,13 @@ proc stitch_top_chains {block strip_height} {
         }
     }
     if {[dict size $domains] != 2} { error "scan registers on clocks [dict keys $domains], expected clk and ring_clk" }
-    set core [snake [dict get $domains clk] $strip_height]
+
+    # the clk registers in three bands of equal count, bottom up, one chain each
+    set core [lsort -integer -index 0 [lmap inst [dict get $domains clk] { list [lindex [$inst getLocation] 1] $inst }]]
     set count [llength $core]
     foreach port {16 17 18} part {0 1 2} {
-        stitch_chain $block $port [lrange $core [expr {$part * $count / 3}] [expr {($part + 1) * $count / 3 - 1}]]
+        set band [lmap row [lrange $core [expr {$part * $count / 3}] [expr {($part + 1) * $count / 3 - 1}]] { lindex $row 1 }]
+        stitch_chain $block $port [west_snake $band $strip_height]
     }
     stitch_chain $block 19 [snake [dict get $domains ring_clk] $strip_height]
 }
