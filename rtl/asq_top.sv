@@ -517,6 +517,7 @@ module asq_top (
   logic [7:0]   done_tile;
   logic [3:0]   done_slot;
   logic         done_has_slot;
+  logic         delivery_cut;
   logic         xfer_start;
   logic         xfer_fill;
   logic [3:0]   xfer_slot;
@@ -580,6 +581,7 @@ module asq_top (
     .done_tile         (done_tile),
     .done_slot         (done_slot),
     .done_has_slot     (done_has_slot),
+    .delivery_cut      (delivery_cut),
     .xfer_start        (xfer_start),
     .xfer_fill         (xfer_fill),
     .xfer_slot         (xfer_slot),
@@ -815,6 +817,7 @@ module asq_top (
   asq_top_consumer_port u_consumer_port (
     .clk           (clk),
     .rst           (rst),
+    .lane_rst      (lane_reset_q),
     .scan_en       (scan_en),
     .in_valid      (out_valid),
     .in_ready      (out_ready),
@@ -833,7 +836,8 @@ module asq_top (
     .done_valid    (done_valid),
     .done_tile     (done_tile),
     .done_slot     (done_slot),
-    .done_has_slot (done_has_slot)
+    .done_has_slot (done_has_slot),
+    .cut_event     (delivery_cut)
   );
 
 endmodule

@@ -49,6 +49,7 @@ module asq_top_tile_manager (
   input  logic [7:0]   done_tile,
   input  logic [3:0]   done_slot,
   input  logic         done_has_slot,
+  input  logic         delivery_cut,
 
   // transfers
   output logic         xfer_start,
@@ -967,7 +968,7 @@ module asq_top_tile_manager (
     end
   end
 
-  // lost tiles, the converted deliveries counted a cycle later
+  // lost tiles, the converted deliveries counted a cycle later and the cut ones as they come
   logic [4:0] converted_late;
 
   always_ff @(posedge clk) begin
@@ -976,7 +977,7 @@ module asq_top_tile_manager (
       lost_event <= '0;
     end else begin
       converted_late <= converted_count;
-      lost_event <= converted_late + {4'd0, grant_mark} + (loss_start ? ({1'b0, flight_count} - {4'd0, spilling_in_slot}) : 5'd0);
+      lost_event <= converted_late + {4'd0, grant_mark} + {4'd0, delivery_cut} + (loss_start ? ({1'b0, flight_count} - {4'd0, spilling_in_slot}) : 5'd0);
     end
   end
 
