@@ -7,6 +7,7 @@ JOBS ?= 4
 
 include tools/tools.mk
 include flow/lane.mk
+include flow/checks.mk
 -include flow/top.mk
 include model/murphi/model.mk
 

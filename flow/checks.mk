@@ -1,0 +1,92 @@
+include tools/checks.mk
+
+CHECKS := $(BUILD)/checks
+KIT_VERILOG := $(PLATFORM_DIR)/verilog
+CELL_MODELS := $(KIT_VERILOG)/stdcell
+LANE_SIM_MODELS := $(KIT_VERILOG)/fakeram_256x128.v $(KIT_VERILOG)/fakeram_256x64.v
+TOP_SIM_MODELS := $(LANE_SIM_MODELS) tb/models/fakeram7_64x256.sv
+
+# netlists under check; a damaged copy can be given on the command line
+LANE_CHECK_NETLIST ?= $(LANE)/final.v
+TOP_CHECK_NETLIST ?= $(BUILD)/top/final.v
+LANE_SCAN_REPORT ?= $(LANE)/route.log
+TOP_SCAN_REPORT ?= $(BUILD)/top/place.log
+LANE_CHECK_DIR ?= $(CHECKS)/lane
+TOP_CHECK_DIR ?= $(CHECKS)/top
+
+.PHONY: scan-shift-lane scan-shift-top reset-sim-lane reset-sim-top lanes-off-sim lanes-off-rtl checks-lane checks-top \
+	checks-bad-inputs
+
+checks-lane: scan-shift-lane reset-sim-lane
+checks-top: scan-shift-top reset-sim-top lanes-off-sim
+
+# scan shift: $(1) level, $(2) run folder, $(3) netlists, $(4) macro models, $(5) flow report of the chains
+define scan_shift
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/scan_shift.py prepare --level $(1) $(foreach file,$(3),--netlist $(file)) \
+	  $(foreach model,$(4),--model $(model)) --cells $(CELL_MODELS) --report $(5) \
+	  --harness tests/harness/scan_shift_tb.sv --out $(2) | tee $(2)/trace.txt
+	$(call check_simulate,$(2))
+	python3 scripts/scan_shift.py judge --out $(2) | tee $(2)/verdict.txt; exit $${PIPESTATUS[0]}
+endef
+
+scan-shift-lane: $(LANE_CHECK_NETLIST)
+	$(call scan_shift,lane,$(LANE_CHECK_DIR)/scan_shift,$(LANE_CHECK_NETLIST),$(LANE_SIM_MODELS),$(LANE_SCAN_REPORT))
+
+scan-shift-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+	$(call scan_shift,top,$(TOP_CHECK_DIR)/scan_shift,$(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST),$(TOP_SIM_MODELS),$(TOP_SCAN_REPORT))
+
+# four-state reset: $(1) level, $(2) run folder, $(3) netlists, $(4) macro models
+define reset_sim
+	rm -rf $(2) && mkdir -p $(2)
+	python3 scripts/reset_sim.py prepare --level $(1) $(foreach file,$(3),--netlist $(file)) \
+	  $(foreach model,$(4),--model $(model)) --cells $(CELL_MODELS) --harness tests/harness/reset_tb.sv --out $(2)
+	$(call check_simulate,$(2))
+	python3 scripts/reset_sim.py judge --level $(1) --out $(2) | tee $(2)/verdict.txt; exit $${PIPESTATUS[0]}
+endef
+
+reset-sim-lane: $(LANE_CHECK_NETLIST)
+	$(call reset_sim,lane,$(LANE_CHECK_DIR)/reset_sim,$(LANE_CHECK_NETLIST),$(LANE_SIM_MODELS))
+
+reset-sim-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+	$(call reset_sim,top,$(TOP_CHECK_DIR)/reset_sim,$(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST),$(TOP_SIM_MODELS))
+
+# lanes off: $(1) run folder, $(2) prepare options that choose the design, $(3) simulator options
+# The netlist starts its flops without reset at random values, so that only the lanes' outputs are unknown.
+# From an all-unknown start, flops without a reset in the tile manager stall the producer port in gates
+# long before the lanes go off, which is the reset check's concern and not this one's.
+define lanes_off
+	rm -rf $(1) && mkdir -p $(1)
+	python3 scripts/lanes_off_sim.py prepare $(2) $(foreach model,$(TOP_SIM_MODELS),--model $(model)) \
+	  --cells $(CELL_MODELS) --harness tests/harness/lanes_off_tb.sv --out $(1)
+	$(call check_simulate,$(1),$(3))
+	python3 scripts/lanes_off_sim.py judge --out $(1) | tee $(1)/verdict.txt; exit $${PIPESTATUS[0]}
+endef
+
+LANES_OFF_START ?= $(CHECK_RANDOM_START)
+lanes-off-sim: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+	$(call lanes_off,$(TOP_CHECK_DIR)/lanes_off,--netlist $(TOP_CHECK_NETLIST) --netlist $(LANE_CHECK_NETLIST),$(LANES_OFF_START))
+
+# the same sequence on the RTL of both levels
+LANES_OFF_RTL_OPTIONS ?=
+lanes-off-rtl:
+	$(call lanes_off,$(CHECKS)/rtl/lanes_off,$(LANES_OFF_RTL_OPTIONS))
+
+# each check must fail on its damaged input, with its own verdict and not for want of a file
+BAD := $(CHECKS)/bad
+CHECKS_MAKEFILE ?= Makefile
+define expect_failure
+	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(1) > $(2) 2>&1; then echo "$(firstword $(1)) passed on a damaged input"; exit 1; fi
+	grep -q ': FAIL$$' $(2) || { tail -5 $(2); echo "$(firstword $(1)) did not run on its damaged input"; exit 1; }
+	@echo "$(firstword $(1)) failed on its damaged input, as it must:"
+	@grep -E '^(FAIL|trace:|unknown|chain .*[1-9][0-9]* (wrong|unknown))' $(2) | head -8
+endef
+
+checks-bad-inputs: $(LANE_CHECK_NETLIST)
+	mkdir -p $(BAD)
+	python3 tests/cases/damage.py cut-scan --input $(LANE_CHECK_NETLIST) --output $(BAD)/lane_cut_scan.v
+	$(call expect_failure,scan-shift-lane LANE_CHECK_NETLIST=$(BAD)/lane_cut_scan.v LANE_CHECK_DIR=$(BAD)/cut_scan,$(BAD)/cut_scan.log)
+	python3 tests/cases/damage.py unreset-output --input $(LANE_CHECK_NETLIST) --output $(BAD)/lane_unreset.v
+	$(call expect_failure,reset-sim-lane LANE_CHECK_NETLIST=$(BAD)/lane_unreset.v LANE_CHECK_DIR=$(BAD)/unreset,$(BAD)/unreset.log)
+	python3 tests/cases/damage.py remove-clamp --rtl --input rtl/asq_clamp.sv --output $(BAD)/asq_clamp.sv
+	$(call expect_failure,lanes-off-rtl CHECKS=$(BAD) LANES_OFF_RTL_OPTIONS=--replace=rtl/asq_clamp.sv=$(BAD)/asq_clamp.sv,$(BAD)/no_clamp.log)
