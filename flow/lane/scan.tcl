@@ -41,6 +41,41 @@ proc swap_scan_flops {block} {
     }
     puts "scan flops swapped: $count"
 
+    # synthesis ties the test enable of the clock gates that it infers low, which would stop
+    # their flops in shift, so every gate takes scan_en and the ties left driving nothing go
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set test_pin [$inst findITerm SE]
+        set old_net [$test_pin getNet]
+        if {$old_net eq $enable} continue
+        $test_pin disconnect
+        $test_pin connect $enable
+        incr gates
+    }
+    set ties 0
+    foreach inst [$block getInsts] {
+        if {![string match TIE* [[$inst getMaster] getName]]} continue
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ([llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0)} {
+                set loaded 1
+            }
+        }
+        if {$loaded} continue
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+        }
+        odb::dbInst_destroy $inst
+        incr ties
+    }
+    puts "clock gates moved to scan_en: $gates, ties removed: $ties"
+
     # flops with an asynchronous set or clear have no scan twin and stay out of the chains
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
