@@ -52,6 +52,7 @@ define prove_equivalent
 	  "coarse_cells: true" \
 	  "clock: ['clk']" \
 	  "constants: {scan_en: 0}" \
+	  $(if $(EQUIV_RESET),"reset: $(EQUIV_RESET)" "reset_cycles: 4") \
 	  "hints: ['inputs/hints']" \
 	  "threads: $(THREADS)" \
 	  "budget_wall_s: 3600" \
@@ -66,5 +67,7 @@ comma := ,
 lane-equiv: SYNTH_TOP = asq_lane
 lane-equiv: SYNTH_RTL = $(LANE_RTL)
 lane-equiv: EQUIV_LIBS = $(TYPICAL_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))
+# without the reset the search finds no relation between the registers of the two designs
+lane-equiv: EQUIV_RESET = {rst: 1}
 lane-equiv: lane-place
 	$(call prove_equivalent,$(LANE)/equiv,$(LANE)/placed_functional.v,$(LANE)/synth/hints)
