@@ -240,10 +240,16 @@ Modes
      - ``scan_en`` 0, ``test_mode`` 0, ``lane_iso_en`` 1
      - the top with clamped lane outputs and the lane clock gated off
    * - shift
-     - ``scan_en`` 1, ``test_mode`` 1
-     - scan shift at 10 ns on both clock ports
+     - ``test_mode`` 1, ``scan_en`` left free
+     - scan shift and capture at 10 ns on both clock ports
 
 The lane level has the modes func and shift.
+
+In shift, ``scan_en`` is not held at 1 by case analysis. With the test
+enable of the kit's clock gate held at 1 the timer finds no rising edge
+through the gate, which left 5,731 top and 9,305 lane endpoints untimed. Left
+free with the tester's budget, both the shift path and the capture path of
+every scan flop are timed at 10 ns.
 
 Tiles and storage
 =================

@@ -3,6 +3,7 @@ top_place_01,top,place,-850.1,-112078,-5.7,0,,83393,e632dd7
 top_place_02a,top,place,-391.1,-83365,-5.5,,,85159,0c92da2
 top_place_02b,top,place,-36.8,-370,-5.7,22747,,85254,0c92da2
 top_place_02c,top,place,-7.4,-7.4,-5.1,0,,85190,0c92da2
+lane_place_01,lane,place,13.6,0,-5.4,0,,,d4b07d1
 lane_cts_01,lane,cts,26.2,0,3.6,,,10375,e632dd7
 lane_route_01,lane,route,94.2,0,10.5,0,0,10443,e632dd7
 lane_route_02,lane,route,46.9,0,11.6,0,0,10477,e632dd7
