@@ -490,9 +490,10 @@ module asq_top_axi_master (
   always_comb begin
     loss_writes_next = loss_writes;
     loss_reads_next = loss_reads;
+    // A response taken in the cycle of the loss has already returned, so it is left out of the count.
     if (loss_start) begin
-      loss_writes_next = bq_count + {2'd0, axi_awvalid};
-      loss_reads_next = rq_count + {2'd0, axi_arvalid};
+      loss_writes_next = bq_count + {2'd0, axi_awvalid} - {2'd0, b_pop};
+      loss_reads_next = rq_count + {2'd0, axi_arvalid} - {2'd0, r_burst_done};
     end else begin
       if (b_pop && loss_writes != 3'd0) begin
         loss_writes_next = loss_writes - 3'd1;
