@@ -60,6 +60,7 @@
       "+test=workload",
       "+test=resets",
       "+test=lanes_off",
+      "+test=lanes_off +seed=3",
       "+test=spill",
       "+test=short_tiles",
       "+test=bytes",
