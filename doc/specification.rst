@@ -973,7 +973,14 @@ Testbench runs
      - The power-down and power-up sequences with bursts outstanding both
        ways and a slow AXI responder, and after a drain. Spilled tiles are
        served after power-up and lost tiles are answered with error rows,
-       while the neighbor bus and the ring are checked throughout.
+       while the neighbor bus and the ring are checked throughout. It also
+       starts fills as a lane reset ends, resets the lanes with a fill's read
+       bursts outstanding and their data late, and checks the error rows of
+       lost tiles while the lanes stay isolated.
+   * - lanes_off, seed 3
+     - The same run with another draw, in which a write response arrives in
+       the cycle of the loss. It hung the ports until the count of
+       responses outstanding at the loss left that response out.
    * - spill
      - More tiles than slots, consumed in write order. No requested tile may
        be spilled, and the W and R beat rates, the AXI-bound producer rate,
@@ -992,10 +999,14 @@ Testbench runs
    * - ring
      - Every register, forwarding of other nodes' packets and of responses
        with gaps, unknown addresses, counter clearing, ``CONTROL.enable`` and
-       drain, ``LOW_WATER`` above 16 and the 40-cycle bound.
+       drain, ``LOW_WATER`` above 16 and the 40-cycle bound. With
+       ``test_mode`` high, ring resets straight from the pin with a packet
+       on the first ``ring_clk`` edge after each release.
    * - iso_phase
      - ``lane_iso_en`` raised and lowered at each phase of a ``clk`` cycle
-       within the sequences, and short pulses of it alone.
+       within the sequences, short pulses of it alone, ``lane_rst_n``
+       released while ``lane_iso_en`` is still high, and isolation while
+       64-row tiles are read.
    * - order
      - A request before the write, a rewrite before the read, requests served
        in order, the 14-request limit, the first-row latency of resident
