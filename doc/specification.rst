@@ -1078,7 +1078,31 @@ Mutants and coverage
 
 The sign-off command's mutant check runs from the first landing whose
 testbench passes, and a surviving mutant is answered with a better test.
-Coverage is collected from RTL freeze on.
+Coverage is collected from RTL freeze on. The testbench catches 27 of the 30
+mutants drawn over all modules and 17 of the 20 drawn in control logic. The
+survivors are listed here as known weaknesses of the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 38 62
+
+   * - survivor
+     - why no run catches it
+   * - lane 3 ``xfer_done`` with a constant bit of its reset inverted
+     - The false pulse ends in the cycle after the lane reset, before any
+       transfer can wait for it, so no port shows it.
+   * - the read discard of ``ar_discard_q || lane_rst`` stuck at 0
+     - It decides the outcome only when an AR waits for ``arready`` through
+       the whole lane reset, which no run does yet.
+   * - lane 1 clock-gate enable with ``lane_rst_sync`` inverted
+     - It changes only when lane 1 is clocked while isolated, and the lane
+       still sees a reset edge on restart, so no port shows it in RTL
+       simulation.
+   * - two tile-table lookup aborts stuck at 1
+     - A lookup restarts more often and costs cycles. The specification
+       gives no cycle count for a lookup, so no check can tell.
+   * - lane 0 ``bitmap_granted`` stuck at 1
+     - The bank collision it needs was not found in the time given to it.
 
 Own scripts
 -----------
