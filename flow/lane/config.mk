@@ -38,7 +38,8 @@ export HOLD_MARGIN = 10
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M6
-export PIN_LAYERS_HORIZONTAL = M4 M6
+# west pins on M4 alone: the top's M6 tracks meet only every fourth lane row position
+export PIN_LAYERS_HORIZONTAL = M4
 export PIN_LAYERS_VERTICAL = M5
 export ROUTING_ADJUSTMENT = 0.15
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

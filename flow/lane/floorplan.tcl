@@ -133,5 +133,40 @@ set_io_pin_constraint -pin_names [concat wr_valid wr_data* wr_slot* wr_row* wr_l
 set_io_pin_constraint -pin_names [concat rd_cmd_* rd_row_* rd_credit] -region bottom:*
 place_pins -hor_layers $env(PIN_LAYERS_HORIZONTAL) -ver_layers $env(PIN_LAYERS_VERTICAL) -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
 
+# north and south pins spread evenly over their whole edge, in the order that place_pins chose
+# clustered near the logic, they brought the top's wires into a short stretch of the channel between
+# the lane rows, which overflowed there
+set track_offset 0.012
+set track_pitch 0.048
+set die_right [um [$die_box xMax]]
+foreach edge {top bottom} {
+    set pins {}
+    foreach port [$block getBTerms] {
+        foreach pin [$port getBPins] {
+            foreach box [$pin getBoxes] {
+                set y_low [um [$box yMin]]
+                set y_high [um [$box yMax]]
+                if {($edge eq "top" && $y_high >= $die_top - 0.001) || ($edge eq "bottom" && $y_low <= 0.001)} {
+                    lappend pins [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}] [$port getName] \
+                        [[$box getTechLayer] getName] [expr {[um [$box xMax]] - [um [$box xMin]]}] [expr {$y_high - $y_low}] \
+                        [expr {($y_low + $y_high) / 2.0}]]
+                }
+            }
+        }
+    }
+    set count [llength $pins]
+    set first 2.0
+    set step [expr {($die_right - 4.0) / ($count - 1)}]
+    set index 0
+    foreach pin [lsort -real -index 0 $pins] {
+        lassign $pin - name layer width height y
+        set x [expr {$first + $index * $step}]
+        set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr index
+    }
+    puts [format "%s edge: %d pins %.3f um apart" $edge $count $step]
+}
+
 write_db $lane/floorplan.odb
 write_def $lane/floorplan.def

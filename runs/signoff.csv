@@ -1,0 +1,21 @@
+name,figure,value
+asq_lane,bench_cycles,15507
+asq_lane,bench_dense_rows_per_cycle,0.9849
+asq_lane,bench_fill_r_beats_per_cycle,0.825
+asq_lane,bench_power_from_ns,10786.5
+asq_lane,bench_power_to_ns,13895.6
+asq_lane,bench_sparse_rows_per_cycle,1
+asq_lane,bench_spill_producer_rows_per_cycle,0.401
+asq_lane,bench_spill_w_beats_per_cycle,0.849
+asq_lane,cell_area_um2,4400.33
+asq_lane,core_area_um2,18415
+asq_lane,die_area_um2,19005.9
+asq_lane,excepted_endpoints,0
+asq_lane,exceptions,1
+asq_lane,hold_slack_ns,0.010474
+asq_lane,period_ns,0.943
+asq_lane,power_mw,49.9291
+asq_lane,setup_slack_ns,0.054451
+asq_lane,synth_cells,19418
+asq_lane,timed_endpoints,38566
+asq_lane,wire_length_um,223759
