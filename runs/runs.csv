@@ -10,3 +10,7 @@ lane_route_02,lane,route,46.9,0,11.6,0,0,10477,e632dd7
 lane_route_03,lane,route,48.0,0,11.3,0,0,10772,8aa97e4
 top_place_03a,top,place,42.7,0,-5.7,1245,,88390,1076a28
 top_place_03b,top,place,29.7,0,-5.8,1025,,88486,1076a28
+lane_route_04,lane,route,45.0,0,11.0,0,0,10803,76f745b
+top_cts_01,top,cts,-34.0,-160,9.6,,,89501,76f745b
+top_route_01,top,route,-91.7,-251,7.1,0,104,90293,76f745b
+lane_signoff_01,lane,signoff,54.5,0,10.5,0,0,4400,a1e7520
