@@ -6,10 +6,15 @@ TOP_SYNTH_NETLIST := $(TOP)/synth.v
 TOP_FLOORPLAN_DEF := $(TOP)/floorplan.def
 TOP_PLACED_DEF := $(TOP)/placed.def
 
-.PHONY: top-synth top-floorplan top-place
+TOP_CTS_DEF := $(TOP)/cts.def
+TOP_FINAL_DEF := $(TOP)/final.def
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route
 top-synth: $(TOP_SYNTH_NETLIST)
 top-floorplan: $(TOP_FLOORPLAN_DEF)
 top-place: $(TOP_PLACED_DEF) $(TOP)/placed.png
+top-cts: $(TOP_CTS_DEF)
+top-route: $(TOP_FINAL_DEF) $(TOP)/final.gds $(TOP)/final.png
 
 # a stamp is rewritten only when the content of its inputs or settings changes
 define top_stamp
@@ -59,5 +64,36 @@ $(TOP_PLACED_DEF): $(TOP)/place.stamp $(TOP_FLOORPLAN_DEF)
 	$(call layout,flow/top/place.tcl,$(TOP)/place.log)
 	python3 scripts/vt_share.py --max 28 $@ | tee $(TOP)/vt_share.txt
 
+$(TOP)/placed.png: export PICTURE_STAGE = placed
 $(TOP)/placed.png: $(TOP_PLACED_DEF) flow/top/picture.tcl
 	$(call picture,flow/top/picture.tcl,$(TOP)/picture.log)
+
+# clock tree and timing repair
+# later stages wait for the earlier DEF but run again only when the content of their inputs changes
+TOP_LAYOUT_SCRIPTS := flow/top/read.tcl flow/top/summary.tcl flow/top/config.mk
+
+$(TOP)/cts.stamp: top-always | $(TOP_PLACED_DEF)
+	$(call top_stamp,$(TOP_PLACED_DEF) $(TOP_SDC) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/top/cts.tcl $(TOP_LAYOUT_SCRIPTS),)
+
+$(TOP_CTS_DEF): $(TOP)/cts.stamp
+	$(call layout,flow/top/cts.tcl,$(TOP)/cts.log)
+
+# routing, fill and the final layout, merged with the lane's own layout
+$(TOP)/route.stamp: top-always | $(TOP_CTS_DEF)
+	$(call top_stamp,$(TOP_CTS_DEF) $(TOP_SDC) flow/top/route.tcl $(TOP_LAYOUT_SCRIPTS),)
+
+$(TOP_FINAL_DEF): $(TOP)/route.stamp
+	$(call layout,flow/top/route.tcl,$(TOP)/route.log)
+
+TOP_CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/final.gds
+
+$(TOP)/final.gds: $(TOP_FINAL_DEF) $(LANE)/final.gds flow/lane/stream.py
+	$(PIN_CPUS) klayout -zz -r flow/lane/stream.py -rd tech=$(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  -rd lefs="$(abspath $(TOP_LEFS))" -rd cells="$(abspath $(TOP_CELL_GDS))" -rd allow_empty='fakeram.*' \
+	  -rd design=$(TOP_FINAL_DEF) -rd top=asq_top -rd output=$(TOP)/final_stream.gds > $(TOP)/stream.log 2>&1 \
+	  || { tail -20 $(TOP)/stream.log; exit 1; }
+	mv $(TOP)/final_stream.gds $@
+
+$(TOP)/final.png: export PICTURE_STAGE = final
+$(TOP)/final.png: $(TOP_FINAL_DEF) flow/top/picture.tcl
+	$(call picture,flow/top/picture.tcl,$(TOP)/final_picture.log)

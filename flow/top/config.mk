@@ -23,6 +23,7 @@ export NEIGHBOR_STRIP = 20.25
 export NEIGHBOR_STAGE_WIDTH = 16.2
 export LANE_INTERFACE_DEPTH = 10.8
 export MACRO_HALO = 2.0
+export CROSSING_REACH = 0.0
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export TAP_DISTANCE = 25
@@ -42,8 +43,27 @@ export PNR_SEED = 3
 # setup repair at placement, in ps
 export SETUP_MARGIN = 10
 
+# clock tree
+export CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
+# insertion delay of the lane's slow view at its clock pin, in ps
+export LANE_CLOCK_INSERTION = 330
+export CLOCK_MAX_SLEW = 70
+export CLOCK_MAX_SKEW = 30
+export CLOCK_BUFFER_DISTANCE = 80
+export MIN_CLOCK_LAYER = M4
+
+# hold repair after the tree, at both corners, in ps
+export HOLD_MARGIN = 10
+# on the global routes only the ends that miss are repaired, because padding the rest took thousands of cells
+export ROUTE_HOLD_MARGIN = -1
+export HOLD_CELLS = HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+
 # routing
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_LAYERS_VERTICAL = M5 M7
+export ROUTING_ADJUSTMENT = 0.0
+export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -54,11 +54,11 @@ proc grid_up {value pitch} { return [expr {ceil($value / $pitch - 1e-6) * $pitch
 proc grid_down {value pitch} { return [expr {floor($value / $pitch + 1e-6) * $pitch}] }
 
 # a macro's pins sit on its own routing tracks, so its corner goes on a multiple of the track
-# pitch: 0.048 um across (M5) and 2.16 um up (M4, and a whole number of rows); both channels
-# round up, so that neither is under LANE_CHANNEL
+# pitches: 0.144 um across (M3 and M5, whose vias reach the west pins) and 2.16 um up (M4, and a
+# whole number of rows); both channels round up, so that neither is under LANE_CHANNEL
 set lane_width [um [[[lindex $lanes 0] getMaster] getWidth]]
 set lane_height [um [[[lindex $lanes 0] getMaster] getHeight]]
-set column_step [grid_up [expr {$lane_width + $env(LANE_CHANNEL)}] 0.048]
+set column_step [grid_up [expr {$lane_width + $env(LANE_CHANNEL)}] 0.144]
 set row_step [grid_up [expr {$lane_height + $env(LANE_CHANNEL)}] 2.16]
 set array_width [expr {$column_step + $lane_width}]
 set array_height [expr {$row_step + $lane_height}]
@@ -242,6 +242,15 @@ foreach inst $lanes {
                 }
             }
         }
+        # the buffers and inverters between a register and a lane input go with the register, or the placer
+        # pushes them out of the crowded strip and both of their wires run along the channel
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            while {$driver ne "NULL" && [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} {
+                dict lappend owners [$driver getInst] $strip
+                set driver [[[[$driver getInst] findITerm A] getNet] getFirstOutput]
+            }
+        }
         set registers [net_registers $net [$iterm isOutputSignal]]
         if {[$iterm isOutputSignal] && [llength $registers] != 1} continue
         foreach register $registers {
@@ -274,10 +283,28 @@ dict for {column registers} $row_registers {
     fence $block read_rows_[expr {$column < $array_left + $lane_width ? "west" : "east"}] $box [lsort -unique $fifo]
 }
 
+# the crossing of the two channels carries the traffic of all four lane corners, so it holds no cells
+# and leaves its tracks to the wires (CROSSING_REACH widens it along the row channel); a soft blockage
+# there still took repair buffers, which overflowed it
+set crossing [odb::dbBlockage_create $block [dbu [expr {$array_left + $lane_width - $env(CROSSING_REACH)}]] \
+    [dbu [expr {$array_bottom + $lane_height}]] [dbu [expr {$array_left + $column_step + $env(CROSSING_REACH)}]] \
+    [dbu [expr {$array_bottom + $row_step}]]]
+
 # rows end a halo away from every macro, which keeps cells off the SRAM and lane pins
 tapcell -distance $env(TAP_DISTANCE) \
     -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x $env(MACRO_ROWS_HALO_X) -halo_width_y $env(MACRO_ROWS_HALO_Y)
+
+# the crossing needs no taps, since no cell is placed there
+set crossing_box [$crossing getBBox]
+foreach inst [$block getInsts] {
+    if {![string match TAP* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    if {[$box xMin] >= [$crossing_box xMin] && [$box xMax] <= [$crossing_box xMax] && \
+        [$box yMin] >= [$crossing_box yMin] && [$box yMax] <= [$crossing_box yMax]} {
+        odb::dbInst_destroy $inst
+    }
+}
 
 source flow/top/pdn.tcl
 
@@ -303,8 +330,11 @@ set_io_pin_constraint -pin_names [bits cons_data 256 511] -region bottom:$east_c
 set_io_pin_constraint -pin_names [concat nbr_in_valid [bits nbr_in_data 0 511]] -region left:$north_span
 set_io_pin_constraint -pin_names [concat nbr_out_valid [bits nbr_out_data 0 511]] -region right:$north_span
 set_io_pin_constraint -pin_names [get_ports axi_*] -region left:$memory_span
-set_io_pin_constraint -pin_names [concat clk rst_n lane_rst_n lane_iso_en test_mode scan_en \
+set_io_pin_constraint -pin_names [concat rst_n lane_rst_n lane_iso_en test_mode scan_en \
     [bits scan_in 0 19] [bits scan_out 0 19]] -region left:$low_span
+# the clock enters at the middle of the west edge, which keeps the tree's trunks short
+set middle_span [format %.3f-%.3f [expr {$middle - 3}] [expr {$middle + 3}]]
+set_io_pin_constraint -pin_names clk -region left:$middle_span
 set_io_pin_constraint -pin_names [get_ports ring_*] -region right:$memory_span
 place_pins -hor_layers $env(PIN_LAYERS_HORIZONTAL) -ver_layers $env(PIN_LAYERS_VERTICAL) \
     -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
