@@ -90,8 +90,10 @@ after 6 rounds, at the west entrance of the channel crossing and at the M6 pins 
 .. code-block:: text
 
    [WARNING DRT-9910] 104 violations are left after 18 rounds; this call does not close the route.
-   [INFO LPN-0001] detailed_route: wall 740.20 s, cpu 1686.63 s, peak 3389 MB
    [ERROR RCX-0577] 357 faults of the layout; no parasitics are kept.
+
+Detailed routing took 740 s of wall time and 1,687 s of processor time, with a peak of
+3.4 GB.
 
 All of the 104 lie between x = 200 and 210 um and y = 200 and 210 um, in the last 10 um of
 the channel between the lane rows before the crossing, mostly end-of-line and short
