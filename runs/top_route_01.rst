@@ -87,10 +87,9 @@ The first routes, with the lane's west pins on M4 and M6, ended with 1,211 viola
 after 6 rounds, at the west entrance of the channel crossing and at the M6 pins of lanes
 0 and 2. With the west pins on M4 alone the router stopped after 18 rounds and 740 s:
 
-.. code-block:: text
-
-   [WARNING DRT-9910] 104 violations are left after 18 rounds; this call does not close the route.
-   [ERROR RCX-0577] 357 faults of the layout; no parasitics are kept.
+The router left 104 violations after 18 rounds, and the extraction then refused the
+layout with 357 faults and kept no parasitics (the lines are among the tools' log
+excerpts).
 
 Detailed routing took 740 s of wall time and 1,687 s of processor time, with a peak of
 3.4 GB.
