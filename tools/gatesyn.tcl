@@ -18,7 +18,10 @@ set_port_buffer BUFx2_ASAP7_75t_R
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
-set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4
+# registers behind late port handshakes keep their enables, named by the level's settings
+set ungated {}
+if {[info exists env(SYNTH_UNGATED)] && $env(SYNTH_UNGATED) ne ""} { set ungated [list -except $env(SYNTH_UNGATED)] }
+set_clock_gating -cells ICGx1_ASAP7_75t_R -min_bits 4 {*}$ungated
 
 # a leakage price on the fastest flavour keeps its share of cells low
 set leak_price 0.04

@@ -12,7 +12,7 @@ define synthesize
 	PLATFORM_DIR=$(PLATFORM_DIR) THREADS=$(THREADS) \
 	SYNTH_LIBS="$(SYNTH_LIBS)" SYNTH_LEFS="$(SYNTH_LEFS)" SYNTH_RTL="$(SYNTH_RTL)" \
 	SYNTH_TOP=$(SYNTH_TOP) SYNTH_BLACKBOXES="$(SYNTH_BLACKBOXES)" SYNTH_SDC=$(SYNTH_SDC) \
-	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1).tmp \
+	SYNTH_LEAK_PRICE=$(SYNTH_LEAK_PRICE) SYNTH_UNGATED="$(SYNTH_UNGATED)" SYNTH_REPORTS=$(2) SYNTH_NETLIST=$(1).tmp \
 	$(PIN_CPUS) gatesyn --run-record $(2)/run.json $(SYNTH_SCRIPT) > $(3) 2>&1 \
 	  || { tail -30 $(3); exit 1; }
 	@if grep 'SDC-002' $(3); then echo "$(3): a constraint failed or matches nothing"; exit 1; fi

@@ -2,6 +2,11 @@
 
 .PHONY: top-equiv
 
+# the router's finishing pass, sourced by the top's routing step
+export ROUTE_FINISH_HOOK := tools/route_finish.tcl
+# the router's repair on extracted parasitics, sourced by the top's last layout step
+export ECO_REPAIR_HOOK := tools/eco_repair.tcl
+
 # equivalence of the top's placed netlist with its RTL, the lanes and SRAMs compared at their pins
 # two clocks, so glitches and crossings are left to sign-off; scan and test held off, scan outputs removed
 TOP_EQUIV := $(BUILD)/top/equiv
