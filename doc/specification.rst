@@ -769,26 +769,43 @@ horizontal channel between the lane rows carries the write rows of the
 southern lanes and the read rows of the northern lanes, with their flops and
 clamps at the lane edges.
 
-The first top floorplan, built around the planned lane outline of 134.352 by
-134.46 um, has these parts. The core of 396.198 by 396.360 um comes from the
-first synthesis (5,541.5 um2 of cells and 76,074.3 um2 of macros over 0.52),
-rounded up to whole rows and sites, and sits in a die of 400.518 by
-400.680 um. The lane array and the west band are fixed, and the rest of the
-core goes to the other bands.
+The core of 407.484 by 407.700 um (7,546 sites by 1,510 rows) was derived
+from the synthesized netlist with the lane boundary registers (6,489.7 um2
+of cells and 79,838.1 um2 of macros over 0.52, with the routed lane's outline
+of 137.754 by 137.97 um) and is kept fixed, so that the power mesh and its
+bumps stay in place. The floorplan stage stops when the starting utilization
+moves more than 0.5 points from 52%. A margin of 2.16 um on every side gives
+the die of 411.804 by 412.020 um. The lane array and the west band are fixed,
+and the rest of the core goes to the other bands. The lane corners sit on the
+0.144 um step of the M3 and M5 tracks across and on the 2.16 um step of the
+M4 tracks and rows up. Both steps round up from the lane size plus 10.8 um,
+and the next step up between the rows, 13.23 um, would break the 12-um limit.
 
 ==========================  ==============================================================
 part                        size (um)
 ==========================  ==============================================================
-lane array                  279.504 x 279.180
-channel between columns     10.800
-channel between rows        10.260, with the lane corners on the 2.16 um M4 grid
+lane array                  286.362 x 287.010
+channel between columns     10.854
+channel between rows        11.070
 west band                   70.224, the three SRAMs mirrored and flush with the core edge,
                             pins facing east, with the AXI master, transfer unit and tile
                             manager
-east band                   46.470, ring node and east neighbor stage
-north band                  58.860, of which the outer 20.25 carry the neighbor bus
+east band                   50.898, ring node and east neighbor stage
+north band                  62.370, of which the outer 20.25 carry the neighbor bus
 south band                  58.320, read FIFOs and consumer port
 ==========================  ==============================================================
+
+The crossing of the two channels holds no cells and no taps, because the
+traffic of all four lane corners passes it. The registers that drive a lane
+input and the clamps with the registers right behind them are fenced in a
+strip in front of the lane edge that they serve, and the buffers and
+inverters between a register and its lane pin go with the register. The read
+FIFOs of each column stand in the south band below it. Nets that run from a
+lane's far edge across the lane to a band, such as the northern lanes' read
+rows on their way to the south band, are kept free of buffers (at most 12
+pins, clock nets aside), so they run straight over the lane on M7. Buffered,
+they went round through the channels, and their buffers crowded the mouth of
+the channel crossing until global routing overflowed there after repair.
 
 The neighbor bus runs in an outer band and never in a 12-um channel, because
 its 513 wires need about 20 um of M4 and M6 tracks (513 of about 728). Its
@@ -810,12 +827,33 @@ Power grid and IR drop
 ----------------------
 
 The lane grid is M1 and M2 rails with M5 and M6 straps, and the lane's power
-pins are on M6. The top adds M7 stubs and an M8 and M9 mesh over the whole
-die. Over the lanes the mesh carries ``VDD_LANE`` and ``VSS``, and elsewhere
-``VDD`` and ``VSS``. Bumps on a 50 um pitch feed each rail where it lies,
-alternating between the rail and ``VSS``, and they are the top's power
-sources in sign-off. On a 404-um die that is a grid of 8 by 8 sites, of which
-the sites over the 2x2 lane array feed ``VDD_LANE``.
+pins are on M6. The top's own grid has M1 and M2 rails, M5 and M6 straps at
+5.4 um and M7 stubs (0.544 um at 12.5 um), and the lanes get M7 stubs from
+their M6 pins. Above them an M8 and M9 mesh covers the die. It is laid out
+from the middle of the channel crossing, so that the always-on rail reaches
+the cells in both channels from above:
+
+* M9 runs upright, 3.2 um wide, with power straps every 50 um through the
+  crossing and ``VSS`` straps half way between them.
+* M8 runs across, 1.6 um wide, with power and ``VSS`` straps at 25 um, and two
+  more ``VSS`` straps of 1.2 um along the row channel 3.6 um either side of
+  its middle, since the stubs there are too short to meet a ``VSS`` strap over
+  the lanes.
+* A power strap is ``VDD_LANE`` where it crosses the lane array and ``VDD``
+  elsewhere. The straps in the channels are ``VDD``. Every other strap that
+  crosses a channel carries a short piece of ``VDD`` there instead of
+  ``VDD_LANE`` (a bump's landing on M9, a feed to the stubs on M8), and the
+  straps between keep ``VDD_LANE`` in one piece over the four lanes.
+
+The bumps stand on a 50 um pitch for each rail. Power bumps sit on the M9
+power straps at every 50 um from the crossing, and ``VSS`` bumps half a pitch
+off in both directions, on the ``VSS`` straps. A bump feeds the rail of the
+strap under it, so the bumps over the lanes feed ``VDD_LANE`` and those in
+the channels and bands feed ``VDD``. A bump is a 16-um pad fed at its middle
+and 4 um either side along its strap, and one closer than half a pad to the
+core edge is left out. The floorplan stage writes the feed points, and the
+layout stops if they differ from the sign-off configuration's copy (120
+bumps: 38 for ``VDD``, 18 for ``VDD_LANE`` and 64 for ``VSS``).
 
 The requirement is a static drop within 3% of 0.7 V at 1.25 times the
 workload's power. Static drop is linear in current, so the limit at the

@@ -55,13 +55,13 @@ $(LANE_SYNTH_NETLIST): $(LANE)/synth.stamp
 export LANE_LIBS_SLOW LANE_LIBS_FAST LANE_LEFS
 export LANE_DIR := $(LANE)
 
-$(LANE)/floorplan.stamp: lane-always
+$(LANE)/floorplan.stamp: lane-always | $(LANE_SYNTH_NETLIST)
 	$(call lane_stamp,$(LANE_SYNTH_NETLIST) $(LANE_SDC) flow/lane/config.mk flow/lane/floorplan.tcl flow/lane/read.tcl flow/lane/scan.tcl flow/lane/pdn.tcl,$(LANE_LIBS_SLOW) $(LANE_LEFS))
 
 $(LANE_FLOORPLAN_DEF): $(LANE)/floorplan.stamp $(LANE_SYNTH_NETLIST)
 	$(call layout,flow/lane/floorplan.tcl,$(LANE)/floorplan.log)
 
-$(LANE)/place.stamp: lane-always
+$(LANE)/place.stamp: lane-always | $(LANE_FLOORPLAN_DEF)
 	$(call lane_stamp,$(LANE_FLOORPLAN_DEF) flow/lane/place.tcl flow/lane/scan.tcl flow/lane/report.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED))
 
 $(LANE_PLACED_DEF): $(LANE)/place.stamp $(LANE_FLOORPLAN_DEF)

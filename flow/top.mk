@@ -7,6 +7,7 @@ TOP_FLOORPLAN_DEF := $(TOP)/floorplan.def
 TOP_PLACED_DEF := $(TOP)/placed.def
 
 TOP_CTS_DEF := $(TOP)/cts.def
+TOP_ROUTED_DEF := $(TOP)/routed.def
 TOP_FINAL_DEF := $(TOP)/final.def
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route
@@ -31,7 +32,7 @@ TOP_SDC := $(sort $(wildcard constraints/asq_top_*.sdc))
 TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
 
 $(TOP)/synth.stamp: top-always
-	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT),$(TOP_SYNTH_LIBS) leak=$(SYNTH_LEAK_PRICE))
+	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT),$(TOP_SYNTH_LIBS) leak=$(SYNTH_LEAK_PRICE) ungated=$(TOP_UNGATED))
 
 $(TOP_SYNTH_NETLIST): SYNTH_TOP = asq_top
 $(TOP_SYNTH_NETLIST): SYNTH_RTL = $(TOP_RTL)
@@ -39,6 +40,7 @@ $(TOP_SYNTH_NETLIST): SYNTH_SDC = $(TOP_SDC_FILE)
 $(TOP_SYNTH_NETLIST): SYNTH_LIBS = $(TOP_SYNTH_LIBS)
 $(TOP_SYNTH_NETLIST): SYNTH_LEFS = $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS))
 $(TOP_SYNTH_NETLIST): SYNTH_BLACKBOXES = asq_lane
+$(TOP_SYNTH_NETLIST): SYNTH_UNGATED = $(TOP_UNGATED)
 $(TOP_SYNTH_NETLIST): $(TOP)/synth.stamp
 	$(call synthesize,$@,$(TOP)/synth,$(TOP)/synth.log)
 	python3 scripts/vt_share.py --max 28 $@ | tee $(TOP)/synth/vt_share.txt
@@ -50,15 +52,17 @@ TOP_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_LEF
 export TOP_LIBS_SLOW TOP_LIBS_FAST TOP_LEFS
 export TOP_DIR := $(TOP)
 
-$(TOP)/floorplan.stamp: top-always
+$(TOP)/floorplan.stamp: top-always | $(TOP_SYNTH_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 	$(call top_stamp,$(TOP_SYNTH_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/top/config.mk \
 	  flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/lane/scan.tcl,$(TOP_LIBS_SLOW) $(TOP_LEFS) $(TOP_SDC_FILE))
 
 $(TOP_FLOORPLAN_DEF): $(TOP)/floorplan.stamp $(TOP_SYNTH_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 	$(call layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log)
+	@cmp -s $(TOP)/bumps.toml signoff/asq_top_bumps.toml || { diff $(TOP)/bumps.toml signoff/asq_top_bumps.toml | head; \
+	  echo "the bumps of the floorplan differ from signoff/asq_top_bumps.toml: copy $(TOP)/bumps.toml there"; exit 1; }
 
-$(TOP)/place.stamp: top-always
-	$(call top_stamp,$(TOP_FLOORPLAN_DEF) flow/top/read.tcl flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl flow/top/report.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED) SETUP_MARGIN=$(SETUP_MARGIN))
+$(TOP)/place.stamp: top-always | $(TOP_FLOORPLAN_DEF)
+	$(call top_stamp,$(TOP_FLOORPLAN_DEF) flow/top/read.tcl flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl flow/top/report.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED) SETUP_MARGIN=$(SETUP_MARGIN) CROSSING_NET_PINS=$(CROSSING_NET_PINS))
 
 $(TOP_PLACED_DEF): $(TOP)/place.stamp $(TOP_FLOORPLAN_DEF)
 	$(call layout,flow/top/place.tcl,$(TOP)/place.log)
@@ -78,12 +82,19 @@ $(TOP)/cts.stamp: top-always | $(TOP_PLACED_DEF)
 $(TOP_CTS_DEF): $(TOP)/cts.stamp
 	$(call layout,flow/top/cts.tcl,$(TOP)/cts.log)
 
-# routing, fill and the final layout, merged with the lane's own layout
+# routing and fill
 $(TOP)/route.stamp: top-always | $(TOP_CTS_DEF)
-	$(call top_stamp,$(TOP_CTS_DEF) $(TOP_SDC) flow/top/route.tcl $(TOP_LAYOUT_SCRIPTS),)
+	$(call top_stamp,$(TOP_CTS_DEF) $(TOP_SDC) flow/top/route.tcl $(ROUTE_FINISH_HOOK) $(TOP_LAYOUT_SCRIPTS),)
 
-$(TOP_FINAL_DEF): $(TOP)/route.stamp
+$(TOP_ROUTED_DEF): $(TOP)/route.stamp
 	$(call layout,flow/top/route.tcl,$(TOP)/route.log)
+
+# the last repair on the extracted routes gives the final layout, merged with the lane's own layout
+$(TOP)/eco.stamp: top-always | $(TOP_ROUTED_DEF)
+	$(call top_stamp,$(TOP_ROUTED_DEF) $(TOP_SDC) flow/top/eco.tcl $(ECO_REPAIR_HOOK) $(ROUTE_FINISH_HOOK) $(TOP_LAYOUT_SCRIPTS),)
+
+$(TOP_FINAL_DEF): $(TOP)/eco.stamp
+	$(call layout,flow/top/eco.tcl,$(TOP)/eco.log)
 
 TOP_CELL_GDS := $(foreach vt,$(VT_FLAVORS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(LANE)/final.gds
 

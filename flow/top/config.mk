@@ -16,6 +16,9 @@ export SYNTH_LEAK_PRICE ?= 0.04
 
 # floorplan
 export CORE_UTILIZATION = 52
+# 407.484 by 407.700 um, which gives 52% with 6,490 um2 of cells and 79,838 um2 of macros
+export CORE_SITES = 7546
+export CORE_ROWS = 1510
 export CORE_MARGIN = 2.16
 export LANE_CHANNEL = 10.8
 export WEST_BAND = 70.2
@@ -29,16 +32,23 @@ export MACRO_ROWS_HALO_Y = 2.0
 export TAP_DISTANCE = 25
 
 # power grid
-export MESH_PITCH = 25.0
+export BUMP_PITCH = 50.0
+export MESH_TOP_WIDTH = 3.2
+export BUMP_PAD = 16.0
+export BUMP_FEED_SPREAD = 4.0
 export MESH_WIDTH = 1.6
 export MESH_OFFSET = 3.0
 export MESH_GAP = 1.0
+export CHANNEL_GROUND_OFFSET = 3.6
+export CHANNEL_GROUND_WIDTH = 1.2
 export STUB_PITCH = 12.5
 export STUB_WIDTH = 0.544
 
 # placement
 export PLACE_DENSITY = 0.62
 export PNR_SEED = 3
+# nets with more pins than this are left to repair even where they cross a lane
+export CROSSING_NET_PINS = 12
 
 # setup repair at placement, in ps
 export SETUP_MARGIN = 10
@@ -66,4 +76,8 @@ export MAX_ROUTING_LAYER = M7
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_LAYERS_VERTICAL = M5 M7
 export ROUTING_ADJUSTMENT = 0.0
+# repair on the extracted routes, in ps
+export ECO_ROUNDS = 3
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN = 2
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))

@@ -44,12 +44,11 @@ set lanes [lmap entry [lsort -integer -index 0 [lmap inst $lanes {
 }]] { lindex $entry 1 }]
 
 # outline
-# the west band and the lane array are fixed; a square core at the starting utilization
-# leaves the rest to the east band and to equal north and south bands
+# the west band and the lane array are fixed; the square core was derived from the synthesized netlist at
+# the starting utilization and is kept, so that the power grid and its bumps stay where they are
+# the rest goes to the east band and to equal north and south bands
 set row_height 0.270
 set site_width 0.054
-proc rows_up {length} { return [expr {int(ceil($length / 0.270 - 1e-6))}] }
-proc sites_up {length} { return [expr {int(ceil($length / 0.054 - 1e-6))}] }
 proc grid_up {value pitch} { return [expr {ceil($value / $pitch - 1e-6) * $pitch}] }
 proc grid_down {value pitch} { return [expr {floor($value / $pitch + 1e-6) * $pitch}] }
 
@@ -62,9 +61,13 @@ set column_step [grid_up [expr {$lane_width + $env(LANE_CHANNEL)}] 0.144]
 set row_step [grid_up [expr {$lane_height + $env(LANE_CHANNEL)}] 2.16]
 set array_width [expr {$column_step + $lane_width}]
 set array_height [expr {$row_step + $lane_height}]
-set side [expr {sqrt(($cell_area + $macro_area) / ($env(CORE_UTILIZATION) / 100.0))}]
-set core_width [expr {[sites_up $side] * $site_width}]
-set core_height [expr {[rows_up $side] * $row_height}]
+set core_width [expr {$env(CORE_SITES) * $site_width}]
+set core_height [expr {$env(CORE_ROWS) * $row_height}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+if {abs($utilization - $env(CORE_UTILIZATION)) > 0.5} {
+    error [format "starting utilization %.2f%% is off the target of %s%%, so the outline must be derived again" \
+        $utilization $env(CORE_UTILIZATION)]
+}
 
 set margin $env(CORE_MARGIN)
 set core_left $margin

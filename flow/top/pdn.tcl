@@ -15,8 +15,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_LANE
 
 # M8 and M9 mesh
 # drawn directly, because pdngen cuts every net of a layer around a macro grid and would split VSS at
-# each lane; VSS straps run unbroken over the die, and power straps carry VDD_LANE over the lane array
-# (lanes and channels, so the four lanes share one piece of metal) and VDD elsewhere, a gap short of it
+# each lane; the mesh is laid out from the crossing of the lane channels, so that the bumps of the
+# always-on rail land in both channels and feed the cells there from above
+# power bumps sit on a BUMP_PITCH grid through the crossing and ground bumps half a pitch off in both
+# directions; each bump lands on an M9 strap of its own rail, and M8 runs at half that pitch for the stubs
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set array [odb::Rect]
@@ -25,44 +27,155 @@ foreach inst $lanes {
     set box [$inst getBBox]
     $array merge [odb::Rect [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
-set mesh_pitch [dbu $env(MESH_PITCH)]
-set half_width [dbu [expr {$env(MESH_WIDTH) / 2.0}]]
+set column_channel [list [$array xMax] [$array xMin]]
+set row_channel [list [$array yMax] [$array yMin]]
+foreach inst $lanes {
+    set box [$inst getBBox]
+    if {[$box xMin] > [$array xMin]} { lset column_channel 1 [expr {max([lindex $column_channel 1], [$box xMin])}] }
+    if {[$box xMax] < [$array xMax]} { lset column_channel 0 [expr {min([lindex $column_channel 0], [$box xMax])}] }
+    if {[$box yMin] > [$array yMin]} { lset row_channel 1 [expr {max([lindex $row_channel 1], [$box yMin])}] }
+    if {[$box yMax] < [$array yMax]} { lset row_channel 0 [expr {min([lindex $row_channel 0], [$box yMax])}] }
+}
+set crossing_x [expr {([lindex $column_channel 0] + [lindex $column_channel 1]) / 2}]
+set crossing_y [expr {([lindex $row_channel 0] + [lindex $row_channel 1]) / 2}]
+set bump_pitch [dbu $env(BUMP_PITCH)]
 set mesh_gap [dbu $env(MESH_GAP)]
-set mesh_offset [dbu $env(MESH_OFFSET)]
 foreach net {VDD VSS VDD_LANE} { set mesh($net) [odb::dbSWire_create [$block findNet $net] ROUTED] }
 
-proc mesh_strap {layer net vertical position low high} {
-    global mesh half_width
+proc mesh_strap {layer net vertical position width low high} {
+    global mesh
     if {$high <= $low} return
+    set half [expr {$width / 2}]
     if {$vertical} {
-        odb::dbSBox_create $mesh($net) $layer [expr {$position - $half_width}] $low [expr {$position + $half_width}] $high STRIPE
+        odb::dbSBox_create $mesh($net) $layer [expr {$position - $half}] $low [expr {$position + $half}] $high STRIPE
     } else {
-        odb::dbSBox_create $mesh($net) $layer $low [expr {$position - $half_width}] $high [expr {$position + $half_width}] STRIPE
+        odb::dbSBox_create $mesh($net) $layer $low [expr {$position - $half}] $high [expr {$position + $half}] STRIPE
     }
 }
 
-foreach {name vertical} {M8 0 M9 1} {
-    set layer [$tech findLayer $name]
-    if {$vertical} {
-        lassign [list [$core xMin] [$core xMax] [$core yMin] [$core yMax]] first last low high
-        lassign [list [$array xMin] [$array xMax] [$array yMin] [$array yMax]] inside_first inside_last inside_low inside_high
-    } else {
-        lassign [list [$core yMin] [$core yMax] [$core xMin] [$core xMax]] first last low high
-        lassign [list [$array yMin] [$array yMax] [$array xMin] [$array xMax]] inside_first inside_last inside_low inside_high
+# a power strap is VDD_LANE where it crosses the lane array and VDD elsewhere
+# every other strap of the array leaves VDD_LANE in the channel that it crosses and carries a short
+# piece of VDD there instead, a bump's landing (M9) or a feed to the stubs (M8); the straps between keep
+# VDD_LANE in one piece over the four lanes
+proc power_strap {layer vertical position width index core array channel across along} {
+    global mesh_gap
+    lassign $core core_low core_high
+    lassign $array array_low array_high
+    lassign $channel channel_low channel_high
+    lassign $across across_low across_high
+    lassign $along along_low along_high
+    set half [expr {$width / 2}]
+    set outside [expr {$position + $half + $mesh_gap <= $across_low || $position - $half - $mesh_gap >= $across_high}]
+    set inside [expr {$position - $half >= $along_low && $position + $half <= $along_high}]
+    if {$outside || $inside} {
+        mesh_strap $layer VDD $vertical $position $width $core_low $core_high
+        return
     }
-    for {set position [expr {$first + $mesh_offset}]} {$position + $half_width <= $last} {incr position $mesh_pitch} {
-        mesh_strap $layer VSS $vertical $position $low $high
-        set power [expr {$position + $mesh_pitch / 2}]
-        if {$power + $half_width > $last} continue
-        if {$power - $half_width > $inside_first && $power + $half_width < $inside_last} {
-            mesh_strap $layer VDD $vertical $power $low [expr {$inside_low - $mesh_gap}]
-            mesh_strap $layer VDD_LANE $vertical $power $inside_low $inside_high
-            mesh_strap $layer VDD $vertical $power [expr {$inside_high + $mesh_gap}] $high
-        } elseif {$power + $half_width + $mesh_gap <= $inside_first || $power - $half_width - $mesh_gap >= $inside_last} {
-            mesh_strap $layer VDD $vertical $power $low $high
+    mesh_strap $layer VDD $vertical $position $width $core_low [expr {$array_low - $mesh_gap}]
+    if {$index % 2 == 0} {
+        mesh_strap $layer VDD_LANE $vertical $position $width $array_low $channel_low
+        mesh_strap $layer VDD $vertical $position $width [expr {$channel_low + $mesh_gap}] [expr {$channel_high - $mesh_gap}]
+        mesh_strap $layer VDD_LANE $vertical $position $width $channel_high $array_high
+    } else {
+        mesh_strap $layer VDD_LANE $vertical $position $width $array_low $array_high
+    }
+    mesh_strap $layer VDD $vertical $position $width [expr {$array_high + $mesh_gap}] $core_high
+}
+
+# M9 upright: power straps a bump pitch apart through the crossing, ground straps between them
+# M8 across: power and ground straps at half the bump pitch, and two more ground straps along the row
+# channel, whose stubs are too short to meet the ground straps over the lanes
+set layer9 [$tech findLayer M9]
+set layer8 [$tech findLayer M8]
+set width9 [dbu $env(MESH_TOP_WIDTH)]
+set width8 [dbu $env(MESH_WIDTH)]
+set x_core [list [$core xMin] [$core xMax]]
+set y_core [list [$core yMin] [$core yMax]]
+set x_array [list [$array xMin] [$array xMax]]
+set y_array [list [$array yMin] [$array yMax]]
+set first [expr {-int(($crossing_x - [$core xMin]) / $bump_pitch) - 1}]
+set last [expr {int(([$core xMax] - $crossing_x) / $bump_pitch) + 1}]
+for {set index $first} {$index <= $last} {incr index} {
+    set power [expr {$crossing_x + $index * $bump_pitch}]
+    set ground [expr {$power + $bump_pitch / 2}]
+    if {$power - $width9 / 2 >= [$core xMin] && $power + $width9 / 2 <= [$core xMax]} {
+        power_strap $layer9 1 $power $width9 $index $y_core $y_array $row_channel $x_array $column_channel
+    }
+    if {$ground - $width9 / 2 >= [$core xMin] && $ground + $width9 / 2 <= [$core xMax]} {
+        mesh_strap $layer9 VSS 1 $ground $width9 {*}$y_core
+    }
+}
+set step [expr {$bump_pitch / 2}]
+set first [expr {-int(($crossing_y - [$core yMin]) / $step) - 1}]
+set last [expr {int(([$core yMax] - $crossing_y) / $step) + 1}]
+for {set index $first} {$index <= $last} {incr index} {
+    set power [expr {$crossing_y + $index * $step}]
+    set ground [expr {$power + $step / 2}]
+    if {$power - $width8 / 2 >= [$core yMin] && $power + $width8 / 2 <= [$core yMax]} {
+        power_strap $layer8 0 $power $width8 $index $x_core $x_array $column_channel $y_array $row_channel
+    }
+    if {$ground - $width8 / 2 >= [$core yMin] && $ground + $width8 / 2 <= [$core yMax]} {
+        mesh_strap $layer8 VSS 0 $ground $width8 {*}$x_core
+    }
+}
+set side [dbu $env(CHANNEL_GROUND_OFFSET)]
+set side_width [dbu $env(CHANNEL_GROUND_WIDTH)]
+foreach position [list [expr {$crossing_y - $side}] [expr {$crossing_y + $side}]] {
+    mesh_strap $layer8 VSS 0 $position $side_width {*}$x_array
+}
+
+# bumps
+# each bump is a pad of BUMP_PAD um on its M9 strap, fed at its middle and at two points along the strap;
+# a bump lies over the rail of the strap under it, and one closer than half a pad to the core edge is left out
+# the list goes to sign-off as the rails' sources
+proc strap_net {x y} {
+    foreach net {VDD VDD_LANE VSS} {
+        foreach box [$::mesh($net) getWires] {
+            if {[$box getTechLayer] eq $::layer9 && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                return $net
+            }
+        }
+    }
+    return ""
+}
+set pad [dbu [expr {$env(BUMP_PAD) / 2.0}]]
+set feed [dbu $env(BUMP_FEED_SPREAD)]
+foreach net {VDD VDD_LANE VSS} { set sources($net) {} }
+set bump_count 0
+foreach offset [list 0 [expr {$bump_pitch / 2}]] {
+    set first_x [expr {-int(($crossing_x - [$core xMin]) / $bump_pitch) - 1}]
+    set first_y [expr {-int(($crossing_y - [$core yMin]) / $bump_pitch) - 1}]
+    for {set column $first_x} {$crossing_x + $column * $bump_pitch + $offset <= [$core xMax]} {incr column} {
+        set x [expr {$crossing_x + $column * $bump_pitch + $offset}]
+        if {$x - $pad < [$core xMin] || $x + $pad > [$core xMax]} continue
+        for {set row $first_y} {$crossing_y + $row * $bump_pitch + $offset <= [$core yMax]} {incr row} {
+            set y [expr {$crossing_y + $row * $bump_pitch + $offset}]
+            if {$y - $pad < [$core yMin] || $y + $pad > [$core yMax]} continue
+            set net [strap_net $x $y]
+            if {$net eq "" || ($offset == 0) == ($net eq "VSS")} {
+                error [format "bump at %.3f %.3f um lands on [expr {$net eq {} ? {no strap} : $net}]" [um $x] [um $y]]
+            }
+            incr bump_count
+            foreach point [list [expr {$y - $feed}] $y [expr {$y + $feed}]] {
+                if {[strap_net $x $point] eq $net} {
+                    lappend sources($net) [format {["M9", %.3f, %.3f]} [um $x] [um $point]]
+                }
+            }
         }
     }
 }
+set bumps [open $top/bumps.toml w]
+puts $bumps "# bumps of the top, one a feed point list per rail, written by the top's floorplan stage"
+puts $bumps "# (flow/top/pdn.tcl); the layout checks this copy against the floorplan's own"
+puts $bumps {[power]}
+foreach net {VDD VDD_LANE VSS} {
+    puts $bumps "sources.$net = \["
+    foreach source $sources($net) { puts $bumps "    $source," }
+    puts $bumps "\]"
+}
+close $bumps
+puts [format "%d bumps, %d VDD, %d VDD_LANE and %d VSS feed points" $bump_count \
+    [llength $sources(VDD)] [llength $sources(VDD_LANE)] [llength $sources(VSS)]]
 
 # always-on grid: rails on M1 and M2, straps on M5 and M6 as in the lane, M7 up to the mesh
 define_pdn_grid -name top -voltage_domains CORE

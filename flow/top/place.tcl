@@ -28,6 +28,45 @@ foreach inst [$block getInsts] {
     }
 }
 
+# nets that cross a lane from its far edge to a band, such as the northern lanes' read rows on their way
+# to the south band, run straight over the lane on M7, where no buffer can stand; repair would buffer them
+# through the channels instead, and the buffers crowd the mouth of the channel crossing
+# clock nets are left to the tree
+set lane_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "asq_lane"} { lappend lane_boxes [$inst getBBox] }
+}
+set crossing_nets 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $env(CROSSING_NET_PINS)} continue
+    set points {}
+    set clocked 0
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] in {CLK clk GCLK}} { set clocked 1 }
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lassign [$iterm getAvgXY] found x y
+        if {$found} { lappend points [list $x $y] }
+    }
+    set crosses 0
+    if {$clocked} continue
+    foreach box $lane_boxes {
+        set above 0
+        set below 0
+        foreach point $points {
+            lassign $point x y
+            if {$x < [$box xMin] || $x > [$box xMax]} continue
+            if {$y >= [$box yMax]} { set above 1 }
+            if {$y <= [$box yMin]} { set below 1 }
+        }
+        if {$above && $below} { set crosses 1 }
+    }
+    if {$crosses} {
+        $net setDoNotTouch 1
+        incr crossing_nets
+    }
+}
+puts "$crossing_nets nets cross a lane unbuffered"
+
 # slew, capacitance and fanout repair, then legal places
 repair_design
 detailed_placement

@@ -37,18 +37,17 @@ check_placement
 
 detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
     -output_drc $reports/drc.rpt -verbose 1
+# a finishing pass of the router, where the tools give one, mends the markers that remain
+if {[info exists env(ROUTE_FINISH_HOOK)]} { source $env(ROUTE_FINISH_HOOK) }
 check_antennas -report_file $reports/antenna.rpt
 
 # the database and DEF are written before extraction, which drops the router's patches
-write_db $top/final.odb
-write_def $top/final.def
-write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $top/final.v
+write_db $top/routed.odb
+write_def $top/routed.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $top/routed.v
 
 # extraction refuses a layout with shorts, which the router's report then names
-if {[catch {extract_parasitics -ext_model_file $platform/rcx_patterns.rules} message]} {
-    puts "no extraction: $message"
-} else {
-    write_spef $top/final.spef
-    read_spef $top/final.spef
-    report_stage final
-}
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top/routed.spef
+read_spef $top/routed.spef
+report_stage routed

@@ -1,0 +1,30 @@
+source flow/top/read.tcl
+source flow/top/summary.tcl
+read_db $top/routed.odb
+set ::clock_tree_built 1
+read_constraints
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+foreach corner {slow fast} { read_spef -corner $corner $top/routed.spef }
+
+# repair on the extracted routes, with the kit's delay cells free for hold, by the router's own repair
+# where the tools give one; without it the routed layout stands as it is
+unset_dont_use $env(HOLD_CELLS)
+if {[info exists env(ECO_REPAIR_HOOK)]} { source $env(ECO_REPAIR_HOOK) }
+set_dont_use $env(HOLD_CELLS)
+if {[info exists env(ROUTE_FINISH_HOOK)]} { source $env(ROUTE_FINISH_HOOK) }
+
+# fill again where the repair took it out, then the supplies of new cells
+filler_placement $env(FILL_CELLS)
+global_connect
+check_placement
+
+write_db $top/final.odb
+write_def $top/final.def
+write_verilog -remove_cells {TAPCELL* FILLER* DECAP*} $top/final.v
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $top/final.spef
+read_spef $top/final.spef
+report_stage final
