@@ -9,15 +9,17 @@ include tools/tools.mk
 include flow/lane.mk
 include flow/checks.mk
 -include flow/top.mk
+include flow/measure.mk
 include model/murphi/model.mk
 
-.PHONY: help ci check-lock bench-top bench-lane early-lane early-top model-test floorplan-check slvt signoff
+.PHONY: help ci check-lock bench-top bench-lane early-lane early-top model-test floorplan-check slvt signoff views
 
 help:
 	@echo "make ci          the landing checks (bench, lane through global placement, equivalence, early sign-off)"
 	@echo "make lane-place  the lane through global placement"
 	@echo "make model       the protocol models (outside CI)"
-	@echo "make signoff     every level from a clean checkout to GDS, then sign-off"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"
+	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 
 # landing checks
 ci: check-lock bench-top bench-lane model-test lane-place lane-equiv early-lane early-top floorplan-check slvt
@@ -39,3 +41,28 @@ early-lane: lane-place
 
 early-top: top-synth
 	signoff run signoff/asq_top.toml --early $(TOP_SYNTH_NETLIST) -j $(JOBS) --out $(BUILD)/ci/top_early
+
+# sign-off of both levels from their layouts, one whole run at a time, then the project's own checks;
+# every part runs even when one fails
+# RECORD=--record renews the sign-off figures in runs/signoff.csv; the project's own figures go to
+# runs/measured.csv
+SIGNOFF_OUT := $(BUILD)/signoff
+RECORD ?=
+signoff: lane-route lane-abstract top-route
+	status=0; \
+	signoff run signoff/asq_lane.toml -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT)/asq_lane || status=1; \
+	signoff run signoff/asq_top.toml -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT)/asq_top || status=1; \
+	$(MAKE) --no-print-directory -k checks-lane checks-top flat-timing measure-lane measure-top || status=1; \
+	python3 scripts/record_figures.py --measure $(MEASURE)/asq_lane.csv --measure $(MEASURE)/asq_top.csv \
+	  --flat $(FLAT)/summary.txt --out runs/measured.csv || status=1; \
+	exit $$status
+
+# hand-off views of both levels
+VIEWS := $(BUILD)/views
+views: lane-route lane-abstract top-route
+	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/asq_lane $(VIEWS)/asq_top
+	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final.spef $(LANE_VIEWS) $(VIEWS)/asq_lane/
+	cp constraints/asq_lane_*.sdc $(VIEWS)/asq_lane/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final.spef $(VIEWS)/asq_top/
+	cp constraints/asq_top_*.sdc upf/asq_top.upf $(VIEWS)/asq_top/
+	@ls -l $(VIEWS)/*

@@ -1,0 +1,95 @@
+include tools/measure.mk
+
+.PHONY: flat-timing measure-top measure-lane measure-always
+measure-always:
+
+# cell and lane views by corner
+corner_cells_SS = $(SLOW_CELL_LIBS)
+corner_cells_FF = $(FAST_CELL_LIBS)
+corner_cells_TT = $(TYPICAL_CELL_LIBS)
+lane_view_SS = $(LANE_LIB_SLOW)
+lane_view_FF = $(LANE_LIB_FAST)
+lane_view_TT = $(LANE)/asq_lane_typical.lib
+
+# the top's parasitics as the routing step extracts them, one set for every corner
+top_spef = $(TOP)/final.spef
+
+# flat timing: the top with every lane as its own routed netlist, one mode and corner a session
+FLAT ?= $(BUILD)/flat_timing
+FLAT_MODES ?= func lanes_off shift
+FLAT_CORNERS ?= SS FF
+FLAT_SETUP_CORNERS ?= SS
+FLAT_HOLD_CORNERS ?= SS FF
+FLAT_SDC_DIR ?= constraints
+FLAT_MACROS := $(sort $(LANE_MACROS) $(TOP_MACROS))
+
+export FLAT_TOP_NETLIST ?= $(TOP)/final.v
+export FLAT_LANE_NETLIST ?= $(LANE)/final.v
+export FLAT_LANE_SPEF ?= $(LANE)/final.spef
+export FLAT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS))
+# clock uncertainty of the limits, in ps
+export FLAT_SETUP_UNCERTAINTY ?= 30
+export FLAT_HOLD_UNCERTAINTY ?= 8
+
+FLAT_RUNS = $(foreach mode,$(FLAT_MODES),$(foreach corner,$(FLAT_CORNERS),$(FLAT)/$(mode)/$(corner)/figures.txt))
+
+$(FLAT)/%/figures.txt: export FLAT_OUT = $(@D)
+$(FLAT)/%/figures.txt: export FLAT_SDC = $(FLAT_SDC_DIR)/asq_top_$(patsubst %/,%,$(dir $*)).sdc
+$(FLAT)/%/figures.txt: export FLAT_LIBS = $(corner_cells_$(notdir $*)) $(call macro_libs,$(FLAT_MACROS))
+$(FLAT)/%/figures.txt: export FLAT_TOP_SPEF = $(call top_spef,$(notdir $*))
+$(FLAT)/%/figures.txt: measure-always
+	@rm -f $(FLAT)/summary.txt
+	$(call flat_time,$(@D))
+
+flat-timing: $(FLAT_RUNS)
+	python3 scripts/flat_summary.py --runs $(FLAT) --modes $(FLAT_MODES) --corners $(FLAT_CORNERS) \
+	  --setup-corners $(FLAT_SETUP_CORNERS) --hold-corners $(FLAT_HOLD_CORNERS) --summary $(FLAT)/summary.txt
+
+# layout figures that sign-off leaves out, as level,figure,value rows
+MEASURE ?= $(BUILD)/measure
+MEASURE_CORNERS ?= SS FF
+CHANNEL_LIMIT ?= 12
+MEASURE_LEFS = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS)) $(LANE_LEF)
+
+measure_parts = $(MEASURE)/$(1)/layout.csv $(foreach corner,$(MEASURE_CORNERS),$(MEASURE)/$(1)/clock_$(corner).csv)
+measure-top: $(MEASURE)/asq_top.csv
+measure-lane: $(MEASURE)/asq_lane.csv
+
+$(MEASURE)/asq_top.csv: $(call measure_parts,asq_top)
+	cat $^ > $@
+	@cut -d, -f2- $@ | tr , ' '
+
+$(MEASURE)/asq_lane.csv: $(call measure_parts,asq_lane)
+	cat $^ > $@
+	@cut -d, -f2- $@ | tr , ' '
+
+$(MEASURE)/asq_top/layout.csv: measure-always
+	python3 scripts/measure_layout.py --level asq_top --lef $(MEASURE_LEFS) --synth-netlist $(TOP)/synth.v \
+	  --floorplan-def $(TOP)/floorplan.def --floorplan-log $(TOP)/floorplan.log \
+	  --final-def $(TOP)/final.def --block asq_lane --channel-limit $(CHANNEL_LIMIT) --csv $@
+
+$(MEASURE)/asq_lane/layout.csv: measure-always
+	python3 scripts/measure_layout.py --level asq_lane --lef $(MEASURE_LEFS) --synth-netlist $(LANE)/synth.v \
+	  --floorplan-def $(LANE)/floorplan.def --floorplan-log $(LANE)/floorplan.log \
+	  --final-def $(LANE)/final.def --csv $@
+
+# clock figures of the routed level at each corner, in its main mode
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_LEVEL = asq_top
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_CORNER = $*
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_LIBS = $(corner_cells_$*) $(call macro_libs,$(TOP_MACROS)) $(lane_view_$*)
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_DB = $(TOP)/final.odb
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_SPEF = $(call top_spef,$*)
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_SDC = constraints/asq_top_func.sdc
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_OUT = $@
+$(MEASURE)/asq_top/clock_%.csv: measure-always
+	$(call clock_measure,$(basename $@).log)
+
+$(MEASURE)/asq_lane/clock_%.csv: export MEASURE_LEVEL = asq_lane
+$(MEASURE)/asq_lane/clock_%.csv: export MEASURE_CORNER = $*
+$(MEASURE)/asq_lane/clock_%.csv: export MEASURE_LIBS = $(corner_cells_$*) $(call macro_libs,$(LANE_MACROS))
+$(MEASURE)/asq_lane/clock_%.csv: export MEASURE_DB = $(LANE)/final.odb
+$(MEASURE)/asq_lane/clock_%.csv: export MEASURE_SPEF = $(LANE)/final.spef
+$(MEASURE)/asq_lane/clock_%.csv: export MEASURE_SDC = constraints/asq_lane_func.sdc
+$(MEASURE)/asq_lane/clock_%.csv: export MEASURE_OUT = $@
+$(MEASURE)/asq_lane/clock_%.csv: measure-always
+	$(call clock_measure,$(basename $@).log)
