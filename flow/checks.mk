@@ -20,21 +20,22 @@ TOP_CHECK_DIR ?= $(CHECKS)/top
 checks-lane: scan-shift-lane reset-sim-lane
 checks-top: scan-shift-top reset-sim-top lanes-off-sim
 
-# scan shift: $(1) level, $(2) run folder, $(3) netlists, $(4) macro models, $(5) flow report of the chains
+# scan shift: $(1) level, $(2) run folder, $(3) netlists, $(4) macro models, $(5) flow reports of the chains
 define scan_shift
 	rm -rf $(2) && mkdir -p $(2)
 	python3 scripts/scan_shift.py prepare --level $(1) $(foreach file,$(3),--netlist $(file)) \
-	  $(foreach model,$(4),--model $(model)) --cells $(CELL_MODELS) --report $(5) \
+	  $(foreach model,$(4),--model $(model)) --cells $(CELL_MODELS) $(5) \
 	  --harness tests/harness/scan_shift_tb.sv --out $(2) | tee $(2)/trace.txt
 	$(call check_simulate,$(2))
 	python3 scripts/scan_shift.py judge --out $(2) | tee $(2)/verdict.txt; exit $${PIPESTATUS[0]}
 endef
 
 scan-shift-lane: $(LANE_CHECK_NETLIST)
-	$(call scan_shift,lane,$(LANE_CHECK_DIR)/scan_shift,$(LANE_CHECK_NETLIST),$(LANE_SIM_MODELS),$(LANE_SCAN_REPORT))
+	$(call scan_shift,lane,$(LANE_CHECK_DIR)/scan_shift,$(LANE_CHECK_NETLIST),$(LANE_SIM_MODELS),--report $(LANE_SCAN_REPORT))
 
 scan-shift-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
-	$(call scan_shift,top,$(TOP_CHECK_DIR)/scan_shift,$(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST),$(TOP_SIM_MODELS),$(TOP_SCAN_REPORT))
+	$(call scan_shift,top,$(TOP_CHECK_DIR)/scan_shift,$(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST),$(TOP_SIM_MODELS),\
+	  --report $(TOP_SCAN_REPORT) --block-report asq_lane=$(LANE_SCAN_REPORT))
 
 # four-state reset: $(1) level, $(2) run folder, $(3) netlists, $(4) macro models
 define reset_sim
@@ -52,7 +53,7 @@ reset-sim-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
 	$(call reset_sim,top,$(TOP_CHECK_DIR)/reset_sim,$(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST),$(TOP_SIM_MODELS))
 
 # lanes off: $(1) run folder, $(2) prepare options that choose the design, $(3) simulator options
-# The netlist starts its flops without reset at random values, so that only the lanes' outputs are unknown.
+# The netlist starts its flops without reset at random values, so that only the lanes are unknown.
 # From an all-unknown start, flops without a reset in the tile manager stall the producer port in gates
 # long before the lanes go off, which is the reset check's concern and not this one's.
 define lanes_off
@@ -75,18 +76,37 @@ lanes-off-rtl:
 # each check must fail on its damaged input, with its own verdict and not for want of a file
 BAD := $(CHECKS)/bad
 CHECKS_MAKEFILE ?= Makefile
+DAMAGE := python3 tests/cases/damage.py
 define expect_failure
 	if $(MAKE) --no-print-directory -f $(CHECKS_MAKEFILE) $(1) > $(2) 2>&1; then echo "$(firstword $(1)) passed on a damaged input"; exit 1; fi
 	grep -q ': FAIL$$' $(2) || { tail -5 $(2); echo "$(firstword $(1)) did not run on its damaged input"; exit 1; }
 	@echo "$(firstword $(1)) failed on its damaged input, as it must:"
-	@grep -E '^(FAIL|trace:|unknown|chain .*[1-9][0-9]* (wrong|unknown))' $(2) | head -8
+	@grep -E '^FAIL' $(2)
+	@grep -E '^(trace:|clamp:|unknown (after|with)|chain .*[1-9][0-9]* (wrong|unknown))' $(2) | head -6
 endef
 
-checks-bad-inputs: $(LANE_CHECK_NETLIST)
+checks-bad-inputs: checks-bad-lane checks-bad-top
+
+.PHONY: checks-bad-lane checks-bad-top
+checks-bad-lane: $(LANE_CHECK_NETLIST)
 	mkdir -p $(BAD)
-	python3 tests/cases/damage.py cut-scan --input $(LANE_CHECK_NETLIST) --output $(BAD)/lane_cut_scan.v
+	$(DAMAGE) cut-scan --input $(LANE_CHECK_NETLIST) --output $(BAD)/lane_cut_scan.v
 	$(call expect_failure,scan-shift-lane LANE_CHECK_NETLIST=$(BAD)/lane_cut_scan.v LANE_CHECK_DIR=$(BAD)/cut_scan,$(BAD)/cut_scan.log)
-	python3 tests/cases/damage.py unreset-output --input $(LANE_CHECK_NETLIST) --output $(BAD)/lane_unreset.v
+	$(DAMAGE) unreset-output --input $(LANE_CHECK_NETLIST) --output $(BAD)/lane_unreset.v
 	$(call expect_failure,reset-sim-lane LANE_CHECK_NETLIST=$(BAD)/lane_unreset.v LANE_CHECK_DIR=$(BAD)/unreset,$(BAD)/unreset.log)
-	python3 tests/cases/damage.py remove-clamp --rtl --input rtl/asq_clamp.sv --output $(BAD)/asq_clamp.sv
+	$(DAMAGE) remove-clamp --rtl --input rtl/asq_clamp.sv --output $(BAD)/asq_clamp.sv
 	$(call expect_failure,lanes-off-rtl CHECKS=$(BAD) LANES_OFF_RTL_OPTIONS=--replace=rtl/asq_clamp.sv=$(BAD)/asq_clamp.sv,$(BAD)/no_clamp.log)
+
+# a cut in one of the top's own chains, a top output and an always-on valid flop without their resets,
+# and one clamp of the first lane replaced by a buffer
+BAD_TOP := $(BAD)/top
+checks-bad-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
+	mkdir -p $(BAD_TOP)
+	$(DAMAGE) cut-scan --top asq_top --library $(LANE_CHECK_NETLIST) --input $(TOP_CHECK_NETLIST) --output $(BAD_TOP)/cut_scan.v
+	$(call expect_failure,scan-shift-top TOP_CHECK_NETLIST=$(BAD_TOP)/cut_scan.v TOP_CHECK_DIR=$(BAD_TOP)/cut_scan,$(BAD_TOP)/cut_scan.log)
+	$(DAMAGE) unreset-output --top asq_top --port prod_ready --input $(TOP_CHECK_NETLIST) --output $(BAD_TOP)/unreset_output.v
+	$(call expect_failure,reset-sim-top TOP_CHECK_NETLIST=$(BAD_TOP)/unreset_output.v TOP_CHECK_DIR=$(BAD_TOP)/unreset_output,$(BAD_TOP)/unreset_output.log)
+	$(DAMAGE) unreset-flop --top asq_top --input $(TOP_CHECK_NETLIST) --output $(BAD_TOP)/unreset_flop.v
+	$(call expect_failure,reset-sim-top TOP_CHECK_NETLIST=$(BAD_TOP)/unreset_flop.v TOP_CHECK_DIR=$(BAD_TOP)/unreset_flop,$(BAD_TOP)/unreset_flop.log)
+	$(DAMAGE) unclamp-output --top asq_top --library $(LANE_CHECK_NETLIST) --input $(TOP_CHECK_NETLIST) --output $(BAD_TOP)/unclamp.v
+	$(call expect_failure,lanes-off-sim TOP_CHECK_NETLIST=$(BAD_TOP)/unclamp.v TOP_CHECK_DIR=$(BAD_TOP)/unclamp,$(BAD_TOP)/unclamp.log)

@@ -35,6 +35,18 @@ def reported_lengths(paths):
     return lengths
 
 
+# the chain index inside a hardened block, from the block's own trace, by the first flop of the chain
+def block_chains(netlist, module):
+    tracer = gate_netlist.ScanTracer(netlist, module)
+    width = dict((name, width) for name, _, width in gate_netlist.port_declarations(netlist, module))["scan_in"]
+    first = {}
+    for index in range(width):
+        flops, _, error = tracer.chain(index)
+        if flops and not error:
+            first[flops[0][2]] = index
+    return first
+
+
 def prepare(arguments):
     level = LEVELS[arguments.level]
     top = level["top"]
@@ -44,6 +56,9 @@ def prepare(arguments):
     ports = gate_netlist.port_declarations(netlist, top)
     chains = dict((name, width) for name, _, width in ports)["scan_in"]
     reported = reported_lengths(arguments.report)
+    block_reports = dict(item.split("=", 1) for item in arguments.block_report)
+    block_lengths = {module: reported_lengths([path]) for module, path in block_reports.items()}
+    block_firsts = {}
 
     # trace every chain and compare it with the flow's own count
     rows, problems, lengths, inversions = [], [], [], []
@@ -53,6 +68,21 @@ def prepare(arguments):
         clocks = sorted({str(tracer.source(path, netlist.pin_net(path[-1][1], instance, "CLK")))
                          for _, path, instance in flops})
         expected = reported.get(chain)
+
+        # a chain stays in one block, and a block's chain is compared with the block's own report
+        blocks = sorted({path[1][0] if len(path) > 1 else top for _, path, _ in flops})
+        block = blocks[0] if len(blocks) == 1 else "-"
+        if len(blocks) > 1:
+            problems.append(f"chain {chain} runs through {', '.join(blocks)}")
+        elif flops and len(flops[0][1]) > 1 and expected is None:
+            module = flops[0][1][1][1].name
+            if module in block_lengths:
+                if module not in block_firsts:
+                    block_firsts[module] = block_chains(netlist, module)
+                inner = block_firsts[module].get(flops[0][2])
+                expected = block_lengths[module].get(inner)
+                if inner is None or expected is None:
+                    problems.append(f"chain {chain} in {block} matches no chain of the report of {module}")
         if error:
             problems.append(f"chain {chain} {error}")
         elif expected is not None and expected != len(flops):
@@ -64,7 +94,7 @@ def prepare(arguments):
         length = len(flops) if not error or expected is None else expected
         lengths.append(length)
         inversions.append(inversion if not error else length % 2)
-        rows.append((chain, len(flops), "-" if expected is None else expected, inversion, " ".join(clocks),
+        rows.append((chain, len(flops), "-" if expected is None else expected, inversion, block, " ".join(clocks),
                      error or "scan_out reached"))
 
     flops = netlist.flops(top)
@@ -80,9 +110,9 @@ def prepare(arguments):
         problems.append(f"{len(closed)} of {len(gates)} clock gates take their test enable from elsewhere than "
                         f"scan_en ({shown}{', ...' if len(closed) > 4 else ''})")
 
-    print(f"{'chain':>5} {'traced':>7} {'reported':>8} {'invert':>6}  clock  end")
+    print(f"{'chain':>5} {'traced':>7} {'reported':>8} {'invert':>6}  {'block':<8}  clock  end")
     for row in rows:
-        print(f"{row[0]:>5} {row[1]:>7} {row[2]:>8} {row[3]:>6}  {row[4]}  {row[5]}")
+        print(f"{row[0]:>5} {row[1]:>7} {row[2]:>8} {row[3]:>6}  {row[4]:<8}  {row[5]}  {row[6]}")
     print(f"scan flops {scan_flops}, in chains {stitched}, flops of every kind {len(flops)}")
     for problem in problems:
         print(f"trace: {problem}")
@@ -131,6 +161,8 @@ def main():
     setup.add_argument("--model", action="append", default=[])
     setup.add_argument("--cells", required=True, help="folder of the kit's cell models")
     setup.add_argument("--report", action="append", default=[], help="flow log with the chain lengths")
+    setup.add_argument("--block-report", action="append", default=[],
+                       help="MODULE=LOG: flow log with the chain lengths of a hardened block")
     setup.add_argument("--harness", required=True)
     setup.add_argument("--out", required=True)
     verdict = commands.add_parser("judge")

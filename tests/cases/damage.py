@@ -8,6 +8,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import gate_netlist  # noqa: E402
+import reset_sim  # noqa: E402
 
 
 def instance_span(text, name):
@@ -31,25 +32,35 @@ def escaped(net):
     return net if re.fullmatch(r"[A-Za-z_]\w*(\[\d+\])?", net) else "\\" + net + " "
 
 
+# the first chain made of the level's own flops, or the one asked for, and a flop in its middle
+def chosen_chain(arguments, netlist):
+    tracer = gate_netlist.ScanTracer(netlist, arguments.top)
+    width = dict((name, width) for name, _, width in gate_netlist.port_declarations(netlist, arguments.top))["scan_in"]
+    for chain in [arguments.chain] if arguments.chain is not None else range(width):
+        flops, _, error = tracer.chain(chain)
+        if error:
+            raise SystemExit(f"chain {chain} is already broken: {error}")
+        if arguments.chain is not None or all(len(path) == 1 for _, path, _ in flops):
+            position = arguments.position if arguments.position is not None else len(flops) // 2
+            return chain, flops, position
+    raise SystemExit(f"{arguments.top} has no chain of its own flops")
+
+
 def cut_scan(arguments, text):
-    netlist = gate_netlist.Netlist([arguments.input])
-    flops, _, error = gate_netlist.ScanTracer(netlist, arguments.top).chain(arguments.chain)
-    if error:
-        raise SystemExit(f"chain {arguments.chain} is already broken: {error}")
-    name = flops[arguments.position][2]
-    print(f"SI of {name} (flop {arguments.position} of chain {arguments.chain}) left open")
+    netlist = gate_netlist.Netlist([arguments.input] + arguments.library)
+    chain, flops, position = chosen_chain(arguments, netlist)
+    name = flops[position][2]
+    print(f"SI of {name} (flop {position} of {len(flops)} in chain {chain}) left open")
     return rewire(text, name, "SI", "")
 
 
 def bypass_scan(arguments, text):
-    netlist = gate_netlist.Netlist([arguments.input])
-    flops, _, error = gate_netlist.ScanTracer(netlist, arguments.top).chain(arguments.chain)
-    if error:
-        raise SystemExit(f"chain {arguments.chain} is already broken: {error}")
-    skipped, following = flops[arguments.position][2], flops[arguments.position + 1][2]
+    netlist = gate_netlist.Netlist([arguments.input] + arguments.library)
+    chain, flops, position = chosen_chain(arguments, netlist)
+    skipped, following = flops[position][2], flops[position + 1][2]
     module = netlist.modules[arguments.top]
     source = netlist.pin_net(module, skipped, "SI")
-    print(f"{skipped} (flop {arguments.position} of chain {arguments.chain}) bypassed, so the chain is one flop shorter")
+    print(f"{skipped} (flop {position} of chain {chain}) bypassed, so the chain is one flop shorter")
     return rewire(text, following, "SI", escaped(source))
 
 
@@ -69,6 +80,51 @@ def unreset_output(arguments, text):
     hold = netlist.pin_net(module, instance, "QN")
     print(f"D of {instance}, which drives {arguments.port}, now holds its own output {hold}")
     return rewire(text, instance, "D", escaped(hold))
+
+
+# a valid or ready flop of the level's own, as the reset check picks them, that drives no output port
+def unreset_flop(arguments, text):
+    netlist = gate_netlist.Netlist([arguments.input])
+    module = netlist.modules[arguments.top]
+    netlist.index(module)
+    ports = {module.net(bit) for name, direction in module.ports.items() if direction == "output"
+             for bit in module.bits(name)}
+    for instance, (master, pins) in sorted(module.instances.items()):
+        if master.startswith("SDFH") and reset_sim.HANDSHAKE_FLOP.search(reset_sim.register_name(instance)):
+            hold = netlist.pin_net(module, instance, "QN")
+            following, reached = [hold], set()
+            while following:
+                net = following.pop()
+                reached.add(net)
+                for load, pin in module.loads.get(net, []):
+                    if pin == "A" and module.instances[load][0].startswith(("BUF", "HB", "INV")):
+                        following.append(netlist.pin_net(module, load, "Y"))
+            if not reached & ports:
+                print(f"D of {instance} now holds its own output {hold}")
+                return rewire(text, instance, "D", escaped(hold))
+    raise SystemExit("no valid or ready flop found")
+
+
+# the clamp behind one lane output of the first lane becomes a buffer
+def unclamp_output(arguments, text):
+    netlist = gate_netlist.Netlist([arguments.input] + arguments.library)
+    module = netlist.modules[arguments.top]
+    netlist.index(module)
+    lane = sorted(name for name, (master, _) in module.instances.items() if master == arguments.block)[0]
+    net = netlist.pin_net(module, lane, arguments.lane_port)
+    for _ in range(20):
+        instance, pin = module.loads[net][0]
+        master = module.instances[instance][0]
+        if master.startswith("AND2"):
+            break
+        net = netlist.pin_net(module, instance, "Y")
+    else:
+        raise SystemExit(f"no clamp found behind {lane}.{arguments.lane_port}")
+    start, end = instance_span(text, instance)
+    output = netlist.pin_net(module, instance, "Y")
+    print(f"clamp {instance} behind {lane}.{arguments.lane_port} replaced by a buffer")
+    return (text[:start] + f" BUFx2_ASAP7_75t_R {escaped(instance)} (.A({escaped(net)}),\n    .Y({escaped(output)}));"
+            + text[end:])
 
 
 def remove_clamp(arguments, text):
@@ -93,19 +149,23 @@ def remove_clamp(arguments, text):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("damage", choices=["cut-scan", "bypass-scan", "unreset-output", "remove-clamp"])
+    parser.add_argument("damage", choices=["cut-scan", "bypass-scan", "unreset-output", "unreset-flop",
+                                           "unclamp-output", "remove-clamp"])
     parser.add_argument("--input", required=True)
+    parser.add_argument("--library", action="append", default=[], help="netlist of a hardened block, read only")
     parser.add_argument("--output", required=True)
     parser.add_argument("--top", default="asq_lane")
-    parser.add_argument("--chain", type=int, default=3)
-    parser.add_argument("--position", type=int, default=900)
+    parser.add_argument("--block", default="asq_lane")
+    parser.add_argument("--chain", type=int, help="default: the first chain of the level's own flops")
+    parser.add_argument("--position", type=int, help="default: the middle of the chain")
     parser.add_argument("--port", default="wr_credit")
+    parser.add_argument("--lane-port", default="wr_credit")
     parser.add_argument("--clamp", default="g_lane_out[0].u_clamp.g_bit[0].u_and")
     parser.add_argument("--rtl", action="store_true", help="damage the clamp module's RTL instead of a netlist")
     arguments = parser.parse_args()
     text = gate_netlist.read_text(arguments.input)
     damage = {"cut-scan": cut_scan, "bypass-scan": bypass_scan, "unreset-output": unreset_output,
-              "remove-clamp": remove_clamp}
+              "unreset-flop": unreset_flop, "unclamp-output": unclamp_output, "remove-clamp": remove_clamp}
     text = damage[arguments.damage](arguments, text)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:

@@ -138,36 +138,8 @@ module tb;
     if (errors <= 20) $display("%0d ns: %s", $time, message);
   endfunction
 
-  // rail switched off: every lane output unknown
-  `define LANE_OFF(lane) \
-    force dut.lane.wr_credit = 'x; \
-    force dut.lane.wr_done_valid = 'x; \
-    force dut.lane.wr_done_slot = 'x; \
-    force dut.lane.wr_done_words = 'x; \
-    force dut.lane.rd_cmd_credit = 'x; \
-    force dut.lane.rd_row_valid = 'x; \
-    force dut.lane.rd_row_data = 'x; \
-    force dut.lane.rd_row_last = 'x; \
-    force dut.lane.xfer_done = 'x; \
-    force dut.lane.sp_valid = 'x; \
-    force dut.lane.sp_data = 'x; \
-    force dut.lane.fl_credit = 'x; \
-    force dut.lane.scan_out = 'x;
-
-  `define LANE_ON(lane) \
-    release dut.lane.wr_credit; \
-    release dut.lane.wr_done_valid; \
-    release dut.lane.wr_done_slot; \
-    release dut.lane.wr_done_words; \
-    release dut.lane.rd_cmd_credit; \
-    release dut.lane.rd_row_valid; \
-    release dut.lane.rd_row_data; \
-    release dut.lane.rd_row_last; \
-    release dut.lane.xfer_done; \
-    release dut.lane.sp_valid; \
-    release dut.lane.sp_data; \
-    release dut.lane.fl_credit; \
-    release dut.lane.scan_out;
+  // rail off and on for every lane, and the top outputs as one vector
+  `include "setup.svh"
 
   // neighbor bus: random words every cycle, compared two cycles later in every phase
   logic         nbr_valid_history [2];
@@ -340,29 +312,28 @@ module tb;
     fail($sformatf("STATUS.%s did not reach %0d", name, level));
   endtask
 
-  // top outputs while the lanes are off: known bits stay known, controls are never unknown
-  logic [2047:0] outputs;
-  logic [2047:0] known_at_start;
-  logic          watch_outputs = 1'b0;
-  int            unknown_output_samples = 0;
-
-  assign outputs = {scan_out, prod_ready, cons_req_ready, cons_valid, cons_data, cons_tile, cons_last, cons_err,
-                    axi_awvalid, axi_awid, axi_awaddr, axi_awlen, axi_awsize, axi_awburst, axi_wvalid, axi_wdata,
-                    axi_wstrb, axi_wlast, axi_bready, axi_arvalid, axi_arid, axi_araddr, axi_arlen, axi_arsize,
-                    axi_arburst, axi_rready, nbr_out_valid, nbr_out_data, ring_out_valid, ring_out_data};
+  // top outputs: known bits stay known, controls are never unknown, and no row or request is taken
+  // while the lanes are in reset; from power-up on, the unknown lane outputs that pass the clamps may
+  // reach the scan outputs and idle data outputs
+  logic                   power_up = 1'b0;
+  logic                   ports_shut = 1'b0;
+  logic [OUTPUT_BITS-1:0] known_at_start;
+  logic                   watch_outputs = 1'b0;
+  int                     unknown_output_samples = 0;
 
   always @(negedge clk) begin
     if (watch_outputs) begin
-      for (int index = 0; index < $bits(outputs); index++) begin
-        if (known_at_start[index] && $isunknown(outputs[index])) begin
+      for (int index = 0; index < OUTPUT_BITS; index++) begin
+        if (known_at_start[index] && $isunknown(outputs[index]) && !(power_up && idle_bits[index])) begin
           unknown_output_samples++;
-          if (unknown_output_samples <= 5) fail($sformatf("top output bit %0d went unknown with the lanes off", index));
+          if (unknown_output_samples <= 5)
+            fail($sformatf("top output bit %0d went unknown %s", index, power_up ? "at power-up" : "with the lanes off"));
         end
       end
-      if ($isunknown({prod_ready, cons_req_ready, cons_valid, axi_awvalid, axi_wvalid, axi_arvalid, axi_bready,
-                      axi_rready, nbr_out_valid, ring_out_valid}))
-        fail("a valid or ready output is unknown with the lanes off");
-      if (prod_ready !== 1'b0 || cons_req_ready !== 1'b0) fail("a row or request can be accepted with the lanes off");
+      if ($isunknown(handshakes))
+        fail($sformatf("a valid or ready output is unknown (%b of %s)", handshakes, HANDSHAKE_NAMES));
+      if (ports_shut && (prod_ready !== 1'b0 || cons_req_ready !== 1'b0))
+        fail("a row or request can be accepted with the lanes off or in reset");
     end
   end
 
@@ -386,11 +357,12 @@ module tb;
     write_tile(9, 6);
     repeat (40) @(posedge clk);
 
-    // power-down
+    // power-down, lane_iso_en raised 4 cycles after lane_rst_n
     wait_status(0, 1'b1, "axi_idle");
     @(negedge clk);
     lane_rst_n = 1'b0;
-    repeat (6) @(posedge clk);
+    ports_shut = 1'b1;
+    repeat (4) @(negedge clk);
     #(CLK_PERIOD / 3);
     lane_iso_en = 1'b1;
     wait_status(2, 1'b1, "isolated");
@@ -403,15 +375,13 @@ module tb;
 `else
     $dumpvars(0, tb.dut);
 `endif
-    for (int index = 0; index < $bits(outputs); index++) known_at_start[index] = !$isunknown(outputs[index]);
+    $dumpvars(0, tb.power_up);
+    for (int index = 0; index < OUTPUT_BITS; index++) known_at_start[index] = !$isunknown(outputs[index]);
     watch_outputs = 1'b1;
 
     // rail off: lanes unknown behind the clamps, ring and neighbor bus still in use
     @(negedge clk);
-    `LANE_OFF(u_lane0)
-    `LANE_OFF(u_lane1)
-    `LANE_OFF(u_lane2)
-    `LANE_OFF(u_lane3)
+    rail_off();
     $display("%0d ns: lanes off", $time);
     ring_access(1'b1, LOW_WATER, 32'd3, value);
     ring_read(LOW_WATER, value);
@@ -421,23 +391,28 @@ module tb;
     repeat (OFF_CYCLES) @(posedge clk);
     ring_read(STATUS, value);
     if (value[2] !== 1'b1) fail("STATUS.isolated is not 1 with the lanes off");
+
+    // power-up: the rail settles with the lanes isolated and in reset, and their state is still lost
+    @(negedge clk);
+    rail_on();
+    $display("%0d ns: lanes on", $time);
+    repeat (8) @(posedge clk);
+
+    // isolation lowered, then lane_rst_n held for its 16 cycles while unknown lane outputs pass the clamps
+    @(negedge clk);
+    power_up = 1'b1;
+    #(CLK_PERIOD / 5);
+    lane_iso_en = 1'b0;
+    repeat (16) @(posedge clk);
+    @(negedge clk);
+    lane_rst_n = 1'b1;
+    ports_shut = 1'b0;
+    wait_status(3, 1'b0, "ports_closed");
+    repeat (20) @(posedge clk);
     @(negedge clk);
     $dumpoff;
     watch_outputs = 1'b0;
-    $display("%0d ns: lanes on", $time);
-
-    // power-up: isolation lowered with the lanes in reset; their outputs settle a few cycles later
-    #(CLK_PERIOD / 5);
-    lane_iso_en = 1'b0;
-    repeat (8) @(posedge clk);
-    `LANE_ON(u_lane0)
-    `LANE_ON(u_lane1)
-    `LANE_ON(u_lane2)
-    `LANE_ON(u_lane3)
-    repeat (12) @(posedge clk);
-    @(negedge clk);
-    lane_rst_n = 1'b1;
-    wait_status(3, 1'b0, "ports_closed");
+    $display("%0d ns: ports open", $time);
 
     // the queue works again, and the lost tile is answered with an error row
     request_tile(9);
