@@ -818,7 +818,6 @@ module asq_top (
     .clk           (clk),
     .rst           (rst),
     .lane_rst      (lane_reset_q),
-    .scan_en       (scan_en),
     .in_valid      (out_valid),
     .in_ready      (out_ready),
     .in_data       (out_data),

@@ -276,11 +276,14 @@ module asq_top_axi_master (
   end
 
   // write data channel, with room reserved by the reader
+  // plain enables, because axi_wready comes 500 ps into the cycle and a clock gate's enable is due
+  // well before the registers' clock edge
   logic unused_w_ready;
 
   asq_top_fifo #(
     .WIDTH (257),
-    .DEPTH (3)
+    .DEPTH (3),
+    .GATED (1'b0)
   ) u_w_fifo (
     .clk       (clk),
     .rst       (rst),

@@ -2,7 +2,6 @@ module asq_top_consumer_port (
   input  logic         clk,
   input  logic         rst,
   input  logic         lane_rst,
-  input  logic         scan_en,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -87,48 +86,37 @@ module asq_top_consumer_port (
   assign cons_valid = filled[0];
 
   // entries
-  logic head_clk;
-  logic behind_clk;
-
-  asq_clock_gate u_head_gate (
-    .clk         (clk),
-    .enable      (head_load),
-    .test_enable (scan_en),
-    .gated_clk   (head_clk)
-  );
-
-  asq_clock_gate u_behind_gate (
-    .clk         (clk),
-    .enable      (behind_load),
-    .test_enable (scan_en),
-    .gated_clk   (behind_clk)
-  );
-
+  // Both entries load through enables rather than clock gates. cons_ready comes 420 ps into the
+  // cycle, and a clock gate sits high in the tree, so its enable would be due 350 ps earlier.
   // the source depends on occupancy alone, so cons_ready reaches only the load enables
-  always_ff @(posedge head_clk) begin
-    if (behind_kept) begin
-      cons_data <= behind_as_error ? '0 : behind_data;
-      cons_tile <= behind_tile;
-      cons_last <= behind_last;
-      cons_err <= behind_as_error;
-      head_slot <= behind_slot;
-      head_has_slot <= behind_has_slot;
-    end else begin
-      cons_data <= in_data;
-      cons_tile <= in_tile;
-      cons_last <= in_last;
-      cons_err <= in_error;
-      head_slot <= in_slot;
-      head_has_slot <= in_has_slot;
+  always_ff @(posedge clk) begin
+    if (head_load) begin
+      if (behind_kept) begin
+        cons_data <= behind_as_error ? '0 : behind_data;
+        cons_tile <= behind_tile;
+        cons_last <= behind_last;
+        cons_err <= behind_as_error;
+        head_slot <= behind_slot;
+        head_has_slot <= behind_has_slot;
+      end else begin
+        cons_data <= in_data;
+        cons_tile <= in_tile;
+        cons_last <= in_last;
+        cons_err <= in_error;
+        head_slot <= in_slot;
+        head_has_slot <= in_has_slot;
+      end
     end
   end
 
-  always_ff @(posedge behind_clk) begin
-    behind_data <= in_data;
-    behind_tile <= in_tile;
-    behind_last <= in_last;
-    behind_slot <= in_slot;
-    behind_has_slot <= in_has_slot;
+  always_ff @(posedge clk) begin
+    if (behind_load) begin
+      behind_data <= in_data;
+      behind_tile <= in_tile;
+      behind_last <= in_last;
+      behind_slot <= in_slot;
+      behind_has_slot <= in_has_slot;
+    end
   end
 
   always_ff @(posedge clk) begin

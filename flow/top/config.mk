@@ -13,6 +13,8 @@ LANE_LIB_FAST ?= $(BUILD)/lane/asq_lane_fast.lib
 
 # synthesis
 export SYNTH_LEAK_PRICE ?= 0.04
+# registers loaded straight from the consumer and AXI write handshakes keep enables, no clock gates
+TOP_UNGATED = u_consumer_port.* u_axi_master.u_w_fifo.*
 
 # floorplan
 export CORE_UTILIZATION = 52
@@ -76,8 +78,4 @@ export MAX_ROUTING_LAYER = M7
 export PIN_LAYERS_HORIZONTAL = M4 M6
 export PIN_LAYERS_VERTICAL = M5 M7
 export ROUTING_ADJUSTMENT = 0.0
-# repair on the extracted routes, in ps
-export ECO_ROUNDS = 3
-export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 2
 export FILL_CELLS = $(foreach vt,L R SL,$(foreach cell,DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5,$(cell)_ASAP7_75t_$(vt)))
