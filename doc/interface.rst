@@ -16,8 +16,8 @@ Clocks and port budgets
 
 ``clk`` and ``ring_clk`` are asynchronous to each other. A budget is the
 share of the clock period taken outside the queue (input and output delay),
-counted from the clock at the port registers. Hold is checked with an
-external delay of 0.
+counted from the mean clock arrival at the queue's registers. Hold is checked
+with an external delay of 0.
 
 ============  ===========  ====================================
 clock         period       use

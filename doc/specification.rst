@@ -502,11 +502,13 @@ Top
      - eight staging buffers of 16 beats in the two staging SRAMs, the lane
        spill and fill FIFOs, AW, W, B, AR and R handling with up to four
        writes and four reads outstanding, each tagged with its tile index
-       and a loss bit
+       and a loss bit, and a W data FIFO of three entries that load through
+       enables (see Clocking)
    * - read assembly and consumer port
      - the four lanes' read-row FIFOs, the row assembly, the error row, and
-       the consumer port register with ``cons_ready`` loading only local
-       flops
+       the consumer port's two entries, the port register and the row behind
+       it, which load through enables (see Clocking) and take ``cons_ready``
+       only at local flops
    * - ring node and registers
      - ring side in ``ring_clk``, core side in ``clk``, joined by a
        four-phase request and acknowledge through two-flop synchronizers
@@ -611,7 +613,10 @@ a cycle, and writes the tile of every busy slot as lost into the tile table,
 except a tile that is being read. A read in delivery is not marked. Its queue
 entry is turned into an error row instead, so the rows already taken stay
 correct and one error row ends the tile, and its slot is freed when that row
-is taken.
+is taken. A row in the consumer port register is still delivered, but a lane
+row behind it is not. A middle row there is dropped, because the queue ends
+the tile with its own error row. A last row has already left the queue, so it
+becomes the tile's error row in place.
 
 Every spill in flight is lost as well, including one whose slot was already
 freed because every beat was staged. Such a spill is marked in the in-flight
@@ -694,8 +699,12 @@ Power domains
 ``VSS`` is common to both domains and joined in metal. Both domains are described in UPF. The
 library has no isolation cells, so every lane output is clamped in the top by
 ``asq_clamp``, a kit AND2 gate with ``lane_iso_en`` inverted, kept by
-dont_touch and recorded in the UPF as existing isolation logic. Each lane has
-215 outputs (the four scan outputs included), so the top holds 860 clamps.
+dont_touch and recorded in the UPF as existing isolation logic. The RTL clamps
+all 215 outputs of each lane, the four scan outputs included. The read
+assembly takes a row's last flag from lane 0, so ``rd_row_last`` of
+``u_lane1`` to ``u_lane3`` has no load in the top, and synthesis leaves no
+clamp on these three outputs. A lane output with no load in the always-on
+domain needs no isolation, and the routed top holds 857 clamps.
 The scan outputs are clamped like the rest so that the top's ``scan_out``
 stays known with the lanes off.
 
@@ -875,6 +884,17 @@ delay, which the top's tree balances against the top's registers at the lane
 crossings. ``ring_clk`` enters on the east edge and has a small tree of its
 own at the ring node.
 
+Register groups are clock-gated, through ``asq_clock_gate`` in the RTL or by
+synthesis, except two groups at the top. The consumer port's two entries
+(the port register and the row behind it) and the three entries of the AXI
+W data FIFO (``asq_top_fifo`` with ``GATED`` at 0) load through enables, and
+the synthesis settings keep them from being gated again. Their load enables
+follow ``cons_ready`` and ``axi_wready``, which arrive 420 ps and 500 ps into
+the cycle (their port budgets), while a clock gate's clock pin sits about
+350 ps ahead of the registers' mean clock arrival in the top's tree. A gate's
+enable would be due before these inputs settle, and with gates the routed
+top missed setup there by 44 to 56 ps.
+
 Lane port budgets
 -----------------
 
@@ -928,10 +948,10 @@ domain: four in each lane (16 in all), three on ``clk`` in the top and one on
 the chains of lane i, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's
 own. Chains are stitched by location after a first global placement, and no
 chain starts or ends on a synchronizer's first stage. Clock gates are
-``ICGx*`` cells behind ``asq_clock_gate``, with their test enable on
-``scan_en``, and the reset synchronizers are bypassed by ``test_mode``. Shift
-runs at 10 ns on both clocks. The RTL ties ``scan_out`` to 0, and the flow
-connects the chains.
+``ICGx*`` cells, behind ``asq_clock_gate`` or added by synthesis, with their
+test enable on ``scan_en``, and the reset synchronizers are bypassed by
+``test_mode``. Shift runs at 10 ns on both clocks. The RTL ties ``scan_out``
+to 0, and the flow connects the chains.
 
 Throughput
 ==========
@@ -1006,7 +1026,10 @@ Testbench runs
    * - resets
      - Each reset alone and together, at its minimum length, in mid-traffic,
        from scrambled inputs and in each cycle of a ring register access,
-       with the rate checked after recovery.
+       with the rate checked after recovery. At ``LOW_WATER`` 16, with
+       ``axi_awready`` held low, a lane reset follows ``axi_awvalid`` of a
+       spill by 0 to 31 cycles, so that it meets bursts staged behind the
+       held AW, and the tile gives exactly one error row.
    * - lanes_off
      - The power-down and power-up sequences with bursts outstanding both
        ways and a slow AXI responder, and after a drain. Spilled tiles are
@@ -1026,6 +1049,9 @@ Testbench runs
    * - short_tiles
      - Tiles of 1, 2, 3 and 4 rows at full offered rate, and a lost tile and
        a new one requested in each of the first 20 cycles after a lane reset.
+       Tiles of 2 and 3 rows are read with ``cons_ready`` low and cut by a
+       lane reset while their last or middle row waits behind the port
+       register, and each gives one data row and one error row.
    * - bytes
      - Rows with 0x80 and 0xFF bytes, all-zero rows and dense rows, compared
        bit for bit, with offers withdrawn and changed before they are taken,
@@ -1049,8 +1075,10 @@ Testbench runs
      - A request before the write, a rewrite before the read, requests served
        in order, the 14-request limit, the first-row latency of resident
        tiles, requests during the write and during a spill, two requests for
-       one index, a spill error and a fill error with held responses, and
-       write responses in the cycle after the last beat.
+       one index, a second request for an index in each cycle from 0 to 23
+       around the end of its first read, then a rewrite, with both tiles
+       returned every time, a spill error and a fill error with held
+       responses, and write responses in the cycle after the last beat.
 
 The testbench also relies on two properties of the AXI master and checks
 them in every run. The W beats of a burst follow one another without a gap
@@ -1114,11 +1142,26 @@ Each is a directed case in the testbench.
 Mutants and coverage
 --------------------
 
-The sign-off command's mutant check runs from the first landing whose
-testbench passes, and a surviving mutant is answered with a better test.
-Coverage is collected from RTL freeze on. The testbench catches 27 of the 30
-mutants drawn over all modules and 17 of the 20 drawn in control logic. The
-survivors are listed here as known weaknesses of the testbench.
+The sign-off command's mutant and coverage checks are part of the landing
+checks, and a surviving mutant or an uncovered item is answered with a better
+test where one can reach it. The coverage check gives these figures.
+
+=====  ========================  ======================
+level  lines                     branches
+=====  ========================  ======================
+top    99.9% (1,569 of 1,571)    99.7% (725 of 727)
+lane   100%                      100%
+=====  ========================  ======================
+
+Two items of the top stay uncovered. The clamp ``low_water =
+(cfg_low_water > 5'd16) ? ...`` in the tile manager cannot be reached,
+because the configuration registers already turn a written value with bit 4
+set into 16. The saturation of the ``LOST_TILES`` counter needs 65,536 lost
+tiles, more than any run of the testbench can lose in its time.
+
+At the top the testbench catches 27 of the 30 mutants drawn over all modules
+and 17 of the 20 drawn in control logic. The survivors are listed here as
+known weaknesses of the testbench.
 
 .. list-table::
    :header-rows: 1
@@ -1145,31 +1188,102 @@ survivors are listed here as known weaknesses of the testbench.
 Own scripts
 -----------
 
+These scripts cover what the sign-off command leaves out, on the final
+netlists and layouts of both levels.
+
 .. list-table::
    :header-rows: 1
-   :widths: 30 70
+   :widths: 24 76
 
    * - script
      - check
-   * - scan shift simulation
-     - a pattern shifted through each of the 20 chains of the final netlist
-       arrives intact at its ``scan_out``
-   * - four-state reset simulation
-     - after each reset no control output and no valid or ready flop is
-       unknown, in a short four-state simulation
-   * - lanes-off simulation
-     - on the final netlist, lane outputs go unknown behind the clamps while
-       no top output and no always-on flop does, and after power-up and a
-       lane reset the queue passes traffic again
-   * - flat timing
-     - setup and hold across the hierarchy with the lanes' parasitics read
-       into the top, in every mode and corner
-   * - floorplan check
-     - starting utilization, keep-outs, pin sides, macro orientation, scan
-       chains and routing layers of the placed design against this document,
-       in CI
-   * - SLVT share
-     - SLVT cells at most 28% of the cells of each level
+   * - scan shift, ``scripts/scan_shift.py``
+     - Traces every chain of the final netlist from its ``scan_in``, the top
+       with the lane netlists, and compares each length with the flow's chain
+       report, chains 0 to 15 with the lane's own report. It fails a chain
+       that runs through more than one block or mixes clocks, a scan flop on
+       no chain and a clock gate whose test enable does not come from
+       ``scan_en``. A walking one, alternating bits and a scrambled run are
+       then shifted through every chain at 10 ns and compared at its
+       ``scan_out``.
+   * - four-state reset simulation, ``scripts/reset_sim.py``
+     - Starts the final netlist with every flop unknown and every input but
+       the clocks and resets at 0. The top runs two phases, first power-on
+       with ``rst_n`` low for 16 ``clk`` and ``ring_rst_n`` for 8 ``ring_clk``
+       cycles and ``lane_rst_n`` released, then ``lane_rst_n`` alone for 16
+       cycles. For 64 cycles after each, no output and no valid or ready flop
+       of either level may be unknown (a data output only while its valid is
+       1, ``scan_out`` not checked). The lane holds ``rst`` for 16 cycles.
+   * - lanes-off simulation, ``scripts/lanes_off_sim.py``
+     - Checks structurally that every lane output bit ends, through buffers,
+       at an AND2 whose other input traces to ``lane_iso_en``. The simulation
+       makes each lane's output flops and SRAM words unknown at power-off,
+       follows the power-down and power-up sequences at the minimum lengths
+       of the interface reference, and fails if any always-on signal goes
+       unknown with the lanes off or is still unknown after the lane reset
+       (the paths from the lanes' last scan flops to ``scan_out`` aside).
+       Traffic, the lost tile's error row, the ring and the neighbor bus are
+       checked around it. It also runs on the RTL.
+   * - flat timing, ``scripts/flat_timing.tcl`` and
+       ``scripts/flat_summary.py``
+     - Times the top's final netlist and parasitics with every lane's final
+       netlist and parasitics, in every mode at SS and FF, one corner per
+       session, and judges setup at SS and hold at SS and FF. The port
+       budgets count, as the constraints do, from the mean clock arrival over
+       every register of the flat design, the lanes' included. A driver with
+       loads and no parasitics fails the run.
+   * - layout figures, ``scripts/measure_layout.py``
+     - Starting utilization from the synthesized netlist over the floorplan's
+       core, final utilization without fill and decap, and at the top the
+       channels between the lanes, which fail above 12 um.
+   * - clock figures, ``scripts/measure_clock.tcl``
+     - Skew and insertion delay of each clock's whole tree and of its port
+       registers, on the routed level with its parasitics at SS and FF.
+   * - floorplan check, ``scripts/check_floorplan.py``
+     - The placed lane's starting utilization, SRAM orientations, bank
+       channels and keep-outs, pin sides and layers, scan chains and the
+       flow's routing layers against this document, in CI.
+   * - SLVT share, ``scripts/vt_share.py``
+     - SLVT cells at most 28% of the standard cells, after synthesis and
+       placement of each level and in CI.
+   * - figures, ``scripts/record_figures.py``
+     - Writes the layout and clock figures and the flat timing results, with
+       the commit, to ``runs/measured.csv``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - make target
+     - runs
+   * - ``checks-lane``
+     - the lane's scan shift and reset simulation on its final netlist
+   * - ``checks-top``
+     - the top's scan shift, reset and lanes-off simulations on the final
+       top netlist with the lane netlists
+   * - ``checks-bad-inputs``
+     - each of these simulations on a damaged copy of its input (a cut chain,
+       an output or valid flop without its reset, a clamp replaced by a
+       buffer, a clamp removed from the RTL), failing unless each check fails
+       with its own verdict
+   * - ``flat-timing``
+     - flat timing in func, lanes_off and shift at SS and FF, with its summary
+   * - ``measure-lane``, ``measure-top``
+     - the layout and clock figures of one level
+   * - ``signoff``
+     - both levels built to GDS, the sign-off command on each level, then
+       the own checks, flat timing and the figures into ``runs/measured.csv``,
+       every part run even when one fails. With ``RECORD=--record`` the
+       sign-off command also renews its own figures in ``runs/signoff.csv``.
+   * - ``views``
+     - the hand-off views of both levels: GDS, netlists, SPEF and SDC, the
+       lane's LEF and Liberty views and the top's UPF
+
+Each own check is seen to fail on a damaged input. Besides the simulations
+of ``checks-bad-inputs``, flat timing fails on a tighter clock, a damaged
+constraint and a stale lane extraction, the floorplan check on a lane DEF
+with a turned bank (``tests/cases``), the channel measurement on a lower
+limit and the SLVT share on a netlist over its limit.
 
 Known limitations
 -----------------
@@ -1201,5 +1315,5 @@ Known limitations
      - The top's share of these paths holds the clamp, the read FIFO's
        pass-through, the join of the four lanes and the load of the consumer
        port register, more than the wire, clamp and setup that the 350 ps
-       output budget was set for. The top has not yet been placed with this
-       RTL, so these paths are not yet timed.
+       output budget was set for. They meet setup in the flow's timing of the
+       routed top's extracted routes.
