@@ -28,10 +28,10 @@ check-lock:
 	signoff lock
 
 bench-top:
-	signoff run signoff/asq_top.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/ci/top
+	signoff run signoff/asq_top.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/ci/top
 
 bench-lane:
-	signoff run signoff/asq_lane.toml --only lock,design,bench,mutants -j $(JOBS) --out $(BUILD)/ci/lane
+	signoff run signoff/asq_lane.toml --only lock,design,bench,coverage,mutants -j $(JOBS) --out $(BUILD)/ci/lane
 
 model-test:
 	python3 model/asq_model.py --self-test

@@ -72,7 +72,7 @@ is `build/`.
 | `make top-place` | the top through placement |
 | `make model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
-`make ci` runs `signoff run --only lock,design,bench,mutants` at both levels, the reference
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the reference
 model's self-test, the lane through global placement, the equivalence of that netlist
 with the RTL, `signoff run --early` on the placed lane and on the top's netlist, the
 floorplan check and the SLVT share.
