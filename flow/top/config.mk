@@ -35,15 +35,16 @@ export TAP_DISTANCE = 25
 
 # power grid
 export BUMP_PITCH = 50.0
-export MESH_TOP_WIDTH = 3.2
 export BUMP_PAD = 16.0
 export BUMP_FEED_SPREAD = 4.0
-export MESH_WIDTH = 1.6
+export MESH_STRAPS = 3
+export MESH_STRAP_WIDTH = 2.0
+export MESH_STRAP_PITCH = 3.0
 export MESH_OFFSET = 3.0
 export MESH_GAP = 1.0
-export CHANNEL_GROUND_OFFSET = 3.6
-export CHANNEL_GROUND_WIDTH = 1.2
-export STUB_PITCH = 12.5
+export CHANNEL_GROUND_OFFSET = 4.0
+export CHANNEL_GROUND_WIDTH = 1.0
+export STUB_PITCH = 6.25
 export STUB_WIDTH = 0.544
 
 # placement

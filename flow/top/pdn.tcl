@@ -15,12 +15,14 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_LANE
 
 # M8 and M9 mesh
 # drawn directly, because pdngen cuts every net of a layer around a macro grid and would split VSS at
-# each lane; the mesh is laid out from the crossing of the lane channels, so that the bumps of the
-# always-on rail land in both channels and feed the cells there from above
-# power bumps sit on a BUMP_PITCH grid through the crossing and ground bumps half a pitch off in both
-# directions; each bump lands on an M9 strap of its own rail, and M8 runs at half that pitch for the stubs
+# each lane; the mesh is laid out from the crossing of the lane channels, so that the always-on rail
+# reaches the cells in both channels from above
+# both layers run power and VSS straps at half the bump pitch, each a bundle of MESH_STRAPS straps of
+# the kit's widest M8 and M9 (2 um) at its widest spacing; power bumps sit on every other power strap
+# of M9, and VSS bumps on every other VSS strap, half a bump pitch up
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
+set die [$block getDieArea]
 set array [odb::Rect]
 $array mergeInit
 foreach inst $lanes {
@@ -39,7 +41,10 @@ foreach inst $lanes {
 set crossing_x [expr {([lindex $column_channel 0] + [lindex $column_channel 1]) / 2}]
 set crossing_y [expr {([lindex $row_channel 0] + [lindex $row_channel 1]) / 2}]
 set bump_pitch [dbu $env(BUMP_PITCH)]
+set step [expr {$bump_pitch / 2}]
 set mesh_gap [dbu $env(MESH_GAP)]
+set strap_width [dbu $env(MESH_STRAP_WIDTH)]
+set strap_pitch [dbu $env(MESH_STRAP_PITCH)]
 foreach net {VDD VSS VDD_LANE} { set mesh($net) [odb::dbSWire_create [$block findNet $net] ROUTED] }
 
 proc mesh_strap {layer net vertical position width low high} {
@@ -53,69 +58,78 @@ proc mesh_strap {layer net vertical position width low high} {
     }
 }
 
-# a power strap is VDD_LANE where it crosses the lane array and VDD elsewhere
-# every other strap of the array leaves VDD_LANE in the channel that it crosses and carries a short
-# piece of VDD there instead, a bump's landing (M9) or a feed to the stubs (M8); the straps between keep
-# VDD_LANE in one piece over the four lanes
-proc power_strap {layer vertical position width index core array channel across along} {
-    global mesh_gap
+# offsets of the straps of a bundle from its middle
+proc bundle {count} {
+    global strap_pitch
+    return [lmap index [lsearch -all [lrepeat $count x] x] { expr {($index - ($count - 1) / 2.0) * $strap_pitch} }]
+}
+
+# a power bundle is VDD_LANE where it crosses the lane array and VDD elsewhere, and VDD along the
+# channel that it runs in
+# every other bundle across the array leaves VDD_LANE in the channel that it crosses and carries a
+# short piece of VDD there instead, a bump's landing (M9) or a feed to the stubs (M8); the bundles
+# between keep VDD_LANE in one piece over the four lanes
+proc power_bundle {layer vertical middle count index core array channel across along} {
+    global mesh_gap strap_width
     lassign $core core_low core_high
     lassign $array array_low array_high
     lassign $channel channel_low channel_high
     lassign $across across_low across_high
     lassign $along along_low along_high
-    set half [expr {$width / 2}]
-    set outside [expr {$position + $half + $mesh_gap <= $across_low || $position - $half - $mesh_gap >= $across_high}]
-    set inside [expr {$position - $half >= $along_low && $position + $half <= $along_high}]
-    if {$outside || $inside} {
-        mesh_strap $layer VDD $vertical $position $width $core_low $core_high
-        return
+    foreach offset [bundle $count] {
+        set position [expr {round($middle + $offset)}]
+        set half [expr {$strap_width / 2}]
+        set outside [expr {$position + $half + $mesh_gap <= $across_low || $position - $half - $mesh_gap >= $across_high}]
+        set inside [expr {$middle > $along_low && $middle < $along_high}]
+        if {$outside || $inside} {
+            mesh_strap $layer VDD $vertical $position $strap_width $core_low $core_high
+            continue
+        }
+        mesh_strap $layer VDD $vertical $position $strap_width $core_low [expr {$array_low - $mesh_gap}]
+        if {$index % 2 == 0} {
+            mesh_strap $layer VDD_LANE $vertical $position $strap_width $array_low $channel_low
+            mesh_strap $layer VDD $vertical $position $strap_width [expr {$channel_low + $mesh_gap}] [expr {$channel_high - $mesh_gap}]
+            mesh_strap $layer VDD_LANE $vertical $position $strap_width $channel_high $array_high
+        } else {
+            mesh_strap $layer VDD_LANE $vertical $position $strap_width $array_low $array_high
+        }
+        mesh_strap $layer VDD $vertical $position $strap_width [expr {$array_high + $mesh_gap}] $core_high
     }
-    mesh_strap $layer VDD $vertical $position $width $core_low [expr {$array_low - $mesh_gap}]
-    if {$index % 2 == 0} {
-        mesh_strap $layer VDD_LANE $vertical $position $width $array_low $channel_low
-        mesh_strap $layer VDD $vertical $position $width [expr {$channel_low + $mesh_gap}] [expr {$channel_high - $mesh_gap}]
-        mesh_strap $layer VDD_LANE $vertical $position $width $channel_high $array_high
-    } else {
-        mesh_strap $layer VDD_LANE $vertical $position $width $array_low $array_high
-    }
-    mesh_strap $layer VDD $vertical $position $width [expr {$array_high + $mesh_gap}] $core_high
 }
 
-# M9 upright: power straps a bump pitch apart through the crossing, ground straps between them
-# M8 across: power and ground straps at half the bump pitch, and two more ground straps along the row
-# channel, whose stubs are too short to meet the ground straps over the lanes
+proc ground_bundle {layer vertical middle count low high} {
+    global strap_width
+    foreach offset [bundle $count] {
+        mesh_strap $layer VSS $vertical [expr {round($middle + $offset)}] $strap_width $low $high
+    }
+}
+
+# the row channel is too low for a whole bundle and its VSS: two VDD straps in its middle and one
+# narrower VSS strap on either side, since the stubs there are too short to meet the VSS straps over
+# the lanes
 set layer9 [$tech findLayer M9]
 set layer8 [$tech findLayer M8]
-set width9 [dbu $env(MESH_TOP_WIDTH)]
-set width8 [dbu $env(MESH_WIDTH)]
+set count $env(MESH_STRAPS)
+set span [expr {($count - 1) * $strap_pitch + $strap_width}]
 set x_core [list [$core xMin] [$core xMax]]
 set y_core [list [$core yMin] [$core yMax]]
 set x_array [list [$array xMin] [$array xMax]]
 set y_array [list [$array yMin] [$array yMax]]
-set first [expr {-int(($crossing_x - [$core xMin]) / $bump_pitch) - 1}]
-set last [expr {int(([$core xMax] - $crossing_x) / $bump_pitch) + 1}]
-for {set index $first} {$index <= $last} {incr index} {
-    set power [expr {$crossing_x + $index * $bump_pitch}]
-    set ground [expr {$power + $bump_pitch / 2}]
-    if {$power - $width9 / 2 >= [$core xMin] && $power + $width9 / 2 <= [$core xMax]} {
-        power_strap $layer9 1 $power $width9 $index $y_core $y_array $row_channel $x_array $column_channel
-    }
-    if {$ground - $width9 / 2 >= [$core xMin] && $ground + $width9 / 2 <= [$core xMax]} {
-        mesh_strap $layer9 VSS 1 $ground $width9 {*}$y_core
-    }
-}
-set step [expr {$bump_pitch / 2}]
-set first [expr {-int(($crossing_y - [$core yMin]) / $step) - 1}]
-set last [expr {int(([$core yMax] - $crossing_y) / $step) + 1}]
-for {set index $first} {$index <= $last} {incr index} {
-    set power [expr {$crossing_y + $index * $step}]
-    set ground [expr {$power + $step / 2}]
-    if {$power - $width8 / 2 >= [$core yMin] && $power + $width8 / 2 <= [$core yMax]} {
-        power_strap $layer8 0 $power $width8 $index $x_core $x_array $column_channel $y_array $row_channel
-    }
-    if {$ground - $width8 / 2 >= [$core yMin] && $ground + $width8 / 2 <= [$core yMax]} {
-        mesh_strap $layer8 VSS 0 $ground $width8 {*}$x_core
+foreach {layer vertical crossing low high cross_core along_core cross_array along_array crossed along} [list \
+        $layer9 1 $crossing_x [$core xMin] [$core xMax] $y_core $x_core $y_array $x_array $row_channel $column_channel \
+        $layer8 0 $crossing_y [$core yMin] [$core yMax] $x_core $y_core $x_array $y_array $column_channel $row_channel] {
+    set first [expr {-int(($crossing - $low) / $step) - 1}]
+    set last [expr {int(($high - $crossing) / $step) + 1}]
+    for {set index $first} {$index <= $last} {incr index} {
+        set power [expr {$crossing + $index * $step}]
+        set ground [expr {$power + $step / 2}]
+        set straps [expr {($index == 0 && !$vertical) ? 2 : $count}]
+        if {$power - $span / 2 >= $low && $power + $span / 2 <= $high} {
+            power_bundle $layer $vertical $power $straps $index $cross_core $cross_array $crossed $along_array $along
+        }
+        if {$ground - $span / 2 >= $low && $ground + $span / 2 <= $high} {
+            ground_bundle $layer $vertical $ground $count {*}$cross_core
+        }
     }
 }
 set side [dbu $env(CHANNEL_GROUND_OFFSET)]
@@ -125,9 +139,9 @@ foreach position [list [expr {$crossing_y - $side}] [expr {$crossing_y + $side}]
 }
 
 # bumps
-# each bump is a pad of BUMP_PAD um on its M9 strap, fed at its middle and at two points along the strap;
-# a bump lies over the rail of the strap under it, and one closer than half a pad to the core edge is left out
-# the list goes to sign-off as the rails' sources
+# each bump is a pad of BUMP_PAD um on the straps of one M9 bundle, fed on each strap at the pad's middle
+# and at BUMP_FEED_SPREAD either side; a bump lies over the rail of the bundle under it, and a pad must
+# lie on the die; the list goes to sign-off as the rails' sources
 proc strap_net {x y} {
     foreach net {VDD VDD_LANE VSS} {
         foreach box [$::mesh($net) getWires] {
@@ -142,23 +156,26 @@ set pad [dbu [expr {$env(BUMP_PAD) / 2.0}]]
 set feed [dbu $env(BUMP_FEED_SPREAD)]
 foreach net {VDD VDD_LANE VSS} { set sources($net) {} }
 set bump_count 0
-foreach offset [list 0 [expr {$bump_pitch / 2}]] {
-    set first_x [expr {-int(($crossing_x - [$core xMin]) / $bump_pitch) - 1}]
-    set first_y [expr {-int(($crossing_y - [$core yMin]) / $bump_pitch) - 1}]
-    for {set column $first_x} {$crossing_x + $column * $bump_pitch + $offset <= [$core xMax]} {incr column} {
-        set x [expr {$crossing_x + $column * $bump_pitch + $offset}]
-        if {$x - $pad < [$core xMin] || $x + $pad > [$core xMax]} continue
-        for {set row $first_y} {$crossing_y + $row * $bump_pitch + $offset <= [$core yMax]} {incr row} {
-            set y [expr {$crossing_y + $row * $bump_pitch + $offset}]
-            if {$y - $pad < [$core yMin] || $y + $pad > [$core yMax]} continue
+foreach {offset_x offset_y} [list 0 0 [expr {$step / 2}] $step] {
+    set first_x [expr {-int(($crossing_x - [$die xMin]) / $bump_pitch) - 1}]
+    set first_y [expr {-int(($crossing_y - [$die yMin]) / $bump_pitch) - 1}]
+    for {set column $first_x} {$crossing_x + $column * $bump_pitch + $offset_x <= [$die xMax]} {incr column} {
+        set x [expr {$crossing_x + $column * $bump_pitch + $offset_x}]
+        if {$x - $pad < [$die xMin] || $x + $pad > [$die xMax]} continue
+        for {set row $first_y} {$crossing_y + $row * $bump_pitch + $offset_y <= [$die yMax]} {incr row} {
+            set y [expr {$crossing_y + $row * $bump_pitch + $offset_y}]
+            if {$y - $pad < [$die yMin] || $y + $pad > [$die yMax]} continue
             set net [strap_net $x $y]
-            if {$net eq "" || ($offset == 0) == ($net eq "VSS")} {
+            if {$net eq "" || ($offset_x == 0) == ($net eq "VSS")} {
                 error [format "bump at %.3f %.3f um lands on [expr {$net eq {} ? {no strap} : $net}]" [um $x] [um $y]]
             }
             incr bump_count
-            foreach point [list [expr {$y - $feed}] $y [expr {$y + $feed}]] {
-                if {[strap_net $x $point] eq $net} {
-                    lappend sources($net) [format {["M9", %.3f, %.3f]} [um $x] [um $point]]
+            foreach offset [bundle $count] {
+                set strap [expr {round($x + $offset)}]
+                foreach point [list [expr {$y - $feed}] $y [expr {$y + $feed}]] {
+                    if {[strap_net $strap $point] eq $net} {
+                        lappend sources($net) [format {["M9", %.3f, %.3f]} [um $strap] [um $point]]
+                    }
                 }
             }
         }
