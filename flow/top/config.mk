@@ -62,6 +62,8 @@ export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # insertion delay of the lane's slow view at its clock pin, in ps
 export LANE_CLOCK_INSERTION = 330
+# buffers ahead of the top's register tree, which the extracted layout showed 79 ps ahead of the lanes' registers
+export TOP_TREE_DELAY = 3
 export CLOCK_MAX_SLEW = 70
 export CLOCK_MAX_SKEW = 30
 export CLOCK_BUFFER_DISTANCE = 80

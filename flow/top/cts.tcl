@@ -176,6 +176,24 @@ foreach lane $lane_blocks feed $lane_feeds {
 }
 puts [format "mean register clock arrival %.1f ps on the trial route" $mean]
 
+# even from the tree's first branch the lanes' registers came after the top's on the extracted routes,
+# because a lane's own tree is nearly as deep as the top's, so the top's register tree starts a chain of
+# TOP_TREE_DELAY buffers later than the lane feeds
+set feeds [lmap feed $lane_feeds { lindex $feed 1 }]
+set tree_loads {}
+foreach iterm [$feed_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $feeds} { lappend tree_loads $iterm }
+}
+set loads [lmap iterm $tree_loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+set follower [lindex $tree_loads 0]
+for {set stage 0} {$stage < $env(TOP_TREE_DELAY)} {incr stage} {
+    insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins $loads \
+        -buffer_name top_tree_delay_$stage -net_name top_tree_delay_net_$stage
+    set buffer [[[$follower getNet] getFirstOutput] getInst]
+    set follower [$buffer findITerm A]
+    set loads [get_pins [$buffer getName]/A]
+}
+
 # a buffer at every port that switches
 buffer_ports
 
