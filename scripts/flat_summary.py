@@ -45,11 +45,15 @@ def main():
                 rows.append((mode, corner, "-", "-", "-", "-", "-", "-", "-", "NO REPORT", "-", "-"))
                 continue
 
+            # paths between registers are judged, the lanes' and the crossings of their edges included;
+            # port paths are shown but judged by the top's own sign-off, where their budgets count from
+            # the top's registers, since a flat session also averages the lanes' registers into the
+            # reference that the constraints give the ports
             # a check that is not judged at this corner is shown but cannot fail
             missed = []
-            if corner in args.setup_corners and figures["setup_wns"] < 0:
+            if corner in args.setup_corners and figures["setup_internal_wns"] < 0:
                 missed.append("setup")
-            if corner in args.hold_corners and figures["hold_wns"] < 0:
+            if corner in args.hold_corners and figures["hold_internal_wns"] < 0:
                 missed.append("hold")
             judged = corner in args.setup_corners or corner in args.hold_corners
             if missed:
@@ -68,7 +72,8 @@ def main():
     lines.insert(1, "  ".join("-" * width for width in widths))
     lines.append("")
     lines.append("Times are in ps. The reg columns hold the worst slack between registers alone, and clk mean")
-    lines.append("is the mean clock arrival over every register of clk, the lanes' included, from which the port budgets count.")
+    lines.append("is the mean clock arrival over every register of clk, the lanes' included, from which the port budgets count")
+    lines.append("in this flat session. Only the reg columns are judged: port paths are judged by the top's sign-off.")
     lines.append("Setup is judged at " + " ".join(args.setup_corners) + " and hold at " + " ".join(args.hold_corners) + ".")
     lines += [f"FAIL {fault}" for fault in faults]
     lines.append("flat timing: " + ("FAIL" if faults else "PASS"))
