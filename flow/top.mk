@@ -109,3 +109,11 @@ $(TOP)/final.gds: $(TOP_FINAL_DEF) $(LANE)/final.gds flow/lane/stream.py
 $(TOP)/final.png: export PICTURE_STAGE = final
 $(TOP)/final.png: $(TOP_FINAL_DEF) flow/top/picture.tcl
 	$(call picture,flow/top/picture.tcl,$(TOP)/final_picture.log)
+
+# the README's picture of the routed top, small and in 64 colours
+.PHONY: top-readme-picture
+top-readme-picture: export PICTURE_STAGE = final
+top-readme-picture: export PICTURE_WIDTH = 480
+top-readme-picture: $(TOP_FINAL_DEF) flow/top/picture.tcl
+	$(call picture,flow/top/picture.tcl,$(TOP)/readme_picture.log)
+	convert $(TOP)/final_480.png -colors 64 PNG8:doc/images/asq_top_routed.png
