@@ -37,7 +37,7 @@ export TAP_DISTANCE = 25
 export BUMP_PITCH = 50.0
 export BUMP_PAD = 16.0
 export BUMP_FEED_SPREAD = 4.0
-export MESH_STRAPS = 3
+export MESH_STRAPS = 4
 export MESH_STRAP_WIDTH = 2.0
 export MESH_STRAP_PITCH = 3.0
 export MESH_OFFSET = 3.0
@@ -45,7 +45,9 @@ export MESH_GAP = 1.0
 export CHANNEL_GROUND_OFFSET = 4.0
 export CHANNEL_GROUND_WIDTH = 1.0
 export STUB_PITCH = 6.25
-export STUB_WIDTH = 0.544
+# the lanes draw four times the top's current through these stubs
+export LANE_STUB_PITCH = 3.125
+export STUB_WIDTH = 0.6
 
 # placement
 export PLACE_DENSITY = 0.62

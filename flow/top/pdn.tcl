@@ -79,7 +79,7 @@ proc power_bundle {layer vertical middle count index core array channel across a
     foreach offset [bundle $count] {
         set position [expr {round($middle + $offset)}]
         set half [expr {$strap_width / 2}]
-        set outside [expr {$position + $half + $mesh_gap <= $across_low || $position - $half - $mesh_gap >= $across_high}]
+        set outside [expr {$position + $half <= $across_low || $position - $half >= $across_high}]
         set inside [expr {$middle > $along_low && $middle < $along_high}]
         if {$outside || $inside} {
             mesh_strap $layer VDD $vertical $position $strap_width $core_low $core_high
@@ -165,7 +165,7 @@ foreach {offset_x offset_y} [list 0 0 [expr {$step / 2}] $step] {
         for {set row $first_y} {$crossing_y + $row * $bump_pitch + $offset_y <= [$die yMax]} {incr row} {
             set y [expr {$crossing_y + $row * $bump_pitch + $offset_y}]
             if {$y - $pad < [$die yMin] || $y + $pad > [$die yMax]} continue
-            set net [strap_net $x $y]
+            set net [strap_net [expr {round($x + [lindex [bundle $count] 0])}] $y]
             if {$net eq "" || ($offset_x == 0) == ($net eq "VSS")} {
                 error [format "bump at %.3f %.3f um lands on [expr {$net eq {} ? {no strap} : $net}]" [um $x] [um $y]]
             }
@@ -209,7 +209,7 @@ add_pdn_connect -grid top -layers {M7 M8}
 
 # lanes: M7 from their M6 pins up to the mesh
 define_pdn_grid -name lane -voltage_domains CORE -macro -cells asq_lane -halo {0 0 0 0}
-add_pdn_stripe -grid lane -layer M7 -width $env(STUB_WIDTH) -pitch $env(STUB_PITCH) -offset $env(MESH_OFFSET) -nets {VDD_LANE VSS}
+add_pdn_stripe -grid lane -layer M7 -width $env(STUB_WIDTH) -pitch $env(LANE_STUB_PITCH) -offset $env(MESH_OFFSET) -nets {VDD_LANE VSS}
 add_pdn_connect -grid lane -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid lane -layers {M7 M8}
 
