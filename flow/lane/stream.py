@@ -36,5 +36,8 @@ orphans = [cell.name for cell in merged.top_cells() if cell.name != top]
 if missing or orphans:
     sys.exit(f"cells without layout: {' '.join(missing)}; cells outside {top}: {' '.join(orphans)}")
 
-merged.write(output)
+# no time stamps, so that the same layout always streams to the same file
+save_options = pya.SaveLayoutOptions()
+save_options.gds2_write_timestamps = False
+merged.write(output, save_options)
 print(f"{output}: {sum(1 for _ in merged.each_cell())} cells")
