@@ -140,3 +140,20 @@ reason = "the lane chains leave through the clamps, so scan test holds lane_iso_
 scheme = "static"
 from = ["ring_node_id"]
 reason = "ring_node_id is a strap that is held constant while ring_clk runs"
+
+# fixed AXI fields
+[[allow]]
+what = "constant_output"
+names = ["axi_araddr[0]", "axi_araddr[1]", "axi_araddr[2]", "axi_araddr[3]", "axi_araddr[4]", "axi_araddr[5]",
+         "axi_araddr[6]", "axi_araddr[7]", "axi_araddr[8]",
+         "axi_awaddr[0]", "axi_awaddr[1]", "axi_awaddr[2]", "axi_awaddr[3]", "axi_awaddr[4]", "axi_awaddr[5]",
+         "axi_awaddr[6]", "axi_awaddr[7]", "axi_awaddr[8]",
+         "axi_arlen[4]", "axi_arlen[5]", "axi_arlen[6]", "axi_arlen[7]",
+         "axi_awlen[4]", "axi_awlen[5]", "axi_awlen[6]", "axi_awlen[7]",
+         "axi_arsize", "axi_awsize", "axi_arburst", "axi_awburst", "axi_arid", "axi_awid", "axi_wstrb"]
+reason = "every burst is INCR of 32-byte beats, at most 16 long, with ID 0, starting on a 512-byte boundary of the tile's spill region, and writes whole beats, so these address, length, size, burst, ID and strobe bits never change"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_bresp[0]", "axi_rresp[0]", "axi_rlast"]
+reason = "OKAY and EXOKAY both count as success, so only bit 1 of a response is read, and the master counts the beats of each read burst itself"
