@@ -14,3 +14,7 @@ lane_route_04,lane,route,45.0,0,11.0,0,0,10803,76f745b
 top_cts_01,top,cts,-34.0,-160,9.6,,,89501,76f745b
 top_route_01,top,route,-91.7,-251,7.1,0,104,90293,76f745b
 lane_signoff_01,lane,signoff,54.5,0,10.5,0,0,4400,a1e7520
+top_route_02a,top,route,-101.9,-279.0,4.4,0,0,90227,ce09809
+top_route_02b,top,global_route,-81.6,-1287.5,5.6,0,,,ce09809
+top_route_02c,top,route,-44.2,-131.2,3.8,0,0,90374,ce09809
+top_route_03,top,route,6.1,0,9.2,0,0,90370,a8b2dcd
