@@ -18,3 +18,6 @@ top_route_02a,top,route,-101.9,-279.0,4.4,0,0,90227,ce09809
 top_route_02b,top,global_route,-81.6,-1287.5,5.6,0,,,ce09809
 top_route_02c,top,route,-44.2,-131.2,3.8,0,0,90374,ce09809
 top_route_03,top,route,6.1,0,9.2,0,0,90370,a8b2dcd
+top_route_04a,top,route,7.9,0,11.7,0,0,90486,d2fe974
+top_route_04b,top,route,15.4,0,10.8,0,0,90574,801838c
+top_route_04c,top,route,21.0,0,5.7,0,0,90156,f97086c
