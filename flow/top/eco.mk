@@ -1,6 +1,7 @@
 # repair on the extracted routes, in ps, with its own stamp so that these settings redo only that stage
 export ECO_ROUNDS = 3
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN = 5
-# percent of each slew limit kept in hand, since sign-off read 15 pins a few ps over a limit that the flow met
+export ECO_HOLD_MARGIN = 12
+# percent of each slew limit kept in hand where the repair of limits runs, and the tighter limit that makes it run
 export ECO_SLEW_MARGIN = 10
+export ECO_MAX_SLEW = 290

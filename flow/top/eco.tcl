@@ -9,6 +9,15 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -cloc
 set block [ord::get_db_block]
 foreach corner {slow fast} { read_spef -corner $corner $top/routed.spef }
 
+# sign-off read slews up to 5% over the flow's own reading of the same pins, so the repair works to a
+# tighter limit than the cells' 320 ps
+set_max_transition $env(ECO_MAX_SLEW) [current_design]
+
+# the clamp enable tree is constant in the functional mode, so the repair would leave its slews alone,
+# which sign-off judges in every mode; its paths stay untimed here as they are in that mode
+unset_case_analysis [get_ports lane_iso_en]
+set_false_path -from [get_ports lane_iso_en]
+
 # repair on the extracted routes, with the kit's delay cells free for hold, by the router's own repair
 # where the tools give one; without it the routed layout stands as it is
 unset_dont_use $env(HOLD_CELLS)
