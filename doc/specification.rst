@@ -877,11 +877,16 @@ which is 23 mW in each lane and 9 mW at the top.
 Clocking
 --------
 
-``clk`` enters on the west edge. The top's tree drives the top's registers
-and the four lane clock gates, which stand beside each lane's west clock pin.
-Each lane builds its own tree, and its timing views carry its insertion
-delay, which the top's tree balances against the top's registers at the lane
-crossings. ``ring_clk`` enters on the east edge and has a small tree of its
+``clk`` enters at the middle of the west edge. The top's tree drives the
+top's registers and the four lane clock gates, which stand beside each lane's
+west clock pin. Each gate is fed from the tree's first branch by two buffers of
+its own, one beside the branch and one half way to the gate. Each lane builds
+its own tree (352 ps of insertion delay at SS), nearly as deep as the top's,
+so the top's register tree starts three buffers after the lane feeds. On the
+routed top the lanes' registers then come 23 ps after the top's at SS and 14
+ps before them at FF, against 79 ps after without the buffers. The SRAMs leave
+the clock net while the tree is built and hang on the register tree
+afterwards. ``ring_clk`` enters on the east edge and has a small tree of its
 own at the ring node.
 
 Register groups are clock-gated, through ``asq_clock_gate`` in the RTL or by
@@ -1008,6 +1013,16 @@ chapter Protocol models) come before the RTL. The self-checking top-level
 testbench is written from the interface reference by an engineer other than
 the RTL's author. It compares every consumer row and every spill region
 against the reference model.
+
+RTL freeze
+----------
+
+The RTL of both levels is frozen at commit ``a8b2dcd``, the last change that the
+routed top called for (enables on the consumer port and the AXI write FIFO). Both levels
+were routed and signed off from it, and every testbench run, the coverage and the mutant
+checks pass on it. A later change to ``rtl/`` needs a reason from a sign-off report, a
+review finding or a failing test, and is made as an ECO on the routed database with its
+patch in ``eco/``.
 
 Testbench runs
 --------------

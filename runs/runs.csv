@@ -21,3 +21,4 @@ top_route_03,top,route,6.1,0,9.2,0,0,90370,a8b2dcd
 top_route_04a,top,route,7.9,0,11.7,0,0,90486,d2fe974
 top_route_04b,top,route,15.4,0,10.8,0,0,90574,801838c
 top_route_04c,top,route,21.0,0,5.7,0,0,90156,f97086c
+top_route_05,top,route,20.9,0,12.1,0,0,90193,b39318a
