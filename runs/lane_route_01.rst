@@ -16,11 +16,9 @@ derated capacity, all with free tracks, around the channel of the west bank pair
 horizontal wires have only M5 and M6 over the SRAMs. At 20% one edge remained. At 15% the
 global route ends with no overflow, and detailed routing still converges:
 
-.. code-block:: text
-
-   Total          1965253        376105           19.14%             0 /  0 /  0
-   [INFO GRT-9011] Tightest area (63.8, 44.5) (66.1, 46.7) um: 111% of what detailed routing can fill; 1.1% of the die is above 100%.
-   [INFO DRT-0199]   Number of violations = 0.
+The global route then uses 19.1% of the routing resources with no overflow, its
+tightest area, at (63.8, 44.5) um, asks for 111% of what detailed routing can fill, and
+the router ends with no violation (the router's lines are among the tools' log excerpts).
 
 ==============================  ===========  ===========  ===========
 Derating of M2 to M6            25%          20%          15%

@@ -20,10 +20,11 @@ them by delaying every register of the top by that insertion delay:
 
 .. code-block:: text
 
-   [INFO CTS-0901]  Latency 336.8 - 726.3 ps, skew 389.5 ps, largest slew at a register 50.5 ps
-   [WARNING CTS-0927] clk reaches a clock gate or divider 468.8 ps before its last register.
-
+   latency 336.8 to 726.3 ps, skew 389.5 ps, largest slew at a register 50.5 ps
+   clk reaches a clock gate 468.8 ps before its last register
    u_lane0/clk 353.6 ps, top registers 700 to 750 ps (slow corner, after repair)
+
+(The tree builder's own lines are among the tools' log excerpts.)
 
 The gates now stand beside their lane's clock pin, where the gate's weak output has only a
 short wire to drive. The buffer pair of each gate starts at a tap that is chosen on a

@@ -86,11 +86,9 @@ fenced at their lane edge like those that drive lane inputs. Setup came to -36.8
 the fences put the read FIFO entries, which the lane outputs still reach directly, into
 the channel between the rows, and the trial route overflowed at its west mouth:
 
-.. code-block:: text
-
-   Total         19357506       1792250            9.26%             8 /  0 / 22747
-   [INFO GRT-9011] Tightest area (73.0, 188.1) (75.2, 190.4) um: 344% of what detailed
-   routing can fill; 2.9% of the die is above 100%.
+The global route used 9.3% of the resources but left 22,747 gcell edges short, and its
+tightest area, at (73.0, 188.1) um, asked for 344% of what detailed routing can fill
+(the router's lines are among the tools' log excerpts).
 
 The third run fences a register behind a lane output only where that output reaches
 exactly one register, which leaves FIFO entries free and will take the single flops
