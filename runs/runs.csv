@@ -22,3 +22,4 @@ top_route_04a,top,route,7.9,0,11.7,0,0,90486,d2fe974
 top_route_04b,top,route,15.4,0,10.8,0,0,90574,801838c
 top_route_04c,top,route,21.0,0,5.7,0,0,90156,f97086c
 top_route_05,top,route,20.9,0,12.1,0,0,90193,b39318a
+lane_signoff_02,lane,signoff,54.5,0,10.5,0,0,4400,65d121b
