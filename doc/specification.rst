@@ -1309,6 +1309,13 @@ Known limitations
 
    * - case
      - consequence
+   * - flat timing's port paths
+     - Flat timing judges the paths between registers, the lane crossings
+       included. A flat session averages the lanes' registers, which sit
+       31 ps after the top's at SS, into the reference of the port
+       budgets, so its port paths read up to 11 ps short at SS. The
+       top's sign-off judges them against the top's own registers, where
+       the budgets are defined, and they pass.
    * - ``LOW_WATER`` 0 is used as written
      - Nothing spills except under drain, while the protocol models ask for
        a low-water mark of at least 1 (decision 7). The queue deadlocks once

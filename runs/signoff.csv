@@ -19,3 +19,24 @@ asq_lane,setup_slack_ns,0.054451
 asq_lane,synth_cells,19418
 asq_lane,timed_endpoints,38566
 asq_lane,wire_length_um,223759
+asq_top,bench_cycles,15507
+asq_top,bench_dense_rows_per_cycle,0.9849
+asq_top,bench_fill_r_beats_per_cycle,0.825
+asq_top,bench_power_from_ns,10786.5
+asq_top,bench_power_to_ns,13895.6
+asq_top,bench_sparse_rows_per_cycle,1
+asq_top,bench_spill_producer_rows_per_cycle,0.401
+asq_top,bench_spill_w_beats_per_cycle,0.849
+asq_top,cell_area_um2,9998.79
+asq_top,core_area_um2,166131
+asq_top,die_area_um2,169671
+asq_top,excepted_endpoints,5442
+asq_top,exceptions,22
+asq_top,hold_slack_ns,0.005271
+asq_top,max_delays_ns,18.943
+asq_top,period_ns,0.943
+asq_top,power_mw,253.185
+asq_top,setup_slack_ns,0.017838
+asq_top,synth_cells,41083
+asq_top,timed_endpoints,107571
+asq_top,wire_length_um,1.0122e+06

@@ -8,74 +8,92 @@ the consumer in request order. It is built in ASAP7 at 1.06 GHz (0.943 ns) as on
 level (`asq_top`) and one hardened lane partition (`asq_lane`) placed four times, with the
 lanes on their own switchable rail.
 
-![placed top](doc/images/asq_top_placed.png)
+![routed top](doc/images/asq_top_routed.png)
 ![routed lane](doc/images/asq_lane_routed.png)
 
-The top after placement (run `top_place_03`, lanes as macros in a 2x2 array) and the
-routed lane (run `lane_route_04`).
+The routed top (run `top_route_05`, drawn by `make top-readme-picture`: the lanes in a
+2x2 array, the top's M7 wires over them and the bands around them) and the routed lane
+(run `lane_route_04`).
 
-**Status: not signed off.** The lane gives SIGNOFF PASS in a whole sign-off run (record
-`lane_signoff_01`, commit `a1e7520`). The top is routed (record `top_route_01`) but still
-has 104 router violations in the channel crossing, setup misses on the lanes' read rows
-and a few slew misses, VDD drops 11.6% in the channel between the lane rows, and the
-layout was made from an older top netlist than the committed RTL; its whole sign-off has not
-run. The lanes-off simulation of the
-final top netlist, flat timing across the levels and the top's IR drop are open. The
-figures below name the run that gave each.
+**Status: signed off by the sign-off command at both levels.** Both levels give SIGNOFF
+PASS in whole runs of the committed RTL and scripts (records `lane_signoff_02` and
+`top_signoff_01`), and the project's own checks pass on the final netlists. The single
+command `make signoff`, which rebuilds both levels from a clean checkout and then runs
+all of this, has not been run end to end; its parts were run one by one on the layouts
+that it builds. The figures below come from the layouts of commit `b39318a` and name the
+run that gave each. The RTL is frozen at commit `a8b2dcd` (the specification, section
+RTL freeze, says what a later change needs).
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `lane_signoff_01` |
-| lane setup at SS, hold at FF | 0.943 ns, met | +54.5 ps, +10.5 ps | `lane_signoff_01` |
-| lane clock skew, insertion, port skew | | 34 ps, 350 ps, 23 ps | `lane_signoff_01` |
-| lane IR drop | 0.6% | 0.54% (3.8 mV), an estimate on the SRAM power figures | `lane_signoff_01` |
-| top placed timing at SS | within 47 ps of the period | +29.7 ps WNS, 0 TNS | `top_place_03` |
-| top setup at SS, routed | 0.943 ns | -9.3 ps, 3 endpoints (sign-off timing only) | `top_route_01` |
-| top router violations | 0 | 104 | `top_route_01` |
-| top IR drop | 1.8% | 11.6% on VDD, ideal supplies at every M9 pin (sign-off try) | `top_route_01` |
-| top sign-off | SIGNOFF PASS | not run whole; open items in `signoff/pending` | |
-| sparse throughput | 1.0 rows per cycle | 1.0 | bench `workload` |
-| dense throughput | 0.5 rows per cycle | 0.985 | bench `workload` |
-| spill W beats per cycle | 0.8 (specification) | 0.849 | bench `spill` |
-| fill R beats per cycle | 0.8 (specification) | 0.825 | bench `spill` |
-| mutants caught | 85% of 30, 70% of 20 | 90% and 85% | CI, top |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `lane_signoff_02` |
+| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top_signoff_01` |
+| lane setup at SS, hold at FF | met at 0.943 ns | +54.5 ps, +10.5 ps | `lane_signoff_02` |
+| top setup at SS, hold at FF | met at 0.943 ns | +17.8 ps, +5.5 ps (+5.3 ps at SS) | `top_signoff_01` |
+| flat timing between registers, every mode | met | +23.4 ps setup at SS, +5.7 ps hold at FF | `make flat-timing`, `top_signoff_01` |
+| router violations | 0 | 0 at both levels | `lane_signoff_02`, `top_signoff_01` |
+| lane IR drop | 0.6% | 0.54%, an estimate on the SRAM power figures | `lane_signoff_02` |
+| top IR drop, from the bumps | 1.8% | VDD 0.74%, VDD_LANE 1.21%, VSS 1.40%, estimates on the SRAM power figures | `top_signoff_01` |
+| power of the workload | | lane 49.9 mW, top with lanes 253.2 mW (an estimate) | `lane_signoff_02`, `top_signoff_01` |
+| starting utilization | 53% lane, 52% top | 52.9%, 52.1% | `make measure-lane`, `make measure-top` |
+| final utilization | | 58.7% lane, 54.3% top | `make measure-lane`, `make measure-top` |
+| channels between lanes | at most 12 um | 10.854 and 11.070 um | `make measure-top` |
+| SLVT share | at most 28% of cells | 1.6% lane, 2.7% top | placed netlists |
+| clock at port registers, SS | | lane: skew 30.0 ps, insertion 352 ps; top: skew 47.0 ps, insertion 548 ps | `make measure-lane`, `make measure-top` |
+| scan shift through all 20 chains | passes | passes on the final netlists | `make checks-top` |
+| four-state reset simulation | no control output unknown | passes at both levels | `make checks-lane`, `make checks-top` |
+| lanes-off simulation of the final netlist | passes | passes | `make checks-top` |
+| sparse throughput | 1.0 rows per cycle | 1.0 | bench run `workload` |
+| dense throughput | 0.5 rows per cycle | 0.985 | bench run `workload` |
+| spill W and fill R beats per cycle | 0.8 (specification) | 0.849 and 0.825 | bench run `spill` |
+| mutants caught | 85% of 30, 70% of 20 | top 90% and 85%, lane 90% and 95% | CI |
+| coverage of lines and branches | 90% | top 99.9% and 99.7%, lane 100% | CI |
 | look-ahead depth | 4 to 12 | 12 | specification, Levels |
-| cells, lane (first synthesis, depth 8) | 26,000 estimated | 17,258 | `lane_place_01` |
-| cells, lane (depth 12, deeper FIFOs) | | 19,418 | `lane_signoff_01` |
-| cells, top (first synthesis) | 16,000 estimated | 34,158 | `top_place_01` |
-| cells, top (lane boundary registers) | | 39,392 | `top_place_03` |
-| starting utilization | 53% lane, 52% top | 52.9% lane, 51.97% top | `lane_place_01`, `top_place_03` |
-| channels between lanes | at most 12 um | 10.854 and 11.070 um | `top_route_01` |
-| SLVT share | at most 28% of cells | 0.6% lane, 8.4% top | `lane_place_01`, `top_place_01` |
-| scan shift through every chain | passes | lane passes; top not run on the final netlist | `make checks-lane` |
-| four-state reset simulation | passes | lane passes; top not run on the final netlist | `make checks-lane` |
-| lanes-off simulation | passes | RTL passes; final netlist not run | `make lanes-off-rtl` |
+| cells | about 120,000 | 4 x 19,418 + 41,083 = 118,755 synthesized | synthesis |
 
-The total at the chosen look-ahead depth is about 4 x 19,400 + 39,400 = 117,000 cells
-against the plan's 120,000. The specification (section Levels) says why each level is
-off its estimate.
+The lane's cells are 34% under the plan's estimate of 26,000 and the top's are more than
+twice its 16,000; the specification (section Levels) says why.
+
+## Open items
+
+- `make signoff` has not been run from a clean checkout in one go.
+- Flat timing is judged on paths between registers. Its port paths read -11.0 ps of setup
+  at SS, because a flat session averages the lanes' registers (31 ps after the top's at
+  SS) into the ports' reference; the top's sign-off judges the ports against its own
+  registers and passes.
+- Power and IR drop rest on the SRAMs' typical-only views, the specification's SRAM power
+  figures and one power figure for each lane, so they are estimates.
+- The top's DRC ran on the 353 of 1,764 windows that the command draws, and its rtl check
+  rests on 20,000 random cycles for three compare points of the tile manager.
+- Six mutants survive at the top and four at the lane, within the bars; the top's are
+  listed with their reasons in the specification (section Mutants and coverage).
 
 ## Using the repository
 
 The project needs the machine's `signoff` command (the sign-off), the ASAP7 kit in
-`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout
-and the synthesis, layout, simulation and equivalence tools that `tools/` names (see
-`tools/README.rst` for their versions and which tool runs each step). The build folder
-is `build/`.
+`$PDK_ROOT`, OpenROAD-flow-scripts in `$FLOW_HOME`, OpenROAD, Yosys, Verilator, KLayout,
+ImageMagick for the README's picture, and the synthesis, layout, simulation and
+equivalence tools that `tools/` names (see `tools/README.rst` for their versions and
+which tool runs each step). The build folder is `build/`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the landing checks, which CI runs through `.ci/run` |
-| `make lane-place`, `make lane-route`, `make lane-abstract` | the lane through placement, routing and its views |
-| `make top-place` | the top through placement |
+| `make lane-route`, `make lane-abstract` | the lane to GDS and its LEF and timing views |
+| `make top-route` | the top to GDS, on the lane's views |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project's own checks |
+| `make views` | the hand-off views: GDS, LEF, Liberty, netlists, SPEF, SDC and UPF |
+| `make checks-lane`, `make checks-top` | scan shift, four-state reset and lanes-off simulations of the final netlists |
+| `make flat-timing`, `make measure-top`, `make measure-lane` | flat timing and the layout and clock figures that sign-off leaves out |
 | `make model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
-`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the reference
-model's self-test, the lane through global placement, the equivalence of that netlist
-with the RTL, `signoff run --early` on the placed lane and on the top's netlist, the
-floorplan check and the SLVT share.
+`make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels, the
+reference model's self-test, the lane through global placement, the equivalence of that
+netlist with the RTL, `signoff run --early` on the placed lane and on the top's netlist,
+the floorplan check and the SLVT share. `make signoff RECORD=--record` renews the sign-off
+figures in `runs/signoff.csv`; the project's own figures go to `runs/measured.csv`.
 
 ## Layout of the repository
 
@@ -85,11 +103,11 @@ floorplan check and the SLVT share.
 | `tb/` | the self-checking top-level testbench and the staging SRAM model |
 | `model/` | the Python reference model and the Murphi protocol models |
 | `constraints/` | SDC by level and mode |
-| `flow/` | floorplan, power grid, scan, placement, clock tree, routing and view scripts |
+| `flow/` | floorplan, power grid, scan, placement, clock tree, routing, repair and view scripts |
 | `upf/` | the two power domains |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, the locked limits and the open items |
+| `scripts/` | the project's own checks and measurements |
+| `signoff/` | sign-off configurations, the locked limits, the bumps and the open items |
 | `doc/` | specification, interface reference, design review, protocol models |
-| `runs/` | the run table and the records of the runs that decided something |
+| `runs/` | the run table, the records of the runs that decided something, and the figures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `tests/cases/` | inputs that the project's own checks are seen to fail on |
+| `tests/` | inputs that the project's own checks are seen to fail on, and simulation harnesses |
