@@ -32,7 +32,7 @@ RTL freeze, says what a later change needs).
 | top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks | `top_signoff_01` |
 | lane setup at SS, hold at FF | met at 0.943 ns | +54.5 ps, +10.5 ps | `lane_signoff_02` |
 | top setup at SS, hold at FF | met at 0.943 ns | +17.8 ps, +5.5 ps (+5.3 ps at SS) | `top_signoff_01` |
-| flat timing between registers, every mode | met | +23.4 ps setup at SS, +5.7 ps hold at FF | `make flat-timing`, `top_signoff_01` |
+| flat timing between registers, every mode | met | +23.4 ps setup at SS, +11.0 ps hold at FF | `make flat-timing`, `top_route_05` |
 | router violations | 0 | 0 at both levels | `lane_signoff_02`, `top_signoff_01` |
 | lane IR drop | 0.6% | 0.54%, an estimate on the SRAM power figures | `lane_signoff_02` |
 | top IR drop, from the bumps | 1.8% | VDD 0.74%, VDD_LANE 1.21%, VSS 1.40%, estimates on the SRAM power figures | `top_signoff_01` |
