@@ -98,14 +98,11 @@ module asq_config_regs (
   assign clear_lost_tiles = write_step && command_write && (command_addr == ADDR_LOST_TILES);
 
   // control registers
-  logic [4:0] low_water;
-
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_enable <= 1'b1;
       cfg_drain <= 1'b0;
       cfg_spill_base <= 19'd0;
-      low_water <= 5'd2;
       cfg_low_water <= 5'd2;
     end else begin
       if (write_control) begin
@@ -115,9 +112,15 @@ module asq_config_regs (
       if (write_spill_base) begin
         cfg_spill_base <= command_wdata[18:0];
       end
+      // 0 would let every slot fill with no spill and hang the queue, so it is held at 1
       if (write_low_water) begin
-        low_water <= command_wdata[4:0];
-        cfg_low_water <= command_wdata[4] ? 5'd16 : command_wdata[4:0];
+        if (command_wdata[4]) begin
+          cfg_low_water <= 5'd16;
+        end else if (command_wdata[3:0] == 4'd0) begin
+          cfg_low_water <= 5'd1;
+        end else begin
+          cfg_low_water <= {1'b0, command_wdata[3:0]};
+        end
       end
     end
   end
@@ -186,7 +189,7 @@ module asq_config_regs (
       case (command_addr)
         ADDR_CONTROL: read_value <= {17'd0, cfg_drain, cfg_enable};
         ADDR_SPILL_BASE: read_value <= cfg_spill_base;
-        ADDR_LOW_WATER: read_value <= {14'd0, low_water};
+        ADDR_LOW_WATER: read_value <= {14'd0, cfg_low_water};
         ADDR_STATUS: read_value <= {6'd0, status};
         ADDR_AXI_ERRORS: read_value <= {3'd0, axi_errors};
         ADDR_OVERFLOWS: read_value <= {3'd0, overflows};

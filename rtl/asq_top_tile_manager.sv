@@ -431,7 +431,6 @@ module asq_top_tile_manager (
   logic [3:0]  victim_slot;
   logic        victim_ok;
   logic        spill_wanted;
-  logic [4:0]  low_water;
 
   always_comb begin
     for (int s = 0; s < 16; s++) begin
@@ -488,8 +487,7 @@ module asq_top_tile_manager (
     victim_lane_words <= {slot_words[victim_slot][3], slot_words[victim_slot][2], slot_words[victim_slot][1], slot_words[victim_slot][0]};
   end
 
-  assign low_water = (cfg_low_water > 5'd16) ? 5'd16 : cfg_low_water;
-  assign spill_wanted = cfg_drain || (free_slots < low_water);
+  assign spill_wanted = cfg_drain || (free_slots < cfg_low_water);
   assign victim_ok = victim_valid && victim_read && victim_read_slot == victim_slot && eligible[victim_slot] && !(push_valid && push_tile == victim_tile);
 
   // head of the queue
