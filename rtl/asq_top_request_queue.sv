@@ -116,11 +116,51 @@ module asq_top_request_queue (
     end
   end
 
+  // count of converted entries, written as full and half adders: the equivalence proof
+  // gave up on an adder chain that synthesis had rebuilt as a different tree
+  logic [4:0] ones_sum;
+  logic [4:0] ones_carry;
+  logic [1:0] pair_sum;
+  logic [1:0] pair_carry;
+  logic       ones_half;
+  logic [1:0] twos_sum;
+  logic [1:0] twos_carry;
+  logic       twos_final;
+  logic       twos_half;
+  logic       fours_sum;
+  logic       fours_carry;
+  logic       fours_half;
+  logic       eights_carry;
+
   always_comb begin
-    converted_count = '0;
-    for (int i = 0; i < 16; i++) begin
-      converted_count = converted_count + {4'd0, converting[i]};
+    for (int i = 0; i < 5; i++) begin
+      ones_sum[i] = converting[3*i] ^ converting[3*i+1] ^ converting[3*i+2];
+      ones_carry[i] = (converting[3*i] & converting[3*i+1]) | (converting[3*i+2] & (converting[3*i] ^ converting[3*i+1]));
     end
+
+    pair_sum[0] = ones_sum[0] ^ ones_sum[1] ^ ones_sum[2];
+    pair_carry[0] = (ones_sum[0] & ones_sum[1]) | (ones_sum[2] & (ones_sum[0] ^ ones_sum[1]));
+    pair_sum[1] = ones_sum[3] ^ ones_sum[4] ^ converting[15];
+    pair_carry[1] = (ones_sum[3] & ones_sum[4]) | (converting[15] & (ones_sum[3] ^ ones_sum[4]));
+    ones_half = pair_sum[0] & pair_sum[1];
+
+    twos_sum[0] = ones_carry[0] ^ ones_carry[1] ^ ones_carry[2];
+    twos_carry[0] = (ones_carry[0] & ones_carry[1]) | (ones_carry[2] & (ones_carry[0] ^ ones_carry[1]));
+    twos_sum[1] = ones_carry[3] ^ ones_carry[4] ^ pair_carry[0];
+    twos_carry[1] = (ones_carry[3] & ones_carry[4]) | (pair_carry[0] & (ones_carry[3] ^ ones_carry[4]));
+    twos_final = twos_sum[0] ^ twos_sum[1] ^ pair_carry[1];
+    fours_carry = (twos_sum[0] & twos_sum[1]) | (pair_carry[1] & (twos_sum[0] ^ twos_sum[1]));
+    twos_half = twos_final & ones_half;
+
+    fours_sum = twos_carry[0] ^ twos_carry[1] ^ fours_carry;
+    eights_carry = (twos_carry[0] & twos_carry[1]) | (fours_carry & (twos_carry[0] ^ twos_carry[1]));
+    fours_half = fours_sum & twos_half;
+
+    converted_count[0] = pair_sum[0] ^ pair_sum[1];
+    converted_count[1] = twos_final ^ ones_half;
+    converted_count[2] = fours_sum ^ twos_half;
+    converted_count[3] = eights_carry ^ fours_half;
+    converted_count[4] = eights_carry & fours_half;
   end
 
   // pointers and region masks
