@@ -8,7 +8,7 @@ LANE_MACROS = fakeram_256x128 fakeram_256x64
 export SDC_FILE = constraints/asq_lane_func.sdc
 
 # synthesis
-export SYNTH_LEAK_PRICE ?= 0.04
+export SYNTH_LEAK_PRICE = 0.04
 
 # floorplan
 export CORE_UTILIZATION = 53
@@ -21,8 +21,8 @@ export TAP_DISTANCE = 25
 export SCAN_CHAINS = 4
 
 # placement
-export PLACE_DENSITY ?= 0.62
-export PNR_SEED ?= 1
+export PLACE_DENSITY = 0.62
+export PNR_SEED = 1
 
 # clock tree
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R

@@ -7,12 +7,12 @@ TOP_MACROS = fakeram_256x64 fakeram7_64x256
 export TOP_SDC_FILE = constraints/asq_top_func.sdc
 
 # hardened lane views
-LANE_LEF ?= $(BUILD)/lane/asq_lane.lef
-LANE_LIB_SLOW ?= $(BUILD)/lane/asq_lane_slow.lib
-LANE_LIB_FAST ?= $(BUILD)/lane/asq_lane_fast.lib
+LANE_LEF = $(BUILD)/lane/asq_lane.lef
+LANE_LIB_SLOW = $(BUILD)/lane/asq_lane_slow.lib
+LANE_LIB_FAST = $(BUILD)/lane/asq_lane_fast.lib
 
 # synthesis
-export SYNTH_LEAK_PRICE ?= 0.04
+export SYNTH_LEAK_PRICE = 0.04
 # registers loaded straight from the consumer and AXI write handshakes keep enables, no clock gates
 TOP_UNGATED = u_consumer_port.* u_axi_master.u_w_fifo.*
 
