@@ -1,5 +1,6 @@
 SYNTH_SCRIPT := tools/gatesyn.tcl
-THREADS ?= 4
+# layouts repeat exactly only at a fixed thread count, so the shell can't change it
+THREADS = 4
 CPUS ?= 0-3
 PIN_CPUS = taskset -c $(CPUS)
 
