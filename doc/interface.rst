@@ -679,9 +679,9 @@ write to an address not listed returns 0, changes nothing, and is answered.
      - 4:0
      - read, write
      - 2
-     - spill when fewer slots than this are free. Reads back the 5 bits as
-       written, and values above 16 act as 16. The value 0 must not be used
-       (see below).
+     - spill when fewer slots than this are free. A write of 0 is taken as
+       1 and a write above 16 as 16, and a read returns the value in use
+       (1 to 16).
    * - 3
      - STATUS
      - 0
@@ -744,13 +744,9 @@ wins over an event in the same cycle. STATUS and the counters follow the
 queue one ``clk`` cycle late, and the free-slot count of STATUS one cycle
 later still. A new ``LOW_WATER`` value is used from the next victim choice.
 
-``LOW_WATER`` 0 is a configuration that the system must not use. At 0 nothing
-is spilled except under ``CONTROL.drain``, and the queue deadlocks as soon as
-no slot is free while the request at the head of the queue waits for a tile
-that holds no slot (one not yet written, or a spilled tile that needs a
-fill). The producer and the fill then both wait for a slot, and no tile is
-spilled to free one. Writing ``LOW_WATER`` with a value of 1 or more ends
-the deadlock.
+A low-water mark of 0 would let every slot fill with completed tiles while
+the request at the head of the queue waits for a tile that holds no slot, and
+nothing would spill to free one. The register therefore never holds 0.
 
 Neighbor bus
 ============
@@ -798,7 +794,12 @@ synchronous reset. The minimum lengths hold with the named clock running.
      - 4 ``clk`` cycles high
      - Clamps every lane output to 0 at once, and after synchronization
        acts as a lane reset. With ``lane_rst_n`` also asserted the lane clock
-       stops.
+       stops (see below).
+
+The clock of the four lanes (their ``clk`` pin) stops at most 3 ``clk``
+cycles after ``lane_iso_en`` is high and ``lane_rst_n`` is low together, and
+runs again at most 3 cycles after either of them returns. It runs in every
+other case, and always while ``scan_en`` is 1.
 
 With ``test_mode`` at 1 the reset synchronizers of ``rst_n`` and
 ``ring_rst_n`` are bypassed, and these resets act straight from their pins. Resets may be asserted together in any order. After a
@@ -864,6 +865,9 @@ counted over 4,096 consecutive rows at each port after the first 1,024.
 
 A request for a resident tile, made with the queue empty and ``cons_ready``
 high, has its first row at ``cons_valid`` at most 16 ``clk`` cycles after the
+request's transfer. With nothing else in flight (no row arriving at the
+producer port, no other tile being read, no spill or fill, and the queue
+empty), the first row is at ``cons_valid`` exactly 15 cycles after the
 request's transfer.
 
 While every new tile forces a spill, the producer can move at most R / B rows
@@ -982,8 +986,12 @@ and the buffers cover it at one transfer per cycle.
 
 The lane reports ``wr_done`` 1 to 2 cycles after the tile's last write reaches
 SRAM, and ``xfer_done`` 2 cycles after the last ``sp_valid`` of a spill and 3
-cycles after the last SRAM write of a fill. The top sends a lane its next
-transfer command only after that lane's ``xfer_done`` for the previous one,
+cycles after the last SRAM write of a fill. A lane gives one
+``xfer_done`` for each transfer command that it took, unless a reset of the
+lane ends the transfer first, and none at any other time (none in or after a
+reset without a new command). The top sends a lane
+its next transfer command only after that lane's ``xfer_done`` for the
+previous one,
 and gives every lane the same word count, max(Wi) of the tile, so that every
 beat has a chunk from each lane. Chunks go and come in the order of the
 command. The value word address 64 slot + w selects bank bits 1:0 and entry
