@@ -17,6 +17,13 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set ring [at_mean_arrival ring_clk]
 
+# A flat session of both levels would also average the lanes' registers into the mean, so it
+# names the reference registers that the top's own session chose, with the lanes as blocks.
+if {[info exists ::port_reference]} {
+    set core [list -clock clk -reference_pin [get_pins [dict get $::port_reference clk]]]
+    set ring [list -clock ring_clk -reference_pin [get_pins [dict get $::port_reference ring_clk]]]
+}
+
 # producer, north edge
 set inputs [get_ports {prod_valid prod_data[*] prod_tile[*] prod_last}]
 set_input_delay {*}$core -max $producer_budget $inputs

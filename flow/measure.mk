@@ -18,7 +18,7 @@ top_spef = $(TOP)/final.spef
 FLAT ?= $(BUILD)/flat_timing
 FLAT_MODES ?= func lanes_off shift
 FLAT_CORNERS ?= SS FF
-FLAT_SETUP_CORNERS ?= SS
+FLAT_SETUP_CORNERS ?= SS FF
 FLAT_HOLD_CORNERS ?= SS FF
 FLAT_SDC_DIR ?= constraints
 FLAT_MACROS := $(sort $(LANE_MACROS) $(TOP_MACROS))
@@ -37,6 +37,8 @@ $(FLAT)/%/figures.txt: export FLAT_OUT = $(@D)
 $(FLAT)/%/figures.txt: export FLAT_SDC = $(FLAT_SDC_DIR)/asq_top_$(patsubst %/,%,$(dir $*)).sdc
 $(FLAT)/%/figures.txt: export FLAT_LIBS = $(corner_cells_$(notdir $*)) $(call macro_libs,$(FLAT_MACROS))
 $(FLAT)/%/figures.txt: export FLAT_TOP_SPEF = $(call top_spef,$(notdir $*))
+$(FLAT)/%/figures.txt: export FLAT_TOP_DB = $(TOP)/final.odb
+$(FLAT)/%/figures.txt: export FLAT_REFERENCE_LIBS = $(corner_cells_$(notdir $*)) $(call macro_libs,$(TOP_MACROS)) $(lane_view_$(notdir $*))
 $(FLAT)/%/figures.txt: measure-always
 	@rm -f $(FLAT)/summary.txt
 	$(call flat_time,$(@D))

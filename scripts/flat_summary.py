@@ -4,8 +4,8 @@ import pathlib
 import sys
 
 NUMBERS = ("setup_wns", "setup_tns", "hold_wns", "hold_tns", "setup_internal_wns", "hold_internal_wns",
-           "clock_mean_arrival")
-FIELDS = NUMBERS + ("setup_endpoint", "hold_endpoint")
+           "setup_port_wns", "hold_port_wns", "clock_mean_arrival")
+FIELDS = NUMBERS + ("setup_endpoint", "hold_endpoint", "reference_clk")
 
 
 def read_figures(path):
@@ -31,10 +31,11 @@ def main():
     parser.add_argument("--summary", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
-    header = ("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "reg setup", "reg hold", "clk mean", "verdict",
-              "worst setup endpoint", "worst hold endpoint")
+    header = ("mode", "corner", "setup WNS", "setup TNS", "hold WNS", "hold TNS", "reg setup", "reg hold", "port setup",
+              "port hold", "verdict", "worst setup endpoint", "worst hold endpoint")
     rows = []
     faults = []
+    reference_names = []
     for mode in args.modes:
         for corner in args.corners:
             path = args.runs / mode / corner / "figures.txt"
@@ -42,18 +43,15 @@ def main():
                 figures = read_figures(path)
             except (OSError, ValueError) as error:
                 faults.append(f"{mode} {corner}: {error}")
-                rows.append((mode, corner, "-", "-", "-", "-", "-", "-", "-", "NO REPORT", "-", "-"))
+                rows.append((mode, corner, "-", "-", "-", "-", "-", "-", "-", "-", "NO REPORT", "-", "-"))
                 continue
 
-            # paths between registers are judged, the lanes' and the crossings of their edges included;
-            # port paths are shown but judged by the top's own sign-off, where their budgets count from
-            # the top's registers, since a flat session also averages the lanes' registers into the
-            # reference that the constraints give the ports
-            # a check that is not judged at this corner is shown but cannot fail
+            # every path is judged, ports included, since the ports count from the registers that the
+            # top's own session chose; a check that is not judged at this corner is shown but cannot fail
             missed = []
-            if corner in args.setup_corners and figures["setup_internal_wns"] < 0:
+            if corner in args.setup_corners and figures["setup_wns"] < 0:
                 missed.append("setup")
-            if corner in args.hold_corners and figures["hold_internal_wns"] < 0:
+            if corner in args.hold_corners and figures["hold_wns"] < 0:
                 missed.append("hold")
             judged = corner in args.setup_corners or corner in args.hold_corners
             if missed:
@@ -61,19 +59,21 @@ def main():
                 faults.append(f"{mode} {corner}: {' and '.join(missed)} missed")
             else:
                 verdict = "met" if judged else "not judged"
+            reference_names.append((f"{mode} {corner}", figures["reference_clk"]))
             rows.append((mode, corner, f"{figures['setup_wns']:.1f}", f"{figures['setup_tns']:.1f}",
                          f"{figures['hold_wns']:.1f}", f"{figures['hold_tns']:.1f}",
                          f"{figures['setup_internal_wns']:.1f}", f"{figures['hold_internal_wns']:.1f}",
-                         f"{figures['clock_mean_arrival']:.1f}", verdict,
+                         f"{figures['setup_port_wns']:.1f}", f"{figures['hold_port_wns']:.1f}", verdict,
                          figures["setup_endpoint"], figures["hold_endpoint"]))
 
     widths = [max(len(str(row[column])) for row in [header] + rows) for column in range(len(header))]
     lines = ["  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip() for row in [header] + rows]
     lines.insert(1, "  ".join("-" * width for width in widths))
     lines.append("")
-    lines.append("Times are in ps. The reg columns hold the worst slack between registers alone, and clk mean")
-    lines.append("is the mean clock arrival over every register of clk, the lanes' included, from which the port budgets count")
-    lines.append("in this flat session. Only the reg columns are judged: port paths are judged by the top's sign-off.")
+    lines.append("Times are in ps. WNS and TNS cover every path, the reg columns the paths between registers and the")
+    lines.append("port columns the paths from inputs and to outputs. Port budgets count from the clock register that the")
+    lines.append("top's own session, with the lanes as blocks, chose as the constraints' reference:")
+    lines += [f"  {run}: {name}" for run, name in reference_names]
     lines.append("Setup is judged at " + " ".join(args.setup_corners) + " and hold at " + " ".join(args.hold_corners) + ".")
     lines += [f"FAIL {fault}" for fault in faults]
     lines.append("flat timing: " + ("FAIL" if faults else "PASS"))

@@ -25,9 +25,14 @@ proc read_parasitics {} {
 }
 read_parasitics
 
-# port budgets count from the mean clock arrival, which needs the built tree
+# port budgets count from the registers that the top's own session chose, not from a mean that
+# the lanes' registers would move
 set clock_tree_built 1
+source $out/reference.tcl
 source $env(FLAT_SDC)
+dict for {clock name} $::port_reference {
+    if {[llength [get_pins $name]] != 1} { error "reference register $name of $clock is not one pin here" }
+}
 set_propagated_clock [all_clocks]
 
 # on-chip variation and uncertainty, whatever the mode's constraints set
@@ -87,7 +92,23 @@ foreach {check side} {setup max hold min} {
 }
 report_checks -from $registers -to $registers -path_delay max {*}$paths > $out/setup_internal.rpt
 
-# the core clock's mean arrival, from which the port budgets count
+# the same for port paths alone, against the budgets of the interface
+foreach {check side} {setup max hold min} {
+    set worst {}
+    foreach direction {-from -to} ports [list [all_inputs] [all_outputs]] {
+        set path [lindex [find_timing_paths $direction $ports -path_delay $side -group_path_count 1 -sort_by_slack] 0]
+        if {$path ne "" && ($worst eq "" || [get_property $path slack] < $worst)} { set worst [get_property $path slack] }
+    }
+    if {$worst eq ""} { error "no $check path at a port" }
+    puts $figures "${check}_port_wns [format %.1f $worst]"
+}
+report_checks -from [all_inputs] -path_delay max {*}$paths > $out/setup_inputs.rpt
+report_checks -to [all_outputs] -path_delay max {*}$paths > $out/setup_outputs.rpt
+report_checks -from [all_inputs] -path_delay min {*}$paths > $out/hold_inputs.rpt
+report_checks -to [all_outputs] -path_delay min {*}$paths > $out/hold_outputs.rpt
+
+# the core clock's mean arrival over every register, the lanes' included
 puts $figures "clock_mean_arrival [format %.1f [mean_clock_arrival clk]]"
+puts $figures "reference_clk [dict get $::port_reference clk]"
 close $figures
 file rename -force $out/figures.tmp $out/figures.txt
