@@ -13,8 +13,10 @@ LANE_LIB_FAST = $(BUILD)/lane/asq_lane_fast.lib
 
 # synthesis
 export SYNTH_LEAK_PRICE = 0.04
-# registers loaded straight from the consumer and AXI write handshakes keep enables, no clock gates
-TOP_UNGATED = u_consumer_port.* u_axi_master.u_w_fifo.*
+# registers loaded straight from the consumer and AXI write handshakes keep enables, no clock gates, and
+# so do the lanes' read command registers, whose gates sat high in the tree among the four lanes and left
+# the head decision's long enable wire 240 ps less than a register's cycle
+TOP_UNGATED = u_consumer_port.* u_axi_master.u_w_fifo.* u_tile_manager.rd_cmd_*
 
 # floorplan
 export CORE_UTILIZATION = 52
@@ -54,6 +56,8 @@ export PLACE_DENSITY = 0.62
 export PNR_SEED = 3
 # nets with more pins than this are left to repair even where they cross a lane
 export CROSSING_NET_PINS = 12
+# a register's output that crosses a lane first gets this buffer beside the register
+export CROSSING_DRIVER = BUFx12f_ASAP7_75t_R
 
 # setup repair at placement, in ps
 export SETUP_MARGIN = 10
@@ -66,6 +70,10 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export LANE_CLOCK_INSERTION = 330
 # buffers ahead of the top's register tree, which the extracted layout showed 79 ps ahead of the lanes' registers
 export TOP_TREE_DELAY = 3
+# the registers that axi_wready loads, the write FIFO among them, have no clock gate, so their leaves
+# come ahead of the gated registers that set the port budgets' reference; this many buffers more put
+# them back near the mean
+export WREADY_CLOCK_DELAY = 2
 export CLOCK_MAX_SLEW = 70
 export CLOCK_MAX_SKEW = 30
 export CLOCK_BUFFER_DISTANCE = 80

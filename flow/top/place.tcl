@@ -37,6 +37,7 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "asq_lane"} { lappend lane_boxes [$inst getBBox] }
 }
 set crossing_nets 0
+set crossing_drivers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $env(CROSSING_NET_PINS)} continue
     set points {}
@@ -60,12 +61,32 @@ foreach net [$block getNets] {
         }
         if {$above && $below} { set crosses 1 }
     }
-    if {$crosses} {
-        $net setDoNotTouch 1
-        incr crossing_nets
+    if {!$crosses} continue
+
+    # a register's weak output would reach the far side too slowly, so a strong buffer beside the
+    # register drives the crossing instead
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL" && [[[$driver getInst] getMaster] isSequential]} {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $env(CROSSING_DRIVER)] crossing_driver_$crossing_drivers]
+        set far [odb::dbNet_create $block crossing_net_$crossing_drivers]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            $iterm disconnect
+            $iterm connect $far
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $far
+        lassign [$driver getAvgXY] found x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $far
+        incr crossing_drivers
     }
+    $net setDoNotTouch 1
+    incr crossing_nets
 }
-puts "$crossing_nets nets cross a lane unbuffered"
+global_connect
+puts "$crossing_nets nets cross a lane unbuffered, $crossing_drivers of them from a buffer beside their register"
 
 # slew, capacitance and fanout repair, then legal places
 repair_design
