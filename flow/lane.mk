@@ -124,6 +124,11 @@ $(LANE)/asq_lane_%.lib: $(LANE)/views.stamp $(LANE)/views/asq_lane_func.sdc
 
 $(LANE)/asq_lane.lef: $(LANE)/asq_lane_slow.lib
 
+# netlist with supply pins
+$(LANE)/final_pg.v: export NETLIST_DIR = $(LANE)
+$(LANE)/final_pg.v: $(LANE_FINAL_DEF) flow/supply_netlist.tcl
+	$(call layout,flow/supply_netlist.tcl,$(LANE)/final_pg.log)
+
 # project checks on the placed lane
 floorplan-check: $(LANE_PLACED_DEF)
 	python3 scripts/check_floorplan.py --def $(LANE_PLACED_DEF) --config flow/lane/config.mk --lef $(LANE_LEFS) \

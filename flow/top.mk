@@ -117,3 +117,36 @@ top-readme-picture: export PICTURE_WIDTH = 480
 top-readme-picture: $(TOP_FINAL_DEF) flow/top/picture.tcl
 	$(call picture,flow/top/picture.tcl,$(TOP)/readme_picture.log)
 	convert $(TOP)/final_480.png -colors 64 PNG8:doc/images/asq_top_routed.png
+
+# timing views and abstract for the chip, one corner a session, from the functional constraints
+# without the ports' driving cell
+TOP_VIEWS := $(TOP)/asq_top.lef $(foreach corner,slow typical fast,$(TOP)/asq_top_$(corner).lib)
+
+.PHONY: top-abstract
+top-abstract: $(TOP_VIEWS)
+
+$(TOP)/views/asq_top_func.sdc: $(TOP_SDC)
+	@mkdir -p $(@D)
+	cp constraints/asq_top_func.sdc $@
+	grep -v '^set_driving_cell' constraints/asq_top_ports.sdc > $(@D)/asq_top_ports.sdc
+
+$(TOP)/views.stamp: top-always | $(TOP_FINAL_DEF) $(LANE_VIEWS)
+	$(call top_stamp,$(TOP_FINAL_DEF) $(TOP_SDC) $(LANE_VIEWS) flow/top/views.tcl,$(TOP_LIBS_SLOW) $(TYPICAL_CELL_LIBS) $(TOP_LIBS_FAST))
+
+TOP_VIEW_LIBS_slow := $(TOP_LIBS_SLOW)
+TOP_VIEW_LIBS_typical := $(TYPICAL_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE)/asq_lane_typical.lib
+TOP_VIEW_LIBS_fast := $(TOP_LIBS_FAST)
+
+# the constraints are copied whenever they are touched, but the views are written again only when
+# the stamp's content changes
+$(TOP)/asq_top_%.lib: export VIEW_CORNER = $*
+$(TOP)/asq_top_%.lib: export VIEW_LIBS = $(TOP_VIEW_LIBS_$*)
+$(TOP)/asq_top_%.lib: $(TOP)/views.stamp | $(TOP)/views/asq_top_func.sdc
+	$(call layout,flow/top/views.tcl,$(TOP)/views_$*.log)
+
+$(TOP)/asq_top.lef: $(TOP)/asq_top_slow.lib
+
+# netlist with supply pins
+$(TOP)/final_pg.v: export NETLIST_DIR = $(TOP)
+$(TOP)/final_pg.v: $(TOP_FINAL_DEF) flow/supply_netlist.tcl
+	$(call layout,flow/supply_netlist.tcl,$(TOP)/final_pg.log)
