@@ -15,14 +15,14 @@ include model/murphi/model.mk
 .PHONY: help ci check-lock bench-top bench-lane early-lane early-top model-test floorplan-check slvt signoff views
 
 help:
-	@echo "make ci          the landing checks (bench, lane through global placement, equivalence, early sign-off)"
+	@echo "make ci          the landing checks (bench, lane pins, lane through global placement, equivalence, early sign-off)"
 	@echo "make lane-place  the lane through global placement"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"
 	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 
 # landing checks
-ci: check-lock bench-top bench-lane model-test lane-place lane-equiv early-lane early-top floorplan-check slvt
+ci: check-lock bench-top bench-lane lane-pins lane-pins-bad model-test lane-place lane-equiv early-lane early-top floorplan-check slvt
 
 check-lock:
 	signoff lock

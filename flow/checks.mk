@@ -14,8 +14,8 @@ TOP_SCAN_REPORT ?= $(BUILD)/top/place.log
 LANE_CHECK_DIR ?= $(CHECKS)/lane
 TOP_CHECK_DIR ?= $(CHECKS)/top
 
-.PHONY: scan-shift-lane scan-shift-top reset-sim-lane reset-sim-top lanes-off-sim lanes-off-rtl checks-lane checks-top \
-	checks-bad-inputs
+.PHONY: scan-shift-lane scan-shift-top reset-sim-lane reset-sim-top lanes-off-sim lanes-off-rtl lane-pins checks-lane \
+	checks-top checks-bad-inputs lane-pins-bad
 
 checks-lane: scan-shift-lane reset-sim-lane
 checks-top: scan-shift-top reset-sim-top lanes-off-sim
@@ -73,6 +73,22 @@ LANES_OFF_RTL_OPTIONS ?=
 lanes-off-rtl:
 	$(call lanes_off,$(CHECKS)/rtl/lanes_off,$(LANES_OFF_RTL_OPTIONS))
 
+# the testbench's runs with a monitor on the lanes' clock and transfer pins, which the sign-off's
+# testbench may not read, built in two states as the sign-off builds it
+LANE_PINS_DIR ?= $(CHECKS)/rtl/lane_pins
+LANE_PINS_OPTIONS ?=
+lane-pins:
+	rm -rf $(LANE_PINS_DIR)
+	python3 scripts/lane_pins.py prepare --design design.json --harness tests/harness/lane_pins_tb.sv \
+	  --monitor tests/harness/lane_pin_monitor.sv --model tests/harness/lane_pin_models.sv \
+	  --model tb/models/fakeram7_64x256.sv $(LANE_PINS_OPTIONS) --out $(LANE_PINS_DIR)
+	$(call bench_build,$(LANE_PINS_DIR))
+	for run in $$(cat $(LANE_PINS_DIR)/runs.txt); do \
+	  plusargs=$$(cat $(LANE_PINS_DIR)/$$run/plusargs); \
+	  ( $(call bench_run,$(LANE_PINS_DIR)/$$run,$$plusargs) ); \
+	done
+	python3 scripts/lane_pins.py judge --out $(LANE_PINS_DIR) | tee $(LANE_PINS_DIR)/verdict.txt; exit $${PIPESTATUS[0]}
+
 # each check must fail on its damaged input, with its own verdict and not for want of a file
 BAD := $(CHECKS)/bad
 CHECKS_MAKEFILE ?= Makefile
@@ -110,3 +126,11 @@ checks-bad-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
 	$(call expect_failure,reset-sim-top TOP_CHECK_NETLIST=$(BAD_TOP)/unreset_flop.v TOP_CHECK_DIR=$(BAD_TOP)/unreset_flop,$(BAD_TOP)/unreset_flop.log)
 	$(DAMAGE) unclamp-output --top asq_top --library $(LANE_CHECK_NETLIST) --input $(TOP_CHECK_NETLIST) --output $(BAD_TOP)/unclamp.v
 	$(call expect_failure,lanes-off-sim TOP_CHECK_NETLIST=$(BAD_TOP)/unclamp.v TOP_CHECK_DIR=$(BAD_TOP)/unclamp,$(BAD_TOP)/unclamp.log)
+
+# the lane pin monitor on a lane clock that runs through isolation and on a false transfer report
+lane-pins-bad:
+	mkdir -p $(BAD)
+	$(call expect_failure,lane-pins LANE_PINS_DIR=$(BAD)/ungated_lane_clock \
+	  LANE_PINS_OPTIONS="--define UNGATED_LANE_CLOCK --only iso_phase",$(BAD)/ungated_lane_clock.log)
+	$(call expect_failure,lane-pins LANE_PINS_DIR=$(BAD)/extra_xfer_done \
+	  LANE_PINS_OPTIONS="--define EXTRA_XFER_DONE --only axi_errors",$(BAD)/extra_xfer_done.log)
