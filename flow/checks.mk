@@ -127,10 +127,13 @@ checks-bad-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
 	$(DAMAGE) unclamp-output --top asq_top --library $(LANE_CHECK_NETLIST) --input $(TOP_CHECK_NETLIST) --output $(BAD_TOP)/unclamp.v
 	$(call expect_failure,lanes-off-sim TOP_CHECK_NETLIST=$(BAD_TOP)/unclamp.v TOP_CHECK_DIR=$(BAD_TOP)/unclamp,$(BAD_TOP)/unclamp.log)
 
-# the lane pin monitor on a lane clock that runs through isolation and on a false transfer report
+# the lane pin monitor on a lane clock that runs through isolation or never runs, and on a false
+# transfer report
 lane-pins-bad:
 	mkdir -p $(BAD)
 	$(call expect_failure,lane-pins LANE_PINS_DIR=$(BAD)/ungated_lane_clock \
 	  LANE_PINS_OPTIONS="--define UNGATED_LANE_CLOCK --only iso_phase",$(BAD)/ungated_lane_clock.log)
+	$(call expect_failure,lane-pins LANE_PINS_DIR=$(BAD)/stopped_lane_clock \
+	  LANE_PINS_OPTIONS="--define STOPPED_LANE_CLOCK --only axi_errors",$(BAD)/stopped_lane_clock.log)
 	$(call expect_failure,lane-pins LANE_PINS_DIR=$(BAD)/extra_xfer_done \
 	  LANE_PINS_OPTIONS="--define EXTRA_XFER_DONE --only axi_errors",$(BAD)/extra_xfer_done.log)

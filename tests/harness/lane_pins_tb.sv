@@ -17,6 +17,8 @@ module tb;
   // damaged inputs, which the check must fail on
 `ifdef UNGATED_LANE_CLOCK
   assign lane_clk[0] = asq_tb.clk;
+`elsif STOPPED_LANE_CLOCK
+  assign lane_clk[0] = 1'b0;
 `else
   assign lane_clk[0] = asq_tb.dut.u_lane0.clk;
 `endif
