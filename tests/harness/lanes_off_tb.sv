@@ -167,8 +167,10 @@ module tb;
   logic         row_last [$];
   logic         row_err [$];
 
+  // Outputs are undefined until the power-on reset reaches them, and flops without a reset start at
+  // random values, so rows count only once rst_n is released.
   always @(posedge clk) begin
-    if (cons_valid === 1'b1) begin
+    if (rst_n === 1'b1 && cons_valid === 1'b1) begin
       row_data.push_back(cons_data);
       row_tile.push_back(cons_tile);
       row_last.push_back(cons_last);
