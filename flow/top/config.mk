@@ -70,10 +70,6 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export LANE_CLOCK_INSERTION = 330
 # buffers ahead of the top's register tree, which the extracted layout showed 79 ps ahead of the lanes' registers
 export TOP_TREE_DELAY = 3
-# the registers that axi_wready loads, the write FIFO among them, have no clock gate, so their leaves
-# come ahead of the gated registers that set the port budgets' reference; this many buffers more put
-# them back near the mean
-export WREADY_CLOCK_DELAY = 2
 export CLOCK_MAX_SLEW = 70
 export CLOCK_MAX_SKEW = 30
 export CLOCK_BUFFER_DISTANCE = 80

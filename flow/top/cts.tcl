@@ -194,44 +194,6 @@ for {set stage 0} {$stage < $env(TOP_TREE_DELAY)} {incr stage} {
     set loads [get_pins [$buffer getName]/A]
 }
 
-# useful skew for the write handshake: the leaf buffers of the registers that axi_wready loads in the
-# same cycle start WREADY_CLOCK_DELAY stages later
-set captured {}
-array set seen {}
-set pending [list [[$block findBTerm axi_wready] getNet]]
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} continue
-        set inst [$iterm getInst]
-        if {[info exists seen($inst)] || [[$inst getMaster] isBlock]} continue
-        set seen($inst) 1
-        if {[[$inst getMaster] isSequential]} {
-            lappend captured $inst
-            continue
-        }
-        foreach output [$inst getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
-        }
-    }
-}
-set delayed {}
-foreach inst $captured {
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} continue
-    set leaf [[[$clock_pin getNet] getFirstOutput] getInst]
-    if {$leaf in $leaves && $leaf ni $delayed} { lappend delayed $leaf }
-}
-if {![llength $delayed]} { error "no ungated leaf buffer clocks a register that axi_wready loads" }
-foreach leaf $delayed {
-    set name [$leaf getName]
-    for {set stage 0} {$stage < $env(WREADY_CLOCK_DELAY)} {incr stage} {
-        insert_buffer -buffer_cell [[$leaf getMaster] getName] -load_pins [get_pins $name/A] \
-            -buffer_name ${name}_delay_$stage -net_name ${name}_delay_net_$stage
-    }
-}
-puts "[llength $delayed] leaf buffers of the registers behind axi_wready delayed by $env(WREADY_CLOCK_DELAY) stages"
-
 # a buffer at every port that switches
 buffer_ports
 
