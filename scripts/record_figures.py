@@ -12,11 +12,12 @@ def flat_rows(path):
     lines = Path(path).read_text().splitlines()
     for line in lines[2:]:
         fields = line.split()
-        if len(fields) < 9 or fields[1] not in ("SS", "FF", "TT"):
+        if len(fields) < 10 or fields[1] not in ("SS", "FF", "TT"):
             continue
         mode, corner = fields[0], fields[1]
         for index, figure in ((2, "setup_wns_ps"), (3, "setup_tns_ps"), (4, "hold_wns_ps"), (5, "hold_tns_ps"),
-                              (6, "register_setup_wns_ps"), (7, "register_hold_wns_ps"), (8, "clock_mean_ps")):
+                              (6, "register_setup_wns_ps"), (7, "register_hold_wns_ps"), (8, "port_setup_wns_ps"),
+                              (9, "port_hold_wns_ps")):
             rows.append(("flat", f"{figure}_{mode}_{corner}", fields[index]))
     if not rows:
         sys.exit(f"{path}: no mode and corner rows")
