@@ -27,16 +27,16 @@ asq_top,bench_power_to_ns,13895.6
 asq_top,bench_sparse_rows_per_cycle,1
 asq_top,bench_spill_producer_rows_per_cycle,0.401
 asq_top,bench_spill_w_beats_per_cycle,0.849
-asq_top,cell_area_um2,9998.79
+asq_top,cell_area_um2,10393.7
 asq_top,core_area_um2,166131
 asq_top,die_area_um2,169671
-asq_top,excepted_endpoints,5442
+asq_top,excepted_endpoints,5428
 asq_top,exceptions,22
-asq_top,hold_slack_ns,0.005271
+asq_top,hold_slack_ns,0.010283
 asq_top,max_delays_ns,18.943
 asq_top,period_ns,0.943
-asq_top,power_mw,253.185
-asq_top,setup_slack_ns,0.017838
-asq_top,synth_cells,41083
-asq_top,timed_endpoints,107571
-asq_top,wire_length_um,1.0122e+06
+asq_top,power_mw,254.228
+asq_top,setup_slack_ns,0.011959
+asq_top,synth_cells,41199
+asq_top,timed_endpoints,107502
+asq_top,wire_length_um,1.02888e+06
