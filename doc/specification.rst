@@ -836,33 +836,36 @@ Power grid and IR drop
 ----------------------
 
 The lane grid is M1 and M2 rails with M5 and M6 straps, and the lane's power
-pins are on M6. The top's own grid has M1 and M2 rails, M5 and M6 straps at
-5.4 um and M7 stubs (0.544 um at 12.5 um), and the lanes get M7 stubs from
-their M6 pins. Above them an M8 and M9 mesh covers the die. It is laid out
-from the middle of the channel crossing, so that the always-on rail reaches
-the cells in both channels from above:
+pins are on M6. The top's own grid has M1 and M2 rails and M5 and M6 straps
+at 5.4 um. M7 stubs of 0.6 um join both to the mesh above, every 6.25 um over
+the top's cells and every 3.125 um over the lanes, which draw about four times
+the top's current through them. An M8 and M9 mesh covers the die. It is laid
+out from the middle of the channel crossing, so that the always-on rail
+reaches the cells in both channels from above:
 
-* M9 runs upright, 3.2 um wide, with power straps every 50 um through the
-  crossing and ``VSS`` straps half way between them.
-* M8 runs across, 1.6 um wide, with power and ``VSS`` straps at 25 um, and two
-  more ``VSS`` straps of 1.2 um along the row channel 3.6 um either side of
-  its middle, since the stubs there are too short to meet a ``VSS`` strap over
-  the lanes.
-* A power strap is ``VDD_LANE`` where it crosses the lane array and ``VDD``
-  elsewhere. The straps in the channels are ``VDD``. Every other strap that
+* M9 runs upright and M8 across. On both layers power and ``VSS`` bundles
+  alternate every 12.5 um, so each net has a bundle every 25 um, half the bump
+  pitch. A bundle is four straps of 2 um, the kit's widest on these layers,
+  on a 3 um pitch.
+* The row channel is too low for a whole bundle and its ``VSS``. M8 carries
+  two ``VDD`` straps in its middle and a 1 um ``VSS`` strap 4 um either side,
+  since the stubs there are too short to meet a ``VSS`` bundle over the lanes.
+* A power bundle is ``VDD_LANE`` where it crosses the lane array and ``VDD``
+  elsewhere. The bundles in the channels are ``VDD``. Every other bundle that
   crosses a channel carries a short piece of ``VDD`` there instead of
   ``VDD_LANE`` (a bump's landing on M9, a feed to the stubs on M8), and the
-  straps between keep ``VDD_LANE`` in one piece over the four lanes.
+  bundles between keep ``VDD_LANE`` in one piece over the four lanes.
 
-The bumps stand on a 50 um pitch for each rail. Power bumps sit on the M9
-power straps at every 50 um from the crossing, and ``VSS`` bumps half a pitch
-off in both directions, on the ``VSS`` straps. A bump feeds the rail of the
-strap under it, so the bumps over the lanes feed ``VDD_LANE`` and those in
-the channels and bands feed ``VDD``. A bump is a 16-um pad fed at its middle
-and 4 um either side along its strap, and one closer than half a pad to the
-core edge is left out. The floorplan stage writes the feed points, and the
-layout stops if they differ from the sign-off configuration's copy (120
-bumps: 38 for ``VDD``, 18 for ``VDD_LANE`` and 64 for ``VSS``).
+The bumps stand on a 50 um pitch for each rail. Power bumps sit on every other
+M9 power bundle, every 50 um along it from the crossing, and ``VSS`` bumps on
+every other ``VSS`` bundle, 12.5 um across and 25 um along from them. A bump
+feeds the rail of the bundle under it, so the bumps over the lanes feed
+``VDD_LANE`` and those in the channels and bands feed ``VDD``. A bump is a
+16-um pad fed on each strap of its bundle at its middle and 4 um either side,
+and one closer than half a pad to the die edge is left out. The floorplan
+stage writes the feed points, and the layout stops if they differ from the
+sign-off configuration's copy (128 bumps: 48 for ``VDD``, 16 for
+``VDD_LANE`` and 64 for ``VSS``).
 
 The requirement is a static drop within 3% of 0.7 V at 1.25 times the
 workload's power. Static drop is linear in current, so the limit at the
@@ -952,7 +955,13 @@ domain: four in each lane (16 in all), three on ``clk`` in the top and one on
 ``ring_clk``. Top ports ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` serve
 the chains of lane i, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's
 own. Chains are stitched by location after a first global placement, and no
-chain starts or ends on a synchronizer's first stage. Clock gates are
+chain starts or ends on a synchronizer's first stage. The first stages of
+four synchronizers are scan flops inside chains 16, 17 and 19
+(``u_lane_rst_sync.meta``, ``u_iso_sync.meta``,
+``u_config_regs.u_req_sync.meta`` and ``u_ring_node.u_ack_sync.meta``). They
+capture an asynchronous pin or a signal of the other clock, so a pattern
+generator must take what they capture as unknown (the integration notes give
+their positions). Clock gates are
 ``ICGx*`` cells, behind ``asq_clock_gate`` or added by synthesis, with their
 test enable on ``scan_en``, and the reset synchronizers are bypassed by
 ``test_mode``. Shift runs at 10 ns on both clocks. The RTL ties ``scan_out``
@@ -1017,12 +1026,14 @@ against the reference model.
 RTL freeze
 ----------
 
-The RTL of both levels is frozen at commit ``a8b2dcd``, the last change that the
-routed top called for (enables on the consumer port and the AXI write FIFO). Both levels
-were routed and signed off from it, and every testbench run, the coverage and the mutant
-checks pass on it. A later change to ``rtl/`` needs a reason from a sign-off report, a
-review finding or a failing test, and is made as an ECO on the routed database with its
-patch in ``eco/``.
+The RTL of both levels is frozen at commit ``feea78b``. Two changes of the
+implementation review followed the first freeze at ``a8b2dcd``, and both
+levels were synthesized, routed and signed off again from the new one. A
+write of 0 to ``LOW_WATER`` is now held at 1 where the ring writes it (IR-1),
+and the top's count of converted request entries is written as explicit
+full and half adders, so that the equivalence check can match the netlist's
+adder tree node by node (IR-5). A later change to ``rtl/`` needs a reason
+from a sign-off report, a review finding or a failing test.
 
 Testbench runs
 --------------
@@ -1159,46 +1170,77 @@ Mutants and coverage
 
 The sign-off command's mutant and coverage checks are part of the landing
 checks, and a surviving mutant or an uncovered item is answered with a better
-test where one can reach it. The coverage check gives these figures.
+test where one can reach it. The coverage check of the landing checks at
+commit ``53a427a`` gives these figures.
 
 =====  ========================  ======================
 level  lines                     branches
 =====  ========================  ======================
-top    99.9% (1,569 of 1,571)    99.7% (725 of 727)
-lane   100%                      100%
+top    99.9% (1,593 of 1,595)    99.9% (729 of 730)
+lane   100% (360 of 360)         100% (150 of 150)
 =====  ========================  ======================
 
-Two items of the top stay uncovered. The clamp ``low_water =
-(cfg_low_water > 5'd16) ? ...`` in the tile manager cannot be reached,
-because the configuration registers already turn a written value with bit 4
-set into 16. The saturation of the ``LOST_TILES`` counter needs 65,536 lost
-tiles, more than any run of the testbench can lose in its time.
+Two lines and one branch of the top stay uncovered, the saturation of the
+``LOST_TILES`` counter, which needs 65,536 lost tiles, more than any run of the testbench
+can lose in its time.
 
-At the top the testbench catches 27 of the 30 mutants drawn over all modules
-and 17 of the 20 drawn in control logic. The survivors are listed here as
-known weaknesses of the testbench.
+At the top the testbench catches 28 of the 30 mutants drawn over all modules
+and 17 of the 20 drawn in control logic, and in the lane 27 of 30 and 19 of
+20. The survivors below are known weaknesses of the testbench. Two of them
+are caught by the lane pin check (see Own scripts), which reads the lane
+instances' pins that the sign-off's testbench may not read. It was run by
+hand on a copy of the RTL with each of the two changes made in the source,
+and failed on both.
 
 .. list-table::
    :header-rows: 1
-   :widths: 38 62
+   :widths: 10 36 54
 
-   * - survivor
-     - why no run catches it
-   * - lane 3 ``xfer_done`` with a constant bit of its reset inverted
-     - The false pulse ends in the cycle after the lane reset, before any
-       transfer can wait for it, so no port shows it.
-   * - the read discard of ``ar_discard_q || lane_rst`` stuck at 0
-     - It decides the outcome only when an AR waits for ``arready`` through
-       the whole lane reset, which no run does yet.
-   * - lane 1 clock-gate enable with ``lane_rst_sync`` inverted
-     - It changes only when lane 1 is clocked while isolated, and the lane
-       still sees a reset edge on restart, so no port shows it in RTL
-       simulation.
-   * - two tile-table lookup aborts stuck at 1
-     - A lookup restarts more often and costs cycles. The specification
-       gives no cycle count for a lookup, so no check can tell.
-   * - lane 0 ``bitmap_granted`` stuck at 1
-     - The bank collision it needs was not found in the time given to it.
+   * - level
+     - survivor
+     - why no testbench run catches it
+   * - top
+     - lane 3 ``xfer_done`` with the constant of its reset inverted
+     - The false report during the lane reset cannot reach a port, because
+       the top takes ``xfer_done`` only from a live lane. The lane pin check
+       fails on it.
+   * - top
+     - lane 1 clock-gate enable with ``lane_rst_sync`` inverted
+     - Lane 1 is then clocked while isolated and in reset and stopped while
+       isolated alone. Its outputs are clamped in both cases, so no port
+       shows it. The lane pin check fails on it.
+   * - top
+     - two tile-table lookup aborts stuck at 1
+     - An abort restarts a lookup and costs cycles only when another tile
+       completes or is freed during the lookup. Then something else is in
+       flight, and the interface reference bounds the first row exactly only
+       with nothing else in flight.
+   * - top
+     - lane 0 ``bitmap_granted`` stuck at 1
+     - The lane's write tracker then counts a bitmap write as done while it
+       still waits for its bank, so ``wr_done`` comes up to 3 cycles early.
+       A read of that tile starts only after the report has passed the
+       lane's output register, the top's register behind the clamp, the
+       tile manager and the read command registers of the top and the lane,
+       so the write has landed before any read reaches the bitmap SRAM.
+   * - lane
+     - the reset of ``rd_row_last`` left out
+     - In reset ``send`` is 0, so the other branch loads 0 as well.
+   * - lane
+     - the clock of one command FIFO entry inverted
+     - The entry then loads half a cycle later. It is read a cycle after it
+       is written at the earliest, so a simulation without delays shows no
+       difference, and sign-off timing covers the real clock.
+   * - lane
+     - the bitmap SRAM's write enable stuck at 1
+     - Every access then also writes. A read returns the old word, and each
+       bitmap entry is read once, for the consumer or for a spill, before
+       the tile's next write, so the stray word is never read.
+   * - lane
+     - the write tracker's value grant stuck at 1
+     - The tracker then counts down in every cycle and ``wr_done`` comes up
+       to 3 cycles early, which cannot reach an SRAM read, as for
+       ``bitmap_granted`` above.
 
 Own scripts
 -----------
@@ -1239,14 +1281,28 @@ netlists and layouts of both levels.
        (the paths from the lanes' last scan flops to ``scan_out`` aside).
        Traffic, the lost tile's error row, the ring and the neighbor bus are
        checked around it. It also runs on the RTL.
+   * - lane pin check, ``scripts/lane_pins.py``
+     - Runs every testbench run again, built in two states as the sign-off
+       builds it, with a monitor on the pins of the four lane instances,
+       which the sign-off's testbench may not read
+       (``tests/harness/lane_pin_monitor.sv``). It fails a lane clock edge
+       after ``lane_iso_en`` has been high and ``lane_rst_n`` low at three
+       ``clk`` edges in a row, a missing lane clock edge once the two have
+       not been asserted together at three edges in a row or while
+       ``scan_en`` is 1, and an
+       ``xfer_done`` with no transfer command outstanding in that lane since
+       its last reset. It runs on the RTL with plain models of the kit cells
+       and lane SRAMs that the RTL instantiates.
    * - flat timing, ``scripts/flat_timing.tcl`` and
        ``scripts/flat_summary.py``
      - Times the top's final netlist and parasitics with every lane's final
        netlist and parasitics, in every mode at SS and FF, one corner per
-       session, and judges setup at SS and hold at SS and FF. The port
-       budgets count, as the constraints do, from the mean clock arrival over
-       every register of the flat design, the lanes' included. A driver with
-       loads and no parasitics fails the run.
+       session, and judges setup and hold of every path, ports included, at
+       both corners. The port budgets count from the register that a session
+       of the top alone, with the lanes as blocks as in the top's sign-off,
+       chooses as the constraints' reference, because a mean over the flat
+       design would also take in the lanes' registers. A driver with loads
+       and no parasitics fails the run.
    * - layout figures, ``scripts/measure_layout.py``
      - Starting utilization from the synthesized netlist over the floorplan's
        core, final utilization without fill and decap, and at the top the
@@ -1281,6 +1337,11 @@ netlists and layouts of both levels.
        an output or valid flop without its reset, a clamp replaced by a
        buffer, a clamp removed from the RTL), failing unless each check fails
        with its own verdict
+   * - ``lane-pins``, ``lane-pins-bad``
+     - the lane pin check on the RTL, and the same on a lane clock that runs
+       through isolation, a lane clock that never runs and a false
+       ``xfer_done``, failing unless the check fails on each; both are part
+       of the landing checks
    * - ``flat-timing``
      - flat timing in func, lanes_off and shift at SS and FF, with its summary
    * - ``measure-lane``, ``measure-top``
@@ -1291,8 +1352,10 @@ netlists and layouts of both levels.
        every part run even when one fails. With ``RECORD=--record`` the
        sign-off command also renews its own figures in ``runs/signoff.csv``.
    * - ``views``
-     - the hand-off views of both levels: GDS, netlists, SPEF and SDC, the
-       lane's LEF and Liberty views and the top's UPF
+     - the hand-off views of both levels from the layouts and sign-off of
+       ``make signoff``: GDS, netlists with and without supply pins, the
+       sign-off's SPEF, SDC of every mode, LEF and Liberty views at three
+       corners, the UPF and a manifest (see the integration notes)
 
 Each own check is seen to fail on a damaged input. Besides the simulations
 of ``checks-bad-inputs``, flat timing fails on a tighter clock, a damaged
@@ -1309,19 +1372,6 @@ Known limitations
 
    * - case
      - consequence
-   * - flat timing's port paths
-     - Flat timing judges the paths between registers, the lane crossings
-       included. A flat session averages the lanes' registers, which sit
-       31 ps after the top's at SS, into the reference of the port
-       budgets, so its port paths read up to 11 ps short at SS. The
-       top's sign-off judges them against the top's own registers, where
-       the budgets are defined, and they pass.
-   * - ``LOW_WATER`` 0 is used as written
-     - Nothing spills except under drain, while the protocol models ask for
-       a low-water mark of at least 1 (decision 7). The queue deadlocks once
-       no slot is free and the request at the head waits for a tile that
-       holds no slot, so the system must not use 0 (interface reference,
-       section Registers). The testbench checks only the recovery after writing 1.
    * - every spill in flight is lost at a lane reset
      - A spill whose beats were all staged is lost too, so its tile gets an
        error row where it could have been filled after the lanes return. The
