@@ -163,3 +163,75 @@ the 8 KB spill regions and their 4 KB burst split, or the SRAM timing. The
 unbuffered M7 crossings over the lanes (about 150 um, 20 to 70 ps), the
 registered port budgets, the neighbor bus band (513 of about 728 tracks in
 20 um), the IR split and the 20 scan chains were also found sound.
+
+Implementation review
+=====================
+
+The RTL, scripts and documents that reached the first sign-off of both levels
+were read again as a block owner hands them to chip integration. The findings
+and what answered them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - IR-1
+     - ``LOW_WATER`` 0, a value that a driver can write, let all 16 slots fill
+       with completed tiles while the request at the head waited for a tile
+       that held no slot, and nothing spilled, so the queue hung.
+     - serious
+     - The configuration registers take a write of 0 as 1, beside the
+       existing rule that takes values above 16 as 16, and read back the
+       value in use. The tile manager's own clamp, which could not be
+       reached, is gone.
+     - ring (0 and 17 read back as 1 and 16), order (0 written, then 20
+       tiles through the 16 slots to completion)
+   * - IR-2
+     - Mutant survivors that a test can reach had no test: an AR waiting for
+       ``axi_arready`` through a whole lane reset, the bank collision that a
+       lane's bitmap grant decides, the lane clock gate's enable, the cycles
+       of a lookup, and a lane's completion report without a transfer.
+     - serious
+     - Bench cases and checks for each, written from the interface
+       reference, which now bounds the first row of a resident tile at
+       exactly 15 cycles with nothing else in flight, states when the lane
+       clock stops and runs, and allows one ``xfer_done`` for each transfer
+       command. The lane clock and ``xfer_done`` are seen only at the lane
+       instances' pins, which the sign-off's testbench may not read, so a
+       monitor on those pins runs every testbench run in a check of its own.
+       The design is unchanged.
+     - lanes_off (AR held through the reset), bytes (bitmap entries stored
+       while a long tile is read), order and the scoreboard (first row at
+       exactly 15 cycles), the lane pin check (clock and ``xfer_done``), and
+       the mutant checks
+   * - IR-3
+     - Flat timing left port paths out and read them at -11.0 ps, because its
+       reference averaged the lanes' registers into the port budgets.
+     - minor
+     - The flat session takes the reference register that a session of the
+       top alone chooses, as the top's sign-off does, and judges every path
+       class in every mode at SS and FF.
+     - ``make flat-timing``
+   * - IR-4
+     - The lane's placement seed and density and both levels' leakage price
+       were set with ``?=``, so a shell that exported another value
+       re-synthesized or re-placed a level.
+     - serious
+     - Every synthesis and layout setting of both levels, and the thread
+       count of the layout tools, is bound with ``=``.
+     - ``make signoff`` from a clean checkout
+   * - IR-5
+     - The rtl check left three compare points of the tile manager
+       (``converted_late`` bits 1 to 3) to 20,000 random cycles.
+     - minor
+     - The count behind them was a chain of 16 additions, which synthesis
+       rebuilt as a different adder tree that the proof could not match
+       within its conflict limit. It is now written as full and half adders,
+       a structure that synthesis keeps.
+     - the rtl check of the top's sign-off
+
