@@ -216,7 +216,8 @@ and what answered them are below.
      - The flat session takes the reference register that a session of the
        top alone chooses, as the top's sign-off does, and judges every path
        class in every mode at SS and FF.
-     - ``make flat-timing``
+     - ``make flat-timing`` in the run of record ``make_signoff_01``
+       (setup +7.7 ps, hold +11.0 ps over every path)
    * - IR-4
      - The lane's placement seed and density and both levels' leakage price
        were set with ``?=``, so a shell that exported another value
@@ -224,7 +225,7 @@ and what answered them are below.
      - serious
      - Every synthesis and layout setting of both levels, and the thread
        count of the layout tools, is bound with ``=``.
-     - ``make signoff`` from a clean checkout
+     - ``make signoff`` from a clean checkout, record ``make_signoff_01``
    * - IR-5
      - The rtl check left three compare points of the tile manager
        (``converted_late`` bits 1 to 3) to 20,000 random cycles.
@@ -233,5 +234,6 @@ and what answered them are below.
        rebuilt as a different adder tree that the proof could not match
        within its conflict limit. It is now written as full and half adders,
        a structure that synthesis keeps.
-     - the rtl check of the top's sign-off
+     - the rtl check of the top's sign-off, which proves every point in the
+       run of record ``make_signoff_01``
 
