@@ -24,3 +24,5 @@ top_route_04c,top,route,21.0,0,5.7,0,0,90156,f97086c
 top_route_05,top,route,20.9,0,12.1,0,0,90193,b39318a
 lane_signoff_02,lane,signoff,54.5,0,10.5,0,0,4400,65d121b
 top_signoff_01,top,signoff,17.8,0,5.3,0,0,9999,b39318a
+make_signoff_01,lane,signoff,54.5,0,10.5,0,0,4400,53a427a
+make_signoff_01,top,signoff,12.0,0,10.3,0,0,10394,53a427a
