@@ -136,3 +136,8 @@ floorplan-check: $(LANE_PLACED_DEF)
 
 slvt: $(LANE_PLACED_DEF)
 	python3 scripts/vt_share.py --max 28 $(LANE_PLACED_DEF)
+
+# the README's picture of the routed lane, small and in 64 colours
+.PHONY: lane-readme-picture
+lane-readme-picture: $(LANE)/final.png
+	convert $(LANE)/final.png -resize 360x360 -colors 64 PNG8:doc/images/asq_lane_routed.png
