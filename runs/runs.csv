@@ -26,3 +26,5 @@ lane_signoff_02,lane,signoff,54.5,0,10.5,0,0,4400,65d121b
 top_signoff_01,top,signoff,17.8,0,5.3,0,0,9999,b39318a
 make_signoff_01,lane,signoff,54.5,0,10.5,0,0,4400,53a427a
 make_signoff_01,top,signoff,12.0,0,10.3,0,0,10394,53a427a
+release_1_0,lane,signoff,54.5,0,10.5,0,0,4400,53a427a
+release_1_0,top,signoff,12.0,0,10.3,0,0,10394,53a427a
