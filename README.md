@@ -96,7 +96,7 @@ which tool runs each step). The build folder is `build/`. The chip team's refere
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, which CI runs through `.ci/run` (25 minutes here, with a sign-off run beside it) |
+| `make ci` | the landing checks, which CI runs through `.ci/run` (21 minutes here on a fresh clone) |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project's own checks (99 minutes here on ten jobs, with the landing checks running beside it) |
 | `make views` | the hand-off views of both levels from the layouts and sign-off of `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC, UPF and a manifest (half a minute here) |
 | `make lane-route`, `make lane-abstract` | the lane to GDS and its LEF and timing views |
