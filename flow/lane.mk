@@ -6,6 +6,7 @@ LANE := $(BUILD)/lane
 # the top's settings reuse these names, so the lane's values are bound to the lane's own targets
 LANE_SETTINGS := $(shell sed -n 's/^export \([A-Z_]*\) .*/\1/p' flow/lane/config.mk)
 $(foreach setting,$(LANE_SETTINGS),$(eval $(LANE)/%: export $(setting) := $($(setting))))
+LANE_SPARE_PITCH := $(SPARE_PITCH)
 
 LANE_SYNTH_NETLIST := $(LANE)/synth.v
 LANE_FLOORPLAN_DEF := $(LANE)/floorplan.def
@@ -62,7 +63,7 @@ $(LANE_FLOORPLAN_DEF): $(LANE)/floorplan.stamp $(LANE_SYNTH_NETLIST)
 	$(call layout,flow/lane/floorplan.tcl,$(LANE)/floorplan.log)
 
 $(LANE)/place.stamp: lane-always | $(LANE_FLOORPLAN_DEF)
-	$(call lane_stamp,$(LANE_FLOORPLAN_DEF) flow/lane/place.tcl flow/lane/scan.tcl flow/lane/report.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED))
+	$(call lane_stamp,$(LANE_FLOORPLAN_DEF) flow/lane/place.tcl flow/lane/scan.tcl flow/lane/report.tcl flow/spares.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED) SPARE_PITCH=$(SPARE_PITCH) SPARE_GROUP='$(SPARE_GROUP)' SPARE_TIE=$(SPARE_TIE) SPARE_TIE_LOADS=$(SPARE_TIE_LOADS))
 
 $(LANE_PLACED_DEF): $(LANE)/place.stamp $(LANE_FLOORPLAN_DEF)
 	$(call layout,flow/lane/place.tcl,$(LANE)/place.log)

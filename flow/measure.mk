@@ -68,12 +68,13 @@ $(MEASURE)/asq_lane.csv: $(call measure_parts,asq_lane)
 $(MEASURE)/asq_top/layout.csv: measure-always
 	python3 scripts/measure_layout.py --level asq_top --lef $(MEASURE_LEFS) --synth-netlist $(TOP)/synth.v \
 	  --floorplan-def $(TOP)/floorplan.def --floorplan-log $(TOP)/floorplan.log \
-	  --final-def $(TOP)/final.def --block asq_lane --channel-limit $(CHANNEL_LIMIT) --csv $@
+	  --final-def $(TOP)/final.def --block asq_lane --channel-limit $(CHANNEL_LIMIT) \
+	  --spare-reach $(TOP_SPARE_PITCH) --csv $@
 
 $(MEASURE)/asq_lane/layout.csv: measure-always
 	python3 scripts/measure_layout.py --level asq_lane --lef $(MEASURE_LEFS) --synth-netlist $(LANE)/synth.v \
 	  --floorplan-def $(LANE)/floorplan.def --floorplan-log $(LANE)/floorplan.log \
-	  --final-def $(LANE)/final.def --csv $@
+	  --final-def $(LANE)/final.def --spare-reach $(LANE_SPARE_PITCH) --csv $@
 
 # clock figures of the routed level at each corner, in its main mode
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_LEVEL = asq_top

@@ -23,3 +23,9 @@ CELL_LEFS := $(foreach vt,$(VT_FLAVORS),$(ASAP7_LEF)/asap7sc7p5t_28_$(vt)_1x_220
 # SRAM macros have one typical view, used at every corner
 macro_libs = $(foreach macro,$(1),$(ASAP7_LIB)/$(macro).lib)
 macro_lefs = $(foreach macro,$(1),$(ASAP7_LEF)/$(macro).lef)
+
+# spare group for metal-only changes: two-input gates, an AO22 that serves as a multiplexer, a buffer and a scan flop
+export SPARE_GROUP = NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2 INVx1_ASAP7_75t_R 2 AOI22x1_ASAP7_75t_R 1 \
+	OAI22x1_ASAP7_75t_R 1 XOR2x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 BUFx2_ASAP7_75t_R 1 SDFHx1_ASAP7_75t_R 1
+export SPARE_TIE = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_LOADS = 10

@@ -3,6 +3,7 @@ include flow/top/eco.mk
 include tools/top.mk
 
 TOP := $(BUILD)/top
+TOP_SPARE_PITCH := $(SPARE_PITCH)
 TOP_SYNTH_NETLIST := $(TOP)/synth.v
 TOP_FLOORPLAN_DEF := $(TOP)/floorplan.def
 TOP_PLACED_DEF := $(TOP)/placed.def
@@ -63,7 +64,7 @@ $(TOP_FLOORPLAN_DEF): $(TOP)/floorplan.stamp $(TOP_SYNTH_NETLIST) $(LANE_LEF) $(
 	  echo "the bumps of the floorplan differ from signoff/asq_top_bumps.toml: copy $(TOP)/bumps.toml there"; exit 1; }
 
 $(TOP)/place.stamp: top-always | $(TOP_FLOORPLAN_DEF)
-	$(call top_stamp,$(TOP_FLOORPLAN_DEF) flow/top/read.tcl flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl flow/top/report.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED) SETUP_MARGIN=$(SETUP_MARGIN) CROSSING_NET_PINS=$(CROSSING_NET_PINS))
+	$(call top_stamp,$(TOP_FLOORPLAN_DEF) flow/top/read.tcl flow/top/place.tcl flow/top/scan.tcl flow/lane/scan.tcl flow/top/report.tcl flow/spares.tcl,PLACE_DENSITY=$(PLACE_DENSITY) PNR_SEED=$(PNR_SEED) SETUP_MARGIN=$(SETUP_MARGIN) CROSSING_NET_PINS=$(CROSSING_NET_PINS) SPARE_PITCH=$(SPARE_PITCH) SPARE_GROUP='$(SPARE_GROUP)' SPARE_TIE=$(SPARE_TIE) SPARE_TIE_LOADS=$(SPARE_TIE_LOADS))
 
 $(TOP_PLACED_DEF): $(TOP)/place.stamp $(TOP_FLOORPLAN_DEF)
 	$(call layout,flow/top/place.tcl,$(TOP)/place.log)

@@ -198,8 +198,15 @@ def check_scan(netlist):
         print(f"scan chain {index}: {length} flops")
     if chains != SCAN_CHAINS:
         misses.append(f"{chains} scan chains start at scan_in, the target is {SCAN_CHAINS}")
-    if len(seen) != len(flops):
-        misses.append(f"{len(flops) - len(seen)} of {len(flops)} scan flops are on no chain")
+    # spare flops for metal-only changes stay off the chains, every other flop is on one
+    spares = {name for name in flops if name.startswith("spare_")}
+    if spares & seen:
+        misses.append(f"{len(spares & seen)} spare flops are on a chain, such as {sorted(spares & seen)[0]}")
+    unchained = set(flops) - seen - spares
+    if unchained:
+        misses.append(f"{len(unchained)} of {len(flops) - len(spares)} scan flops are on no chain, "
+                      f"such as {sorted(unchained)[0]}")
+    print(f"{len(spares)} spare flops off the chains")
     return misses
 
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import math
 import pathlib
 import re
 import sys
@@ -152,6 +153,37 @@ def channels(components, macros, block, path):
     return max(across), max(up)
 
 
+# spare groups for metal-only changes: counts, share of the placed cells, and the farthest placed cell
+# from the nearest group centre; no spare may stand inside a block
+def spares(components, macros, path):
+    groups = {}
+    cells = []
+    blocks = []
+    for name, master, placement in components:
+        if placement is None or master not in macros:
+            continue
+        kind = macros[master]["class"]
+        if kind.startswith("BLOCK"):
+            blocks.append(outline(macros, master, placement))
+            continue
+        if not kind.startswith("CORE") or kind.startswith(("CORE SPACER", "CORE WELLTAP")):
+            continue
+        group = re.match(r"spare_(\d+)_(\d+)_", name)
+        if group:
+            groups.setdefault(group.groups(), []).append(placement[:2])
+        else:
+            cells.append(placement[:2])
+    if not groups:
+        raise MeasureError(f"{path}: no spare cells")
+    centres = [(sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+               for points in groups.values()]
+    reach = max(min(math.hypot(x - cx, y - cy) for cx, cy in centres) for x, y in cells)
+    inside = sum(1 for points in groups.values() for x, y in points
+                 if any(x0 <= x <= x1 and y0 <= y <= y1 for x0, y0, x1, y1 in blocks))
+    count = sum(len(points) for points in groups.values())
+    return len(cells), len(groups), count, 100.0 * count / len(cells), reach, inside
+
+
 def main():
     parser = argparse.ArgumentParser(description="Utilization and channel widths of a level from its DEF and LEF.")
     parser.add_argument("--level", required=True)
@@ -162,6 +194,8 @@ def main():
     parser.add_argument("--final-def", required=True)
     parser.add_argument("--block", help="hardened block whose channels are measured")
     parser.add_argument("--channel-limit", type=float, default=12.0, help="widest channel allowed, in um")
+    parser.add_argument("--spare-reach", type=float, required=True,
+                        help="farthest a placed cell may stand from a spare group, in um")
     parser.add_argument("--csv", required=True, type=pathlib.Path)
     args = parser.parse_args()
 
@@ -182,6 +216,17 @@ def main():
         figures.append(("core_area_um2", final_core))
         figures.append(("utilization_final_pct", 100.0 * placed_area(components, macros, args.final_def) / final_core))
 
+        placed, groups, count, share, reach, inside = spares(components, macros, args.final_def)
+        figures.append(("placed_cells", placed))
+        figures.append(("spare_groups", groups))
+        figures.append(("spare_cells", count))
+        figures.append(("spare_share_pct", share))
+        figures.append(("spare_reach_um", reach))
+        if reach > args.spare_reach:
+            faults.append(f"a placed cell stands {reach:.1f} um from the nearest spare group, over {args.spare_reach:g} um")
+        if inside:
+            faults.append(f"{inside} spare cells stand inside a block")
+
         if args.block:
             across, up = channels(components, macros, args.block, args.final_def)
             figures.append(("channel_across_um", across))
@@ -196,7 +241,8 @@ def main():
     with args.csv.open("w", newline="") as handle:
         writer = csv.writer(handle)
         for name, value in figures:
-            text = f"{value:.3f}" if name.endswith("_um") else f"{value:.2f}" if name.endswith("_pct") else f"{value:.1f}"
+            text = f"{value:.3f}" if name.endswith("_um") else f"{value:.2f}" if name.endswith("_pct") else \
+                str(value) if isinstance(value, int) else f"{value:.1f}"
             writer.writerow((args.level, name, text))
     for fault in faults:
         print(f"FAIL {fault}")

@@ -23,6 +23,7 @@ export SCAN_CHAINS = 4
 # placement
 export PLACE_DENSITY = 0.62
 export PNR_SEED = 1
+export SPARE_PITCH = 30
 
 # clock tree
 export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R

@@ -11,8 +11,9 @@ set block [ord::get_db_block]
 global_placement -timing_driven -routability_driven \
     -density $env(PLACE_DENSITY) -random_seed $env(PNR_SEED)
 
-# scan chains by location, then supplies for the new buffers
+# scan chains by location, then spare cells off the chains, then supplies for both
 stitch_scan_chains $block $env(SCAN_CHAINS) 5.0
+source flow/spares.tcl
 global_connect
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -1,5 +1,6 @@
 # SDFH has only QN, like DFFHQN, so chains invert at every flop. The scan flop has extra pins,
 # so each flop is rebuilt under its own name rather than swapped in place.
+# Spare flops for metal-only changes stay off the chains.
 
 proc port_net {block name} {
     set bterm [$block findBTerm $name]
@@ -93,7 +94,7 @@ proc stitch_scan_chains {block chain_count strip_height {order_by location}} {
     set dbu [$block getDefUnits]
     set flops {}
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             lassign [$inst getLocation] x y
             lappend flops [list $x $y $inst]
         }
@@ -190,7 +191,10 @@ proc scan_reach {net} {
 }
 
 proc check_scan_chains {block chain_count} {
-    set flops [llength [lsearch -all [lmap inst [$block getInsts] { string match SDFH* [[$inst getMaster] getName] }] 1]]
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} { incr flops }
+    }
     set total 0
     for {set chain 0} {$chain < $chain_count} {incr chain} {
         set net [[$block findBTerm scan_in\[$chain\]] getNet]

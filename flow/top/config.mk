@@ -54,6 +54,7 @@ export STUB_WIDTH = 0.6
 # placement
 export PLACE_DENSITY = 0.62
 export PNR_SEED = 3
+export SPARE_PITCH = 35
 # nets with more pins than this are left to repair even where they cross a lane
 export CROSSING_NET_PINS = 12
 # a register's output that crosses a lane first gets this buffer beside the register

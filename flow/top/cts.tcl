@@ -145,6 +145,7 @@ set count 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     if {![$master isSequential] || [$master isBlock] || [string match ICG* [$master getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set sum [expr {$sum + [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]}]
     incr count
 }

@@ -17,8 +17,9 @@ set block [ord::get_db_block]
 foreach group [$block getGroups] { odb::dbGroup_destroy $group }
 foreach region [$block getRegions] { odb::dbRegion_destroy $region }
 
-# scan chains by clock domain and location, then supplies for the new buffers
+# scan chains by clock domain and location, then spare cells off the chains, then supplies for both
 stitch_top_chains $block 5.0
+source flow/spares.tcl
 global_connect
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {

@@ -102,7 +102,7 @@ proc west_snake {registers strip_height} {
 proc stitch_top_chains {block strip_height} {
     set domains [dict create clk {} ring_clk {}]
     foreach inst [$block getInsts] {
-        if {[string match SDFH* [[$inst getMaster] getName]]} {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![string match spare_* [$inst getName]]} {
             dict lappend domains [clock_port $inst] $inst
         }
     }
