@@ -41,6 +41,9 @@ set crossing_nets 0
 set crossing_drivers 0
 foreach net [$block getNets] {
     if {[$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $env(CROSSING_NET_PINS)} continue
+    # a net from an input port would keep the port's weak driving cell over the whole crossing, so repair
+    # buffers it instead
+    if {[$net getFirstOutput] eq "NULL"} continue
     set points {}
     set clocked 0
     foreach iterm [$net getITerms] {
