@@ -22,7 +22,7 @@ help:
 	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
 
 # landing checks
-ci: check-lock bench-top bench-lane lane-pins lane-pins-bad model-test lane-place lane-equiv early-lane early-top floorplan-check slvt
+ci: check-lock bench-top bench-lane lane-pins lane-pins-bad model-test lane-place lane-equiv early-lane early-top floorplan-check spare-checks-bad slvt
 
 check-lock:
 	signoff lock

@@ -142,3 +142,27 @@ slvt: $(LANE_PLACED_DEF)
 .PHONY: lane-readme-picture
 lane-readme-picture: $(LANE)/final.png
 	convert $(LANE)/final.png -resize 360x360 -colors 64 PNG8:doc/images/asq_lane_routed.png
+
+# the spare checks must fail on a spare flop in a chain, a spare group inside a macro and one group left alone
+SPARE_BAD := $(BUILD)/spare_bad
+DAMAGE_SPARES := python3 tests/cases/damage_spares.py
+LANE_MEASURE = python3 scripts/measure_layout.py --level asq_lane --lef $(LANE_LEFS) --synth-netlist $(LANE)/synth.v \
+	--floorplan-def $(LANE)/floorplan.def --floorplan-log $(LANE)/floorplan.log --spare-reach $(LANE_SPARE_PITCH)
+
+# $(1) case, $(2) check on the damaged file, $(3) message
+define spare_failure
+	if $(2) > $(SPARE_BAD)/$(1).log 2>&1; then echo "the spare check passed on $(1)"; exit 1; fi
+	grep -q '$(3)' $(SPARE_BAD)/$(1).log || { tail -5 $(SPARE_BAD)/$(1).log; echo "$(1) failed without '$(3)'"; exit 1; }
+	@echo "$(1) failed as it must:" && grep '$(3)' $(SPARE_BAD)/$(1).log
+endef
+
+.PHONY: spare-checks-bad
+spare-checks-bad: $(LANE_PLACED_DEF)
+	rm -rf $(SPARE_BAD) && mkdir -p $(SPARE_BAD)
+	$(DAMAGE_SPARES) chain --input $(LANE)/placed.v --output $(SPARE_BAD)/chain.v
+	$(DAMAGE_SPARES) inside --input $(LANE_PLACED_DEF) --output $(SPARE_BAD)/inside.def
+	$(DAMAGE_SPARES) sparse --input $(LANE_PLACED_DEF) --output $(SPARE_BAD)/sparse.def
+	$(call spare_failure,chain,python3 scripts/check_floorplan.py --def $(LANE_PLACED_DEF) --config flow/lane/config.mk \
+	  --lef $(LANE_LEFS) --netlist $(LANE_SYNTH_NETLIST) --scan-netlist $(SPARE_BAD)/chain.v,spare flops are on a chain)
+	$(call spare_failure,inside,$(LANE_MEASURE) --final-def $(SPARE_BAD)/inside.def --csv $(SPARE_BAD)/inside.csv,spare cells stand inside a block)
+	$(call spare_failure,sparse,$(LANE_MEASURE) --final-def $(SPARE_BAD)/sparse.def --csv $(SPARE_BAD)/sparse.csv,from the nearest spare group)
