@@ -28,6 +28,14 @@ define layout
 	@if grep -E '$(UNMATCHED)' $(2); then echo "$(2): a name matches nothing"; exit 1; fi
 endef
 
+# timer session: $(1) script, $(2) log
+# The constraints that sign-off resolves are resolved in OpenROAD too: in the router, the sign-off command's
+# SDC script takes another branch and picks other port-budget reference registers.
+define timer
+	$(PIN_CPUS) openroad -no_init -threads $(THREADS) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	@if grep -E '$(UNMATCHED)' $(2); then echo "$(2): a name matches nothing"; exit 1; fi
+endef
+
 # picture of a layout: $(1) script, $(2) log
 define picture
 	QT_QPA_PLATFORM=offscreen $(PIN_CPUS) openroad -no_init -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
