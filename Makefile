@@ -19,7 +19,7 @@ help:
 	@echo "make lane-place  the lane through global placement"
 	@echo "make model       the protocol models (outside CI)"
 	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"
-	@echo "make views       the hand-off views: GDS, LEF, Liberty, netlists, SPEF and SDC of both levels"
+	@echo "make views       the hand-off views of both levels, SDC resolved for every mode and corner, and their check"
 
 # landing checks
 ci: check-lock bench-top bench-lane lane-pins lane-pins-bad model-test lane-place lane-equiv early-lane early-top floorplan-check spare-checks-bad slvt
@@ -57,24 +57,4 @@ signoff: lane-route lane-abstract top-route
 	  --flat $(FLAT)/summary.txt --out runs/measured.csv || status=1; \
 	exit $$status
 
-# hand-off views of both levels, with the parasitics that sign-off extracted from the same layouts
-# the helper that the constraints source from outside the project is named in the manifest, not copied
-VIEWS := $(BUILD)/views
-VIEW_SPEF := SS FF TT
-VIEW_SPEF_FILES = $(foreach corner,$(VIEW_SPEF),$(SIGNOFF_OUT)/$(1)/parasitics/$(corner).spef)
-VIEW_SDC_HELPERS = $(shell sed -n 's|^source \(/[^ ]*\)$$|\1|p' constraints/asq_*.sdc | sort -u)
-views: lane-route lane-abstract top-route top-abstract $(LANE)/final_pg.v $(TOP)/final_pg.v
-	@for spef in $(call VIEW_SPEF_FILES,asq_lane) $(call VIEW_SPEF_FILES,asq_top); do \
-	  test -f $$spef || { echo "$$spef is missing: the views take sign-off's parasitics, so run make signoff first"; exit 1; }; \
-	done
-	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/asq_lane $(VIEWS)/asq_top
-	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final_pg.v $(LANE_VIEWS) $(VIEWS)/asq_lane/
-	cp $(call VIEW_SPEF_FILES,asq_lane) $(VIEWS)/asq_lane/
-	cp constraints/asq_lane_*.sdc $(VIEWS)/asq_lane/
-	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_pg.v $(TOP_VIEWS) $(VIEWS)/asq_top/
-	cp $(call VIEW_SPEF_FILES,asq_top) $(VIEWS)/asq_top/
-	cp constraints/asq_top_*.sdc upf/asq_top.upf $(VIEWS)/asq_top/
-	python3 scripts/views_manifest.py --views $(VIEWS) --out $(VIEWS)/MANIFEST.txt \
-	  --layout asq_lane=$(LANE_FINAL_DEF) --layout asq_top=$(TOP_FINAL_DEF) \
-	  --signoff asq_lane=$(SIGNOFF_OUT)/asq_lane --signoff asq_top=$(SIGNOFF_OUT)/asq_top \
-	  --source constraints/asq_*.sdc upf/asq_top.upf --helper $(VIEW_SDC_HELPERS)
+include flow/views.mk

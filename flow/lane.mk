@@ -120,7 +120,7 @@ LANE_VIEW_LIBS_fast := $(LANE_LIBS_FAST)
 
 $(LANE)/asq_lane_%.lib: export VIEW_CORNER = $*
 $(LANE)/asq_lane_%.lib: export VIEW_LIBS = $(LANE_VIEW_LIBS_$*)
-$(LANE)/asq_lane_%.lib: $(LANE)/views.stamp $(LANE)/views/asq_lane_func.sdc
+$(LANE)/asq_lane_%.lib: $(LANE)/views.stamp | $(LANE)/views/asq_lane_func.sdc
 	$(call layout,flow/lane/views.tcl,$(LANE)/views_$*.log)
 
 $(LANE)/asq_lane.lef: $(LANE)/asq_lane_slow.lib

@@ -3,6 +3,7 @@
 import argparse
 import hashlib
 import json
+import re
 import subprocess
 import sys
 from pathlib import Path
@@ -51,7 +52,7 @@ def main():
     parser.add_argument("--layout", action="append", default=[], help="LEVEL=final.def of that level")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=sign-off output folder")
     parser.add_argument("--source", nargs="*", default=[], help="files copied as they are, not built")
-    parser.add_argument("--helper", nargs="*", default=[], help="files that the views source but leave out")
+    parser.add_argument("--constraints", help="folder of the constraints that the SDC views resolve")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -73,8 +74,6 @@ def main():
     for level, path in sorted(layouts.items()):
         layout_digests[level] = sha256(path)
         lines.append(f"layout {level} {path} sha256 {layout_digests[level]}")
-    for path in args.helper:
-        lines.append(f"sourced, not included {path} sha256 {sha256(path)}")
 
     rows = [("file", "bytes", "sha256", "origin")]
     for level in sorted(layouts):
@@ -90,10 +89,22 @@ def main():
                     sys.exit(f"{path}: sign-off extracted it from another {Path(read).name} than {layouts[level]}"
                              " now holds: run make signoff again")
                 origin = f"{layouts[level]} (sign-off extraction)"
+            resolved = re.fullmatch(re.escape(level) + r"_(\w+)_(SS|TT|FF)\.sdc", path.name)
+            if resolved and args.constraints:
+                mode, corner = resolved.groups()
+                origin = (f"{Path(args.constraints) / f'{level}_{mode}.sdc'} resolved on {layouts[level]}"
+                          f" with sign-off's {corner} parasitics")
+            elif path.name == f"{level}_reference.csv":
+                origin = f"reference registers of the resolved SDC, on {layouts[level]}"
             for source_digest, source in sources.get(path.name, []):
                 if source_digest == digest:
                     origin = source
             rows.append((f"{level}/{path.name}", str(path.stat().st_size), digest, origin or layouts[level]))
+
+    # reports beside the levels, such as the check of the views
+    for path in sorted(views.iterdir()):
+        if path.is_file() and path.resolve() != Path(args.out).resolve():
+            rows.append((path.name, str(path.stat().st_size), sha256(path), "check of the views"))
 
     widths = [max(len(row[column]) for row in rows) for column in range(3)]
     lines.append("")
