@@ -166,3 +166,10 @@ spare-checks-bad: $(LANE_PLACED_DEF)
 	  --lef $(LANE_LEFS) --netlist $(LANE_SYNTH_NETLIST) --scan-netlist $(SPARE_BAD)/chain.v,spare flops are on a chain)
 	$(call spare_failure,inside,$(LANE_MEASURE) --final-def $(SPARE_BAD)/inside.def --csv $(SPARE_BAD)/inside.csv,spare cells stand inside a block)
 	$(call spare_failure,sparse,$(LANE_MEASURE) --final-def $(SPARE_BAD)/sparse.def --csv $(SPARE_BAD)/sparse.csv,from the nearest spare group)
+
+# the specification's picture of the spare groups over the routed lane
+.PHONY: lane-spares-picture
+lane-spares-picture: $(LANE)/final.gds scripts/spares_picture.py
+	$(PIN_CPUS) klayout -zz -r scripts/spares_picture.py -rd gds=$(LANE)/final.gds -rd def=$(LANE_FINAL_DEF) \
+	  -rd lefs="$(call macro_lefs,$(LANE_MACROS))" -rd width=320 -rd marker=4 -rd output=$(LANE)/spares.png
+	convert $(LANE)/spares.png -colors 32 PNG8:doc/images/asq_lane_spares.png

@@ -119,6 +119,13 @@ top-readme-picture: $(TOP_FINAL_DEF) flow/top/picture.tcl
 	$(call picture,flow/top/picture.tcl,$(TOP)/readme_picture.log)
 	convert $(TOP)/final_480.png -colors 64 PNG8:doc/images/asq_top_routed.png
 
+# the specification's picture of the spare groups over the routed top
+.PHONY: top-spares-picture
+top-spares-picture: $(TOP)/final.gds scripts/spares_picture.py
+	$(PIN_CPUS) klayout -zz -r scripts/spares_picture.py -rd gds=$(TOP)/final.gds -rd def=$(TOP_FINAL_DEF) \
+	  -rd lefs="$(call macro_lefs,$(TOP_MACROS)) $(LANE_LEF)" -rd width=480 -rd marker=7 -rd output=$(TOP)/spares.png
+	convert $(TOP)/spares.png -colors 32 PNG8:doc/images/asq_top_spares.png
+
 # timing views and abstract for the chip, one corner a session, from the functional constraints
 # without the ports' driving cell
 TOP_VIEWS := $(TOP)/asq_top.lef $(foreach corner,slow typical fast,$(TOP)/asq_top_$(corner).lib)
