@@ -123,6 +123,7 @@ $(VIEW_CHECK_OUT)/%/model.csv: export VIEW_LIBS = $(corner_cells_$(call view_cor
 $(VIEW_CHECK_OUT)/%/model.csv: export VIEW_NETLIST = $(VIEW_CHECK_OUT)/$*/wrapper.v
 $(VIEW_CHECK_OUT)/%/model.csv: export VIEW_TOP = $(call view_level,$*)_wrapper
 $(VIEW_CHECK_OUT)/%/model.csv: export VIEW_SDC = $(VIEW_CHECK_OUT)/$*/wrapper.sdc
+$(VIEW_CHECK_OUT)/%/model.csv: export VIEW_HOLD_LATENCY = $(VIEW_CHECK_OUT)/$*/wrapper_hold.tcl
 $(VIEW_CHECK_OUT)/%/model.csv: export VIEW_OUT = $@
 $(VIEW_CHECK_OUT)/%/model.csv: views-check-always
 	@mkdir -p $(@D)
@@ -130,7 +131,7 @@ $(VIEW_CHECK_OUT)/%/model.csv: views-check-always
 	  --liberty $(VIEW_CHECK_VIEWS)/$(call view_level,$*)/$(call view_level,$*)_$(view_liberty_$(call view_corner,$*)).lib \
 	  --sdc $(VIEW_CHECK_VIEWS)/$(call view_level,$*)/$(call view_level,$*)_func_$(call view_corner,$*).sdc \
 	  --reference $(VIEW_CHECK_VIEWS)/$(call view_level,$*)/$(call view_level,$*)_reference.csv --out $(@D)
-	$(call layout,flow/views_timing.tcl,$(@D)/model.log)
+	$(call timer,flow/views_timing.tcl,$(@D)/model.log)
 
 # the same netlist with each extraction
 view_netlist_libs = $(view_libs_$(call view_level,$*)_$(call view_corner,$*))
@@ -140,22 +141,23 @@ $(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_SPEF = $(SIGNOFF_OUT)/$(call view_l
 $(VIEW_CHECK_OUT)/%/own.csv: export VIEW_SPEF = $(view_layout_$(call view_level,$*))/final.spef
 $(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_TIMING = netlist
 $(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_LIBS = $(view_netlist_libs)
-$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_DB = $(view_layout_$(call view_level,$*))/final.odb
+$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_LEFS = $(view_lefs_$(call view_level,$*))
+$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_DEF = $(view_layout_$(call view_level,$*))/final.def
 $(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_SDC = $(view_netlist_sdc)
 $(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_OUT = $@
 $(VIEW_CHECK_OUT)/%/netlist.csv: views-check-always
 	@mkdir -p $(@D)
-	$(call layout,flow/views_timing.tcl,$(basename $@).log)
+	$(call timer,flow/views_timing.tcl,$(basename $@).log)
 
 $(VIEW_CHECK_OUT)/%/own.csv: views-check-always
 	@mkdir -p $(@D)
-	$(call layout,flow/views_timing.tcl,$(basename $@).log)
+	$(call timer,flow/views_timing.tcl,$(basename $@).log)
 
 views-check-timing: $(view_timing_files)
 	@mkdir -p $(VIEW_CHECK_OUT)
 	status=0; \
 	$(foreach level,$(VIEW_CHECK_LEVELS),python3 scripts/check_views.py timing --level $(level) \
-	  --reference $(VIEW_CHECK_VIEWS)/$(level)/$(level)_reference.csv --bound $(VIEW_SLACK_BOUND) \
+	  --bound $(VIEW_SLACK_BOUND) \
 	  $(foreach corner,$(VIEW_TIMING_CORNERS),--corner $(corner) \
 	  --sdc $(VIEW_CHECK_VIEWS)/$(level)/$(level)_func_$(corner).sdc --model $(VIEW_CHECK_OUT)/$(level)_$(corner)/model.csv \
 	  --netlist $(VIEW_CHECK_OUT)/$(level)_$(corner)/netlist.csv --own $(VIEW_CHECK_OUT)/$(level)_$(corner)/own.csv) \

@@ -453,8 +453,10 @@ def write_wrapper(arguments):
     (out / "wrapper.v").write_text("\n".join(lines) + "\n")
 
     # The budgets count from the reference register's clock, while the model's arcs start at the clock pin
-    # and hold the tree. A virtual clock with the reference's early and late arrival as its source latency
-    # launches and captures the budgets, and the real clock enters the pin with none.
+    # and hold the tree. The netlist's timer counts a budget from the reference's late arrival in setup checks
+    # and from its early arrival in hold checks, on inputs and outputs alike. A virtual clock with the late
+    # arrival as its source latency gives the budgets for setup, a second file sets the early one for hold,
+    # and the real clock enters the pin with none.
     table = read_references(arguments.reference)
     kept = []
     clocks = {}
@@ -473,14 +475,15 @@ def write_wrapper(arguments):
         if mode == arguments.mode and corner == arguments.corner:
             references[clock] = row
     virtual = {}
+    hold_latency = []
     for clock, row in sorted(references.items()):
         if clock not in clocks:
             raise SystemExit(f"{arguments.reference}: {clock} is not a clock of {arguments.sdc}")
         name = f"{clock}_reference"
         virtual[clock] = name
         kept.append(clocks[clock].replace(f"-name {clock}", f"-name {name}"))
-        kept.append(f"set_clock_latency -source -early {row['early_ps']} [get_clocks {{{name}}}]")
-        kept.append(f"set_clock_latency -source -late {row['late_ps']} [get_clocks {{{name}}}]")
+        kept.append(f"set_clock_latency -source {row['late_ps']} [get_clocks {{{name}}}]")
+        hold_latency.append(f"set_clock_latency -source {row['early_ps']} [get_clocks {{{name}}}]")
         for command in sdc_commands(arguments.sdc):
             uncertainty = re.fullmatch(r"(set_clock_uncertainty .*) " + re.escape(clock), command)
             if uncertainty:
@@ -498,7 +501,8 @@ def write_wrapper(arguments):
         kept.append(re.sub(r"\s+", " ", command))
         delays += 1
     (out / "wrapper.sdc").write_text("\n".join(kept) + "\n")
-    latencies = [f"{name} at {references[clock]['early_ps']} to {references[clock]['late_ps']} ps"
+    (out / "wrapper_hold.tcl").write_text("\n".join(hold_latency) + "\n")
+    latencies = [f"{name} at {references[clock]['late_ps']} ps for setup and {references[clock]['early_ps']} for hold"
                  for clock, name in virtual.items()]
     print(f"{out}/wrapper.v: {len(ports)} ports; wrapper.sdc: {delays} port delays, {', '.join(latencies)}")
 
@@ -551,32 +555,17 @@ def figure(value):
     return "untimed" if math.isinf(value) else f"{value:+.1f}"
 
 
-def port_clocks(path):
-    """{port: clock} of the port delays."""
-    found = {}
-    for command in sdc_commands(path):
-        delay = DELAY.match(command)
-        if delay:
-            for port in re.findall(r"get_ports \{([^}]+)\}", command):
-                found[port] = delay.group(2)
-    return found
-
-
 def compare_timing(arguments):
     failures = Failures(f"view check timing {arguments.level}")
     if not (len(arguments.corner) == len(arguments.sdc) == len(arguments.model) == len(arguments.netlist)
             == len(arguments.own)):
         raise SystemExit("give --sdc, --model, --netlist and --own once for each --corner")
-    table = read_references(arguments.reference)
     rows, left_out, untimed = [], {}, set()
     for corner, sdc, model_path, netlist_path, own_path in zip(arguments.corner, arguments.sdc, arguments.model,
                                                                 arguments.netlist, arguments.own):
         held = exceptions(sdc)
         clocks = {port for command in sdc_commands(sdc) if command.startswith("create_clock")
                   for port in re.findall(r"get_ports \{([^}]+)\}", command)}
-        budget_clock = port_clocks(sdc)
-        spread = {clock: float(row["late_ps"]) - float(row["early_ps"])
-                  for (mode, row_corner, clock), row in table.items() if mode == "func" and row_corner == corner}
         model, netlist, own = read_slacks(model_path), read_slacks(netlist_path), read_slacks(own_path)
         for port in sorted((set(model) ^ set(netlist)) | (set(netlist) ^ set(own))):
             failures.add(f"{corner}: port {port} is missing from one of the sessions")
@@ -600,23 +589,19 @@ def compare_timing(arguments):
                                  f"own extraction: {', '.join(figure(value) for value in figures)})")
                     continue
                 key = (group_of(arguments.level, port), direction, check)
-                entry = worst.setdefault(key, {"model": math.inf, "netlist": math.inf, "own": math.inf,
-                                               "port": "", "spread": 0.0})
+                entry = worst.setdefault(key, {"model": math.inf, "netlist": math.inf, "own": math.inf, "port": ""})
                 for name, value in zip(("model", "netlist", "own"), figures):
                     entry[name] = min(entry[name], value)
                 if figures[1] <= entry["netlist"]:
                     entry["port"] = port
-                if direction == "out":
-                    entry["spread"] = max(entry["spread"], spread.get(budget_clock.get(port), 0.0))
 
         # The model may differ from the netlist by the bound and by what the layout's own extraction, from
-        # which it was written, differs from sign-off's. An output may also read worse by the reference's
-        # spread from early to late, the common clock path's pessimism that only the netlist removes.
+        # which it was written, differs from sign-off's.
         for (group, direction, check), entry in sorted(worst.items()):
             difference = entry["model"] - entry["netlist"]
             extraction = entry["own"] - entry["netlist"]
             high = arguments.bound + abs(extraction)
-            low = -high - entry["spread"]
+            low = -high
             rows.append((corner, group, direction, check, entry["model"], entry["netlist"], difference, extraction,
                          low, high, entry["port"]))
             if not low <= difference <= high:
@@ -815,7 +800,6 @@ def main():
 
     timing = commands.add_parser("timing", help="worst port slacks of the model against the netlist's")
     timing.add_argument("--level", required=True)
-    timing.add_argument("--reference", required=True)
     timing.add_argument("--corner", action="append", required=True)
     timing.add_argument("--sdc", action="append", required=True, help="resolved constraints of the corner")
     timing.add_argument("--model", action="append", required=True, help="port slacks of the model")
