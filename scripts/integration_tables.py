@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
-"""Prints the pin map and the scan chain tables of the integration notes from the top's final DEF and netlists."""
+"""Prints the pin map and the scan chain tables of the integration notes from the top's final DEF and netlists,
+and with --views the reference registers and the port timing of the check of the views."""
 
 import argparse
 import collections
+import csv
 import os
 import re
 import sys
@@ -138,10 +140,51 @@ def scan_chains(netlist_paths):
             table(("chain", "first stage", "from ``scan_in``", "from ``scan_out``"), stages))
 
 
+# func rows of each level's reference table, in ps
+def references(views):
+    rows = []
+    for level in ("asq_top", "asq_lane"):
+        path = os.path.join(views, level, f"{level}_reference.csv")
+        with open(path) as handle:
+            for row in csv.DictReader(handle):
+                if row["mode"] == "func":
+                    rows.append((f"``{level}``", f"``{row['clock']}``", row["corner"], f"{float(row['early_ps']):.1f}",
+                                 f"{float(row['late_ps']):.1f}", f"{float(row['midway_ps']):.1f}"))
+    order = {"SS": 0, "TT": 1, "FF": 2}
+    rows.sort(key=lambda row: (row[0] != "``asq_top``", row[1], order[row[2]]))
+    return table(("level", "clock", "corner", "early (ps)", "late (ps)", "midway (ps)"), rows)
+
+
+# the top's port groups at the binding corner of each check, from the report of the check
+def port_timing(views):
+    found = {}
+    section = False
+    for line in open(os.path.join(views, "view_check.txt")):
+        if line.startswith("port timing of "):
+            section = line.startswith("port timing of asq_top ")
+            continue
+        words = line.split()
+        if not section or not words or words[0] not in ("SS", "FF"):
+            continue
+        check_at = next(index for index, word in enumerate(words) if word in ("setup", "hold"))
+        group = " ".join(words[1:check_at - 1])
+        direction, check = words[check_at - 1], words[check_at]
+        if (words[0], check) in (("SS", "setup"), ("FF", "hold")):
+            found[(group, direction, check)] = (words[check_at + 1], words[check_at + 2])
+    rows = []
+    for group, direction in sorted({(group, direction) for group, direction, _ in found}):
+        setup = found.get((group, direction, "setup"), ("", ""))
+        hold = found.get((group, direction, "hold"), ("", ""))
+        rows.append((f"{group}, {'inputs' if direction == 'in' else 'outputs'}", *setup, *hold))
+    return table(("ports", "setup at SS, model", "setup at SS, netlist", "hold at FF, model", "hold at FF, netlist"),
+                 rows)
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_path", required=True, help="the top's final DEF")
     parser.add_argument("--netlist", nargs="+", required=True, help="the top's and the lane's final netlists")
+    parser.add_argument("--views", help="the folder that make views wrote")
     arguments = parser.parse_args()
 
     die, pins = read_pins(arguments.def_path)
@@ -150,6 +193,10 @@ def main():
     for text in scan_chains(arguments.netlist):
         print(text)
         print()
+    if arguments.views:
+        print(references(arguments.views))
+        print()
+        print(port_timing(arguments.views))
 
 
 if __name__ == "__main__":
