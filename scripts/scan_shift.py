@@ -89,6 +89,9 @@ def prepare(arguments):
             problems.append(f"chain {chain} has {len(flops)} flops in the netlist and {expected} in the flow's report")
         if len(clocks) > 1:
             problems.append(f"chain {chain} mixes the clocks {', '.join(clocks)}")
+        spares = [instance for _, _, instance in flops if instance.startswith("spare_")]
+        if spares:
+            problems.append(f"chain {chain} holds {len(spares)} spare flops, such as {spares[0]}")
         stitched += len(flops)
         # a broken chain is still shifted at the flow's length, so that the simulation shows the fault too
         length = len(flops) if not error or expected is None else expected
@@ -98,7 +101,9 @@ def prepare(arguments):
                      error or "scan_out reached"))
 
     flops = netlist.flops(top)
-    scan_flops = sum(1 for _, module, instance in flops if module.instances[instance][0].startswith("SDFH"))
+    # spare flops for metal-only changes stay off the chains
+    scan_flops = sum(1 for _, module, instance in flops
+                     if module.instances[instance][0].startswith("SDFH") and not instance.startswith("spare_"))
     if not problems and stitched != scan_flops:
         problems.append(f"the chains hold {stitched} of {scan_flops} scan flops")
 

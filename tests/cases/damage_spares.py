@@ -13,17 +13,24 @@ def statement(text, name):
     return match.start(), text.index(";", match.end()) + 1
 
 
-# the first spare flop put at the head of chain 0, ahead of the flop that scan_in[0] fed
+# the first spare flop put into a chain, ahead of the first scan flop fed by another flop
 def chain(text):
-    head = re.search(r"(?m)^\s*SDFH\w+\s+(\S+)\s*\((?:[^;]*?)\.SI\(scan_in\[0\]\)", text)
-    spare = re.search(r"(?m)^\s*SDFH\w+\s+(spare_\S+)\s*\(", text)
+    head = spare = None
+    for match in re.finditer(r"(?m)^\s*SDFH\w+\s+(\S+)\s*\(([^;]*?)\);", text):
+        name, pins = match.group(1), match.group(2)
+        si = re.search(r"\.SI\(([^()]*)\)", pins)
+        if name.startswith("spare_"):
+            spare = spare or name
+        elif head is None and si and not si.group(1).strip().startswith(("scan_in", "spare_")):
+            head = (name, si.group(1).strip())
     if not head or not spare:
-        sys.exit("no flop on scan_in[0] or no spare flop")
-    start, end = statement(text, head.group(1))
-    text = text[:start] + text[start:end].replace(".SI(scan_in[0])", ".SI(spare_chain)") + text[end:]
-    start, end = statement(text, spare.group(1))
-    part = re.sub(r"\.SI\([^()]*\)", ".SI(scan_in[0])", text[start:end])
-    part = part.replace(");", ",\n    .QN(spare_chain));", 1) if part.rstrip().endswith(");") else part
+        sys.exit("no scan flop fed by another flop or no spare flop")
+    name, net = head
+    start, end = statement(text, name)
+    text = text[:start] + re.sub(r"\.SI\([^()]*\)", ".SI(spare_chain)", text[start:end]) + text[end:]
+    start, end = statement(text, spare)
+    part = re.sub(r"\.SI\([^()]*\)", f".SI({net})", text[start:end])
+    part = part[:part.rindex(");")] + ",\n    .QN(spare_chain));" + part[part.rindex(");") + 2:]
     return text[:start] + part + text[end:]
 
 
