@@ -237,3 +237,72 @@ and what answered them are below.
      - the rtl check of the top's sign-off, which proves every point in the
        run of record ``make_signoff_01``
 
+
+Release review
+==============
+
+Release 1.0 was read again before the base-layer respin that adds spare cells.
+What landed was read, and the hand-off views were not loaded into a tool. The
+findings and what answered them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RR-1
+     - The SDC views were the constraint files as written. Each sourced the
+       sign-off command's SDC script by an absolute path of the build
+       machine and picked its port-budget reference register when it was
+       read, so a chip flow without that command could not read them, and
+       one that could would pick a reference of its own.
+     - serious for the hand-off
+     - ``make views`` writes each level's SDC of every mode and corner from a
+       timer session on the final layout with sign-off's parasitics of that
+       corner, with every command resolved, the reference pin of every port
+       delay named and no file sourced, and a table of each reference's
+       clock arrival. The sessions run in OpenROAD, because in the router
+       the script takes another branch and picked other ``clk`` reference
+       registers than sign-off at every corner of both levels (up to 2.8 ps
+       apart in late arrival). On the release 1.0 layouts the OpenROAD
+       sessions picked sign-off's register at every corner of both levels,
+       compared by hand with sign-off's constraints as read. The sign-off
+       keeps reading ``constraints/``.
+     - the constraints part of the view check (fails on an SDC that sources
+       a file, ``make views-check-bad``), in the views of release 1.1
+   * - RR-2
+     - The views were built but never read back, so a wrong pin, direction,
+       arc or supply would have reached the chip unseen.
+     - serious for the hand-off
+     - A view check in ``make views``: LEF and Liberty pins against the
+       final DEF; the port slacks of the top's and the lane's Liberty views,
+       timed in a wrapper from the hand-off files alone, against the final
+       netlist with sign-off's parasitics at SS and FF, within a bound that
+       the integration notes derive (25 ps, plus the difference of
+       extraction); and the netlists with supply pins against the UPF. The
+       check's timing runs in OpenROAD, as sign-off's does, and gives the
+       model's budgets the reference's late arrival for setup and its early
+       arrival for hold, as sign-off counts them. On the views of release
+       1.1 every group agrees within 17 ps, the ring's inputs within 30 ps.
+     - ``make views`` and ``make views-check-bad`` (every part fails on its
+       damaged view), in the views of release 1.1
+   * - RR-3
+     - The bench case of fills that start as a lane reset ends went out with
+       the ``LOW_WATER`` 0 fix, although the situation stays reachable.
+     - minor
+     - Restored in the lanes_off run at a ``LOW_WATER`` of 16, so that every
+       tile spills: two spilled tiles and a resident one are requested at 20
+       offsets around each of a 16-cycle (the minimum) and a 40-cycle lane
+       reset, queued behind a held fill address, taken as the reset falls,
+       held at the port while it is low, and in each cycle from 3 before to
+       12 after its rise. Every row and error row is checked, and a fill
+       address must come within 8 cycles of the rise. The case passes on the
+       frozen RTL, so the design is unchanged. On copies of the RTL that
+       drop a transfer command for one or two cycles after the lane reset
+       falls, it fails, and with one cycle no other run does.
+     - lanes_off (seeds 1 and 3), the mutant checks (28 of 30 and 17 of 20,
+       as before)

@@ -967,6 +967,100 @@ test enable on ``scan_en``, and the reset synchronizers are bypassed by
 ``test_mode``. Shift runs at 10 ns on both clocks. The RTL ties ``scan_out``
 to 0, and the flow connects the chains.
 
+ECO provision
+=============
+
+Both levels carry spare cells for later metal-only changes. They are added by
+their own step of the placement script (``flow/spares.tcl``), after global
+placement and scan stitching, and every spare instance is named ``spare_*``
+with its grid row and column (``spare_3_7_nand2x1_0``). A spare group holds
+the cells below, all RVT.
+
+=====================  =====  =============================================
+cell                   count  use in a patch
+=====================  =====  =============================================
+``NAND2x1``            2      gating, an AND or OR with the inverters
+``NOR2x1``             2      gating, an OR or AND with the inverters
+``INVx1``              2      a polarity, the select of a multiplexer
+``AOI22x1``            1      a two-term sum of products, inverted
+``OAI22x1``            1      a two-term product of sums, inverted
+``XOR2x1``             1      a comparison bit, a conditional inversion
+``AO22x1``             1      a 2:1 multiplexer with one inverter
+``BUFx2``              1      a repeater or a hold delay
+``SDFHx1``             1      a register stage (scan flop, QN output)
+``TIELOx1``            3      ties of the group's inputs
+=====================  =====  =============================================
+
+Every input of a group is tied low through one of its three tie cells, each
+of which holds at most ten inputs, and every output is open. The gates and tie
+cells are ``dont_touch``, so repair neither sizes nor removes them. The flop is
+left free because the clock tree builder stops on a ``dont_touch`` register.
+Its clock, data, scan input and scan enable are tied low, so it is on no
+clock tree and no scan chain (the flow's chain stitching and chain checks skip
+``spare_*`` flops, and the project's floorplan check fails a spare flop on a
+chain). The timer lists its tied clock pin among the unclocked register pins,
+and the sign-off command's constrained check passes with it at both levels.
+
+Groups stand on a regular grid over the core, one to each square of the grid
+pitch, at the standard-cell row point nearest the square's centre. A square
+with no row in it gets no group, so at the top no group stands over a lane:
+the top's groups lie in the bands and in the channels between the lanes. The
+groups of the lane are on the lane's own supply, which is ``VDD_LANE`` at the
+top, and the top's on ``VDD``. The outline is unchanged.
+
+=======================================  ===============  ===============
+figure (run ``make_signoff_02``)         lane             top
+=======================================  ===============  ===============
+grid pitch                               30 um            35 um
+groups                                   22               101
+spare cells                              330              1,515
+placed cells without spares              23,413           75,796
+spares as a share of the placed cells    1.41%            2.00%
+farthest placed cell from a group        21.3 um          24.9 um
+=======================================  ===============  ===============
+
+The project's layout measurement (``make measure-lane``, ``make
+measure-top``) counts the groups from the final layout and fails where a
+placed cell stands farther from the nearest group centre than the grid pitch,
+or where a spare cell stands inside a lane. The pictures below show the group
+positions (red) over the routed levels, with the macro and lane outlines in
+blue.
+
+.. image:: images/asq_lane_spares.png
+   :width: 240
+
+.. image:: images/asq_top_spares.png
+   :width: 360
+
+A metal-only change
+-------------------
+
+A patch starts from the final layout of the release that it changes and
+leaves the base layers as they are: every cell, spare and fill cell keeps its
+master and place, and only wires and vias from V1 up change. It takes the
+spare cells that it needs from the groups nearest the logic that it changes,
+disconnects their inputs from the tie nets and connects them to the patch's
+nets, and reroutes the changed nets incrementally on the routed database.
+The patch has its own sign-off configuration with the same limits and a
+``[frozen]`` table whose start is the release's final DEF and whose kept
+aspects include ``base_layers``, so the sign-off command fails a patch that
+moves, adds or removes a cell. RTL changes for a patch are kept as a patch
+file applied to a copy of the RTL, so that the release's own database still
+rebuilds.
+
+A patch can invert or gate a condition, add a term to an enable, change a
+multiplexer select, fix a wrong constant (by moving a pin from a tie net to
+another net), or add one register stage a group for a small number of bits.
+A spare flop needs a clock: the patch connects its clock pin to the nearest
+leaf net of the clock tree, which adds one load to that leaf, and its timing
+must be signed off again. A patch cannot add an SRAM word or port, widen a
+datapath by more than a few bits (a group holds one flop), add a scan chain
+or put a spare flop on one (so a patched register is not scanned, which the
+test patterns must allow for), or use a cell across the boundary of a lane.
+A change of the lane is made once in the lane's layout and appears in all four
+lane instances, and it can use only the lane's spares, which are on the
+switched supply. A change of always-on logic uses the top's spares.
+
 Throughput
 ==========
 
@@ -1033,7 +1127,10 @@ write of 0 to ``LOW_WATER`` is now held at 1 where the ring writes it (IR-1),
 and the top's count of converted request entries is written as explicit
 full and half adders, so that the equivalence check can match the netlist's
 adder tree node by node (IR-5). A later change to ``rtl/`` needs a reason
-from a sign-off report, a review finding or a failing test.
+from a sign-off report, a review finding or a failing test. Release 1.1
+changes no RTL: its bench case of fills that start as a lane reset ends
+(release review RR-3) passes on the frozen design, and the spare cells are
+added by the layout.
 
 Testbench runs
 --------------
@@ -1305,18 +1402,28 @@ netlists and layouts of both levels.
        and no parasitics fails the run.
    * - layout figures, ``scripts/measure_layout.py``
      - Starting utilization from the synthesized netlist over the floorplan's
-       core, final utilization without fill and decap, and at the top the
-       channels between the lanes, which fail above 12 um.
+       core, final utilization without fill and decap, the spare groups and
+       cells (see ECO provision), and at the top the channels between the
+       lanes, which fail above 12 um. It fails where a placed cell stands
+       farther from the nearest spare group than the grid pitch, or a spare
+       cell inside a macro or lane.
    * - clock figures, ``scripts/measure_clock.tcl``
      - Skew and insertion delay of each clock's whole tree and of its port
        registers, on the routed level with its parasitics at SS and FF.
    * - floorplan check, ``scripts/check_floorplan.py``
      - The placed lane's starting utilization, SRAM orientations, bank
        channels and keep-outs, pin sides and layers, scan chains and the
-       flow's routing layers against this document, in CI.
+       flow's routing layers against this document, in CI. Every scan flop
+       but the spare flops must be on a chain, and no spare flop on one.
    * - SLVT share, ``scripts/vt_share.py``
      - SLVT cells at most 28% of the standard cells, after synthesis and
        placement of each level and in CI.
+   * - view check, ``scripts/check_views.py``
+     - The hand-off views against the final layouts: the resolved SDC, the
+       pins of the LEF and Liberty views, the port slacks of the Liberty
+       views against the netlist, and the supplies of the netlists with
+       supply pins against the UPF (see the integration notes, section
+       Check of the views).
    * - figures, ``scripts/record_figures.py``
      - Writes the layout and clock figures and the flat timing results, with
        the commit, to ``runs/measured.csv``.
@@ -1354,8 +1461,22 @@ netlists and layouts of both levels.
    * - ``views``
      - the hand-off views of both levels from the layouts and sign-off of
        ``make signoff``: GDS, netlists with and without supply pins, the
-       sign-off's SPEF, SDC of every mode, LEF and Liberty views at three
-       corners, the UPF and a manifest (see the integration notes)
+       sign-off's SPEF, SDC of every mode and corner resolved on the final
+       layout, LEF and Liberty views at three corners, the UPF, the view
+       check and a manifest (see the integration notes)
+   * - ``views-check-bad``
+     - the view check on copies of the views with one damaged file each (a
+       LEF pin moved or on another layer, a Liberty pin turned or left out,
+       a Liberty arc 500 ps late, a cell on the wrong rail, an SDC that
+       sources a file), failing unless the part concerned fails on each; run
+       by hand
+   * - ``spare-checks-bad``
+     - the floorplan check on a placed lane netlist with a spare flop at the
+       head of a chain, and the layout measurement on a placed lane with a
+       spare group moved onto a bank and with one group left, failing unless
+       each fails; part of the landing checks
+   * - ``lane-spares-picture``, ``top-spares-picture``
+     - the pictures of the spare groups in ECO provision
 
 Each own check is seen to fail on a damaged input. Besides the simulations
 of ``checks-bad-inputs``, flat timing fails on a tighter clock, a damaged
