@@ -28,3 +28,7 @@ make_signoff_01,lane,signoff,54.5,0,10.5,0,0,4400,53a427a
 make_signoff_01,top,signoff,12.0,0,10.3,0,0,10394,53a427a
 release_1_0,lane,signoff,54.5,0,10.5,0,0,4400,53a427a
 release_1_0,top,signoff,12.0,0,10.3,0,0,10394,53a427a
+make_signoff_02a,lane,signoff,88.0,0,7.9,0,0,4429,bfd2e3c
+make_signoff_02a,top,signoff,18.5,0,13.6,0,0,10738,bfd2e3c
+make_signoff_02,lane,signoff,88.0,0,7.9,0,0,4429,20fee7f
+make_signoff_02,top,signoff,18.5,0,13.6,0,0,10738,20fee7f
