@@ -118,10 +118,10 @@ chip routes nothing of its own over the block on M1 to M9. It reaches the
 three rails only through bumps on the M9 straps at the positions above.
 
 Sign-off computes static IR drop from ideal supplies at these feed points. It
-found 0.78% on ``VDD``, 1.21% on ``VDD_LANE`` and 1.40% on ``VSS`` of 0.7 V
-against a limit of 1.8% at the top, and 0.54% inside a lane against 0.6%, at
-the workload's power of 254.2 mW (49.9 mW in each lane), in the run of record
-``make_signoff_01``. The requirement of 3%
+found 0.86% on ``VDD``, 1.21% on ``VDD_LANE`` and 1.40% on ``VSS`` of 0.7 V
+against a limit of 1.8% at the top, and 0.51% inside a lane against 0.6%, at
+the workload's power of 255.0 mW (49.9 mW in each lane), in the run of record
+``make_signoff_02``. The requirement of 3%
 at 1.25 times that power leaves 2.4% at the workload's power, and the two
 levels take all of it. Any drop in the package and the bumps therefore comes
 on top of the block's share.
@@ -222,8 +222,8 @@ The port budgets count from a reference register near the mean clock arrival
 at the block's registers, which the constraints choose, and sign-off holds
 every register on a port path within 5% of the period (47 ps) of the port
 registers' mean. The figures below come from the final top of the run of
-record ``make_signoff_01``, the reference from sign-off's timing reports and
-the rest from ``make measure-top``. Insertion is counted from the clock pin,
+record ``make_signoff_02``, the reference (its late arrival) from the views'
+reference table and the rest from ``make measure-top``. Insertion is counted from the clock pin,
 and skew is the spread from the earliest to the latest port register.
 
 .. list-table::
@@ -238,28 +238,28 @@ and skew is the spread from the earliest to the latest port register.
      - skew of the port registers (ps)
    * - ``clk``
      - SS
-     - 681.5
+     - 714.2
      - 4,550
-     - 623.9
-     - 50.6
+     - 656.2
+     - 41.0
    * - ``clk``
      - FF
-     - 422.7
+     - 440.9
      - 4,550
-     - 384.5
-     - 33.5
+     - 404.6
+     - 31.7
    * - ``ring_clk``
      - SS
-     - 357.3
+     - 357.0
      - 46
-     - 323.8
-     - 2.8
+     - 319.8
+     - 1.4
    * - ``ring_clk``
      - FF
-     - 243.0
+     - 242.7
      - 46
-     - 218.9
-     - 3.0
+     - 216.1
+     - 1.5
 
 The budgets hold when the registers at the other end of each port are
 clocked at the reference in the table. The clock tree of the chip must
@@ -410,11 +410,23 @@ the chain's end, 1 being the flop next to the port.
 =====  =================================  ================  =================
 chain  first stage                        from ``scan_in``  from ``scan_out``
 =====  =================================  ================  =================
-16     ``u_lane_rst_sync.meta``           4,110             555
-17     ``u_iso_sync.meta``                3,145             1,520
-17     ``u_config_regs.u_req_sync.meta``  4,605             60
-19     ``u_ring_node.u_ack_sync.meta``    51                39
+16     ``u_lane_rst_sync.meta``           4,092             573
+17     ``u_iso_sync.meta``                2,979             1,686
+17     ``u_config_regs.u_req_sync.meta``  4,407             258
+19     ``u_ring_node.u_ack_sync.meta``    29                61
 =====  =================================  ================  =================
+
+Spare cells
+===========
+
+Both levels carry spare cells for later metal-only changes, named
+``spare_ROW_COLUMN_CELL_INDEX`` (the specification, section ECO provision).
+The top holds 101 groups of 15 cells (1,515 cells) in its bands and channels,
+and each lane 22 groups (330 cells, 1,320 in the four lanes), all inputs tied
+low and all outputs open. The spare flops are scan flops on no chain and no
+clock tree, with their clock pins tied low, so a pattern generator finds them
+unclocked and a timer lists them among the unclocked register pins. The
+counts are those of the run of record ``make_signoff_02``.
 
 System cache
 ============
@@ -460,10 +472,13 @@ Registers). The power controller needs ``CONTROL.drain``,
 Hand-off views
 ==============
 
-``make views`` copies the views of both levels into ``build/views/asq_lane``
+``make views`` collects the views of both levels in ``build/views/asq_lane``
 and ``build/views/asq_top``, from the final layouts that the run of
-``make signoff`` built and signed off, and writes ``build/views/MANIFEST.txt``,
-which lists each file with its size, checksum, layout and commit.
+``make signoff`` built and signed off. It resolves the constraints of every
+mode and corner on those layouts, checks the views against them (see Check of
+the views) and writes ``build/views/MANIFEST.txt``, which lists each file
+with its size, checksum, origin and commit. The manifest is written only when
+the check passes.
 
 .. list-table::
    :header-rows: 1
@@ -489,11 +504,15 @@ which lists each file with its size, checksum, layout and commit.
      - ``SS.spef``, ``TT.spef``, ``FF.spef``
      - ``SS.spef``, ``TT.spef``, ``FF.spef``
      - sign-off's extraction
-   * - SDC
-     - ``asq_lane_func.sdc``, ``asq_lane_shift.sdc``, ``asq_lane_ports.sdc``
-     - ``asq_top_func.sdc``, ``asq_top_lanes_off.sdc``, ``asq_top_shift.sdc``,
-       ``asq_top_ports.sdc``
-     - ``constraints/``
+   * - SDC, one file a mode and corner
+     - ``asq_lane_MODE_CORNER.sdc`` for func and shift at SS, TT and FF
+     - ``asq_top_MODE_CORNER.sdc`` for func, lanes_off and shift at SS, TT
+       and FF
+     - ``constraints/``, resolved on the final layout
+   * - reference registers of the budgets
+     - ``asq_lane_reference.csv``
+     - ``asq_top_reference.csv``
+     - the sessions that resolve the SDC
    * - LEF abstract
      - ``asq_lane.lef``
      - ``asq_top.lef``
@@ -508,27 +527,257 @@ which lists each file with its size, checksum, layout and commit.
      -
      - ``asq_top.upf``
      - ``upf/``
+   * - report of the check
+     - ``view_check.txt`` beside both folders
+     -
+     - the check of the views
 
 Each Liberty view models its level in the func mode, from its final layout
-and extracted parasitics, with the clock tree's own insertion and no source
-latency. The lanes_off and shift modes have no model, so chip timing of those
-modes needs the netlists, the SPEF and the SDC. The model writer leaves out
-exceptions given with ``-through`` or ``-to`` (the false setup paths of the
-lane chains' scan ports), so the models may be tighter than the block. The kit's SRAMs have typical
-views only, which every corner reuses with a derate of 10% instead of 5%, so
-the timing of paths through the SRAMs and every power figure are estimates.
-ASAP7 has one set of extraction rules, so the three SPEF files hold the same
-parasitics. The SDC files source the sign-off command's SDC helper by its
-absolute path for the reference of the budgets, so a chip flow without that
-command must set the reference itself (a reference pin or a clock latency).
+and the layout's own extraction (``final.spef``), with the clock tree's own
+insertion and no source latency. As the check of the views times them, their
+setup and hold checks already hold the block's derates of 5%, while their
+delays from ``clk`` to the outputs are nominal, so chip timing must derate the
+views like its own cells. Each delay arc stands twice, and the early one is
+the timing group with an ``sdf_cond``, as the comment at the head of each view
+says. The lanes_off and shift modes have no model, so chip timing of those
+modes needs the netlists, the SPEF and the SDC. The model writer leaves out exceptions given with ``-through`` or
+``-to`` (the false setup paths of the lane chains' scan ports), so the models
+may be tighter than the block. The kit's SRAMs have typical views only, which
+every corner reuses with a derate of 10% instead of 5%, so the timing of paths
+through the SRAMs and every power figure are estimates. ASAP7 has one set of
+extraction rules, so the three SPEF files hold the same parasitics.
+
+Resolved constraints
+--------------------
+
+The constraints in ``constraints/`` source the sign-off command's SDC script,
+which picks the reference register of the port budgets when the file is read.
+Sign-off keeps reading them so. For the views, each level's constraints of
+every mode are read at each corner as sign-off reads them, on the final layout
+with that corner's libraries and sign-off's parasitics of that corner alone,
+the lanes by their Liberty views and the clock tree taken as built, and the
+timer writes them back. The written files hold plain SDC commands only. They
+source nothing, use no Tcl variable or procedure, and name the reference pin
+of every port delay, so a chip flow reads them without the sign-off command
+and counts every budget from the same register as the block. Every command of
+sign-off's own constraints as read is kept, the driving cells included. Times
+are in ps and capacitances in fF.
+
+The script picks the reference again in each session, so it differs by corner.
+``LEVEL_reference.csv`` gives, for each mode, corner and clock, the reference
+pin and its clock arrival from the level's clock pin, early, late and midway
+between the two as the script computes it. The mode does not change the
+choice. The func rows are below.
+
+The tables of this section are printed by ``scripts/integration_tables.py``
+from the views of release 1.1.
+
+============  ============  ======  ==========  =========  ===========
+level         clock         corner  early (ps)  late (ps)  midway (ps)
+============  ============  ======  ==========  =========  ===========
+``asq_top``   ``clk``       SS      618.0       714.2      666.1
+``asq_top``   ``clk``       TT      469.4       538.9      504.2
+``asq_top``   ``clk``       FF      384.0       440.9      412.4
+``asq_top``   ``ring_clk``  SS      310.1       357.0      333.5
+``asq_top``   ``ring_clk``  TT      247.8       284.4      266.1
+``asq_top``   ``ring_clk``  FF      212.2       242.7      227.5
+``asq_lane``  ``clk``       SS      321.8       383.4      352.6
+``asq_lane``  ``clk``       TT      229.1       269.9      249.5
+``asq_lane``  ``clk``       FF      175.7       207.8      191.7
+============  ============  ======  ==========  =========  ===========
+
+The script takes the register nearest the mean arrival, and several lie
+within a fraction of a picosecond of it, so the choice depends on the timer.
+The sessions run in OpenROAD, where sign-off's own timing runs, and on the
+release 1.1 layouts they named sign-off's reference pin for every level,
+mode, corner and clock (24 of 24, compared by hand with sign-off's
+constraints as read). In the router the script takes another branch, and on
+the release 1.0 layouts it picked other ``clk`` registers, up to 2.8 ps apart
+in late arrival.
+
+Sign-off's timer counts each budget from the reference's late arrival in
+setup checks and from its early arrival in hold checks, on inputs and
+outputs alike, with no credit for clock tree that the reference shares with
+the register at the other end. To time the block with its Liberty view as it
+was signed off, the chip gives each budget against a virtual clock of the
+same period whose source latency is the chip's own latency at the block's
+clock pin plus the reference's late arrival for setup and plus its early
+arrival for hold, and reaches the clock pin with the real clock. The model's
+arcs start at that pin and hold the tree, so the reference's arrival must not
+be given as a latency of the real clock.
+
+Check of the views
+------------------
+
+The check is part of ``make views`` and runs on both levels. ``make
+views-check`` runs it again on ``build/views``. Each part passes as below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - part
+     - passes when
+   * - constraints
+     - every resolved SDC of each mode and corner is present, holds plain
+       SDC commands only, sources nothing, uses no Tcl variable or command,
+       and counts every port delay of a clock from one reference pin, the
+       one in the reference table
+   * - pins
+     - the LEF abstract has every pin of the final DEF with its direction,
+       use, layers and shapes, and no other pin, and its size is the die's.
+       Each Liberty view has every signal pin of the DEF with the same
+       direction, each bus expanded into exactly the DEF's bits and as its
+       type gives, and the DEF's supply pins, and the three views agree
+   * - port timing
+     - at SS and FF, the worst setup and hold slack of each port group in
+       the model agrees with that of the final netlist within the allowance
+       below, and every port is timed in both or in neither
+   * - supplies
+     - in the top's ``final_pg.v`` every supply port of the UPF is a port,
+       every cell connects to the supplies of its domain in the UPF (``VDD``
+       and ``VSS`` in ``PD_TOP``, ``VDD_LANE`` and ``VSS`` for
+       ``u_lane0`` to ``u_lane3``), and in the lane's every cell connects to
+       the lane's own supply pins of its abstract
+
+The port timing part times each level in the func mode, the only one with a
+model, at SS with the slow view and at FF with the fast one, one corner a
+session. The model's session reads the hand-off files alone, with the kit's
+technology LEF and the cells of the driving cell: the level's LEF and Liberty
+view, a wrapper netlist that connects every port of the level to a port of its
+own, and from the resolved SDC the clocks, the port budgets, driving cells and
+loads, and the derates that name no object. Each budget is given against a
+virtual clock whose source latency is the reference's late arrival for the
+setup slacks and its early arrival for the hold slacks, from the reference
+table, and the real clock reaches the clock pin with none, as the chip would
+time it (see Resolved constraints). This counts every budget from the edge
+that sign-off counts it from, without counting the tree twice. The netlist's
+sessions read the final layout with the lanes by their own Liberty views, as
+sign-off does, and the same resolved SDC, once with sign-off's parasitics and
+once with the layout's own, from which the views were written. Every session
+runs in OpenROAD, whose port slacks with sign-off's parasitics are sign-off's
+own. The router's timer counts an output budget from the reference's early
+arrival with credit for the shared tree, and on release 1.0 it read
+``scan_out[18]`` at -4.7 ps where sign-off read +52.8 ps.
+
+The ports are compared in groups, inputs and outputs apart. At the top the
+groups are the producer (``prod_*``), the consumer's requests
+(``cons_req_*``) and rows (the other ``cons_*``), the AXI master
+(``axi_*``), the neighbor bus in (``nbr_in_*``) and out (``nbr_out_*``), the
+ring (``ring_in_*``, ``ring_out_*``, ``ring_node_id``) and the scan ports. In
+the lane they are ``rst``, the write rows (``wr_*``), the read commands and
+rows (``rd_*``), the spill and fill port (``xfer_*``, ``sp_*``, ``fl_*``) and
+the scan ports. A port in no group is compared on its own. The clocks, the
+ports held by case analysis (``scan_en``, ``test_mode``, ``lane_iso_en``) and
+the checks under an exception (the resets' maximum delay and their false
+hold, the lane chains' false setup) are not compared, because the model holds
+no such exception, and the report lists each of them with its reason. It also
+lists the ports that no session times, such as the constant AXI fields.
+
+The model's slack of a group may differ from the netlist's with sign-off's
+parasitics by the bound of 25 ps (``VIEW_SLACK_BOUND`` in ``flow/views.mk``)
+plus the difference of extraction. The allowance follows from
+what the model approximates, as below. The bound is the sum of the first
+three rows, 22 ps, rounded up. The clock edge was timed by hand on the
+release 1.0 top, with and without the driving cell on ``clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 50 28
+
+   * - approximation
+     - effect on the model's slack
+     - allowance
+   * - clock edge at the pin
+     - The views are written with an ideal edge at ``clk``, because a
+       driving cell there would be counted into every arc. The chip's driver
+       slows the edge through the first buffers of the tree, which the
+       tables follow only by the transition at the pin. At SS the driving
+       cell delays the top's registers by 23 ps early and 28 ps late on
+       average, and 14 ps of it, its own delay, is counted by the model too.
+       The model's clock is about 15 ps early at SS and 5 ps at FF, so its
+       inputs lose setup and gain hold, and its outputs the other way round.
+     - 15 ps in the bound
+   * - driving cell and load
+     - The model holds each port's net as one pin capacitance, where the
+       netlist's driver and load see the extracted net.
+     - 5 ps in the bound
+   * - table interpolation
+     - The tables have 5 to 8 points an index, linear between them.
+     - 2 ps in the bound
+   * - derates
+     - The model's delays to the outputs are nominal, and the session derates
+       them by 5% like the netlist's cells. Its checks hold the block's
+       derates already and are not derated again.
+     - none
+   * - extraction
+     - The views are written from the layout's own extraction, while
+       sign-off extracts afresh. The groups differ by at most 10 ps, but for
+       the ring, whose paths run about 1 ns of buffered wire at SS (63 ps on
+       its inputs and 41 ps on its outputs).
+     - the netlist's difference of slack between the two extractions,
+       measured in each run and shown in the report
+   * - exceptions and case analysis
+     - The model holds no exception given with ``-through`` or ``-to`` and
+       no case analysis of its own ports.
+     - not compared, listed
+
+On the release 1.1 views every group of the lane agrees with the netlist
+within 9 ps, and every group of the top within 17 ps but the ring, whose
+inputs differ by 30 ps at SS, within the bound and the 15 ps by which the two
+extractions of its long buffered wires differ (see the report). The model's
+inputs read lower in setup at SS and higher in hold than the netlist, by up
+to 17 ps, because its clock reaches the registers without the slowing of the
+driving cell. A chip
+flow that times the views sees the same differences, and no port group of
+the top has a negative slack in the model (the AXI inputs are the lowest, at
++7.0 ps of setup at SS against +18.5 ps in the netlist).
+
+``make views-check-bad``, run by hand and not among the landing checks,
+builds a copy of the views of hard links for each case below, replaces one
+file with a damaged copy written by ``tests/cases/damage_views.py``, and
+requires the part named to fail on it with its own message.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 40 28
+
+   * - damaged file
+     - damage
+     - part that must fail
+   * - ``asq_top.lef``
+     - the first signal pin moved 1 um along its edge
+     - pins
+   * - ``asq_lane.lef``
+     - a shape of the first signal pin put on M3
+     - pins
+   * - ``asq_lane_fast.lib``
+     - the first input outside a bus, other than the clock, made an output
+     - pins
+   * - ``asq_top_typical.lib``
+     - the first pin outside a bus, other than a clock, left out
+     - pins
+   * - ``asq_top_slow.lib``
+     - every delay table of ``prod_ready`` 500 ps later
+     - port timing
+   * - ``asq_top/final_pg.v``
+     - the first cell's ``VDD`` pin on ``VDD_LANE``
+     - supplies
+   * - ``asq_top_func_SS.sdc``
+     - the sign-off command's SDC script sourced again
+     - constraints
 
 What was run on the views
 -------------------------
 
-The views come from the layouts of the run of record ``make_signoff_01``
-(commit ``53a427a``), and ``make views`` built them from that run in half a
-minute. The checks below were run on the same layouts. The views themselves
-were not read back into any tool.
+The views of release 1.1 come from the layouts of the run of record
+``make_signoff_02`` (commit ``20fee7f``). ``make -j 4 views`` built them and
+passed its check in 10 minutes, most of it the 15 timer sessions that
+resolve the constraints of the top. The check wrote its report to
+``view_check.txt``. ``make views-check-bad`` failed each part on its damaged
+copy as it must, on views built from the layouts of the run's first try, which
+are byte for byte those of ``make_signoff_02`` (see its record). The checks
+below were run on the same layouts.
 
 .. list-table::
    :header-rows: 1
@@ -539,27 +788,60 @@ were not read back into any tool.
      - figures
    * - sign-off of ``asq_lane``
      - SIGNOFF PASS
-     - 28 checks; setup +54.5 ps at SS, hold +10.5 ps
+     - 28 checks; setup +88.0 ps at SS, hold +7.9 ps
    * - sign-off of ``asq_top``
      - SIGNOFF PASS
-     - 29 checks; setup +12.0 ps at SS, hold +10.3 ps at FF
+     - 29 checks; setup +18.5 ps at SS, hold +13.6 ps at FF
    * - release bars of both levels (``signoff run --release``)
      - SIGNOFF PASS
-     - record ``release_1_0``
+     - record ``release_1_1``
    * - flat timing of the top with the lanes (``make flat-timing``)
      - pass
-     - every path in func, lanes_off and shift at SS and FF; setup +7.7 ps,
-       hold +11.0 ps
+     - every path in func, lanes_off and shift at SS and FF; setup +17.4 ps,
+       hold +12.4 ps
    * - own scripts: scan shift, reset and lanes-off simulations, layout and
        clock figures
      - pass
-     - 20 chains shifted; figures in ``runs/measured.csv``
-   * - chip-level timing with the Liberty views
+     - 20 chains shifted; spare figures and the rest in ``runs/measured.csv``
+   * - resolved SDC against sign-off's constraints as read, by hand
+     - pass
+     - the same reference pin for all 24 levels, modes, corners and clocks
+   * - check of the views: constraints, pins, supplies
+     - pass
+     - 15 SDC files; 2,835 and 459 signal pins; 77,318 and 23,748 cells
+   * - check of the views: port timing of both levels
+     - pass
+     - 56 groups and checks at the top, 36 in the lane
+   * - chip-level timing of the views in a chip's netlist
      - not run
      -
    * - LVS of the netlist with supply pins, outside the sign-off's own LVS
      - not run
      -
+
+The top's port groups at the binding corner of each check are below, in ps.
+Setup of the scan ports covers ports 16 to 19 only, because the lane chains'
+setup is false in the func mode. The report holds both checks at both
+corners.
+
+==========================  ==================  ====================  =================  ===================
+ports                       setup at SS, model  setup at SS, netlist  hold at FF, model  hold at FF, netlist
+==========================  ==================  ====================  =================  ===================
+AXI, inputs                 +7.0                +18.5                 +25.0              +13.6
+AXI, outputs                +114.5              +114.0                +46.8              +52.2
+consumer requests, inputs   +97.0               +105.0                +45.4              +32.2
+consumer requests, outputs  +110.7              +102.8                +169.0             +178.9
+consumer rows, inputs       +11.5               +20.0                 +29.0              +23.7
+consumer rows, outputs      +134.3              +133.6                +60.5              +68.2
+neighbor bus in, inputs     +10.5               +26.1                 +25.8              +15.8
+neighbor bus out, outputs   +181.3              +187.5                +60.5              +62.7
+producer, inputs            +57.8               +74.5                 +30.2              +23.6
+producer, outputs           +294.5              +289.8                +86.1              +93.4
+ring, inputs                +3590.5             +3620.5               +225.7             +207.7
+ring, outputs               +3934.4             +3960.4               +224.5             +231.4
+scan, inputs                +24.2               +40.9                 +32.8              +22.6
+scan, outputs               +152.4              +143.8                +77.2              +87.7
+==========================  ==================  ====================  =================  ===================
 
 Known limitations
 =================
