@@ -32,3 +32,5 @@ make_signoff_02a,lane,signoff,88.0,0,7.9,0,0,4429,bfd2e3c
 make_signoff_02a,top,signoff,18.5,0,13.6,0,0,10738,bfd2e3c
 make_signoff_02,lane,signoff,88.0,0,7.9,0,0,4429,20fee7f
 make_signoff_02,top,signoff,18.5,0,13.6,0,0,10738,20fee7f
+release_1_1,lane,signoff,88.0,0,7.9,0,0,4429,20fee7f
+release_1_1,top,signoff,18.5,0,13.6,0,0,10738,20fee7f
