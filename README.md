@@ -62,7 +62,7 @@ says what a later change needs); release 1.1 changes no RTL.
 The lane's cells are 34% under the plan's estimate of 26,000 and the top's are more than
 twice its 16,000; the specification (section Levels) says why.
 
-## Changes since release 1.0
+## Closed in this release (changes since release 1.0)
 
 - Spare cells for metal-only changes in both levels: a group of two NAND2, NOR2 and INV,
   an AOI22, OAI22, XOR2, AO22, buffer and scan flop with three tie cells on a 30 um grid
