@@ -245,6 +245,9 @@ Release 1.0 was read again before the base-layer respin that adds spare cells.
 What landed was read, and the hand-off views were not loaded into a tool. The
 findings and what answered them are below. RR-4 and RR-5 are answered by
 release 1.2, a metal-only change of the top on the layout of release 1.1.
+Release 1.2 was read in the same way before release 1.3 (its records, the
+patch stage, the testbench changes and the record of its views, with no flow
+run), which gave RR-6 to RR-9.
 
 .. list-table::
    :header-rows: 1
@@ -337,3 +340,120 @@ release 1.2, a metal-only change of the top on the layout of release 1.1.
        ``SPILL_BASE`` written between the reset and the enable placing the
        first spill, and a ring reset and a lane reset alone leaving the
        enable at 1), and the sign-off of release 1.2
+   * - RR-6
+     - ``make views`` of release 1.2 stopped in its manifest step, which
+       took the frozen start DEF for a second extracted layout. The mended
+       script was run by hand on the same views, and ``make views`` was not
+       run again in full, so the hand-off of release 1.2 rests on a hand
+       step.
+     - minor for the hand-off
+     - Release 1.3 has no frozen start, and its ``make views`` runs in full
+       on the release's layouts, the check and the manifest included, with
+       no hand step.
+     - ``make views`` of release 1.3 (``runs/release_1_3.rst``)
+   * - RR-7
+     - The view check's timing bound was 25 ps while 55 of the top's 56 port
+       groups agreed within 2 ps, so a model error of 20 ps would pass. A
+       view session also went on after annotation warnings of the
+       parasitics (STA-1647, STA-1650, STA-1654), so a mismatched SPEF would
+       not stop it.
+     - minor for the hand-off
+     - See the integration notes, section Check of the views, for the bound
+       set from the measured spread and the sessions that stop on any
+       annotation warning.
+     - ``make views-check-bad``, in the views of release 1.3
+   * - RR-8
+     - The top's mutant with ``u_tile_manager.u_queue.scan_at_head`` stuck
+       at 0 survives, and three directed cases did not reach it.
+     - minor for the testbench
+     - Open. The testbench is locked for release 1.3, which changes no
+       function, so a better test waits for the next functional release.
+     - none yet
+   * - RR-9
+     - A ring write of ``CONTROL.enable`` in flight at a core reset can be
+       performed after the reset and open the ports with ``SPILL_BASE`` at
+       0, which is RR-5's hazard in a narrow window. The interface reference
+       forbids it to software, and no bench case covers it.
+     - minor
+     - Open, for the next functional release (for example, the core side
+       drops a ring access that straddles a core reset and answers it as
+       the interface reference states).
+     - none yet
+
+Power review
+============
+
+Release 1.3 gates the clock of every SRAM with its chip enable, the one
+change of the clock structure in the power recovery (specification, section
+Power). The change was reviewed before its layout by a review that had no
+part in it and read only the requirements and the changed plan. Its findings
+and what answered them are below. The review found the gate's enable timing,
+glitch behaviour, resets, the lanes_off and shift modes, the refill budget and
+the lane crossings sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - PR-1
+     - The gain is the clock energy that the kit's SRAM models charge on
+       every edge of their clock pin whatever the chip enable says (1.345
+       pJ an edge for the 256x128), which the workload's power counts on top
+       of the fixed SRAM figures. A compiled memory that stops its own
+       clock internally on a low chip enable would save much less.
+     - serious for the claim
+     - The power breakdown lists the models' clock energy apart from the
+       fixed figures and from the standard cells, and the specification and
+       README give the saving as an estimate on the kit's models. The
+       workload's power takes each SRAM clock pin's activity from the
+       simulation of the final netlist, so a gated pin counts only its own
+       edges.
+     - ``make power-breakdown`` on release 1.2 and on ``make_signoff_04``
+   * - PR-2
+     - The SRAM clock came later than in release 1.2, which costs hold at
+       every SRAM input. In the first trial layout of the lane the smallest
+       gate, behind a strong buffer, took 179 ps into the SRAM's clock pin
+       at SS, the pin's clock came at 463 ps against 322 ps, and hold repair
+       added 5,804 buffers against 1,593.
+     - serious
+     - The gate is the strong stage itself (``SRAM_CLOCK_GATE``, an
+       ``ICGx8DC``, swapped in by the clock tree script), fed straight from
+       where the strong buffer was fed. In the second trial layout the gate
+       took 47 to 58 ps, the pin's clock came at 284 to 298 ps, and hold
+       repair added 1,770 buffers.
+     - trial layouts of the lane (``runs/power_02.rst``), ``make_signoff_04``
+   * - PR-3
+     - The branch from the feed to the SRAM is outside the tree builder, so
+       it has no skew target and no slew repair.
+     - minor
+     - As for the SRAM clock pins of release 1.2, the script builds the
+       branch, and the sign-off's slew check reads every pin of it (feed,
+       gate and SRAM clock pin) at each corner and mode.
+     - sign-off of ``make_signoff_04`` (electrical)
+   * - PR-4
+     - The gated design is not proven equal to the ungated one. A mutant
+       that holds a gate's enable at 1 changes no function and would
+       survive.
+     - minor
+     - No such proof was run. The kit's SRAM model drives its read data
+       unknown after an edge with the chip enable low, so in release 1.2 the
+       read data was undefined in every cycle after an idle edge and the
+       testbench passed on it. With the gate the data holds, and every cycle
+       that read a defined value reads the same one. The locked testbench passes on
+       the RTL and on the netlists, and sign-off's equivalence proves the
+       netlists against the new RTL. A gate-enable mutant that survives is
+       listed in the specification.
+     - bench, gatesim and equivalence of ``make_signoff_04``; the mutant
+       checks
+   * - PR-5
+     - The plan named no route for the change after a signed-off release.
+     - minor
+     - Release 1.3 is a new base-layer release built as a whole from
+       ``rtl/`` by ``make signoff``, with no frozen start. Release 1.2
+       builds from its commit.
+     - ``make_signoff_04``

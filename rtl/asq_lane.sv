@@ -326,49 +326,54 @@ module asq_lane #(
 
   // value banks, word a in bank a[1:0] at entry a[9:2]
   asq_sram_256x128 u_bank0 (
-    .clk   (clk),
-    .ce    (bank_enable[0]),
-    .we    (bank_write[0]),
-    .addr  (bank_address[0]),
-    .wdata (bank_write_data[0]),
-    .rdata (bank_read_data[0])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_enable[0]),
+    .we          (bank_write[0]),
+    .addr        (bank_address[0]),
+    .wdata       (bank_write_data[0]),
+    .rdata       (bank_read_data[0])
   );
 
   asq_sram_256x128 u_bank1 (
-    .clk   (clk),
-    .ce    (bank_enable[1]),
-    .we    (bank_write[1]),
-    .addr  (bank_address[1]),
-    .wdata (bank_write_data[1]),
-    .rdata (bank_read_data[1])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_enable[1]),
+    .we          (bank_write[1]),
+    .addr        (bank_address[1]),
+    .wdata       (bank_write_data[1]),
+    .rdata       (bank_read_data[1])
   );
 
   asq_sram_256x128 u_bank2 (
-    .clk   (clk),
-    .ce    (bank_enable[2]),
-    .we    (bank_write[2]),
-    .addr  (bank_address[2]),
-    .wdata (bank_write_data[2]),
-    .rdata (bank_read_data[2])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_enable[2]),
+    .we          (bank_write[2]),
+    .addr        (bank_address[2]),
+    .wdata       (bank_write_data[2]),
+    .rdata       (bank_read_data[2])
   );
 
   asq_sram_256x128 u_bank3 (
-    .clk   (clk),
-    .ce    (bank_enable[3]),
-    .we    (bank_write[3]),
-    .addr  (bank_address[3]),
-    .wdata (bank_write_data[3]),
-    .rdata (bank_read_data[3])
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bank_enable[3]),
+    .we          (bank_write[3]),
+    .addr        (bank_address[3]),
+    .wdata       (bank_write_data[3]),
+    .rdata       (bank_read_data[3])
   );
 
   // bitmap memory, entry 16*slot + row/4
   asq_sram_256x64 u_bitmap_memory (
-    .clk   (clk),
-    .ce    (bitmap_enable),
-    .we    (bitmap_write),
-    .addr  (bitmap_address),
-    .wdata (bitmap_write_data),
-    .rdata (bitmap_read_data)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (bitmap_enable),
+    .we          (bitmap_write),
+    .addr        (bitmap_address),
+    .wdata       (bitmap_write_data),
+    .rdata       (bitmap_read_data)
   );
 
 endmodule

@@ -1,5 +1,6 @@
 module asq_sram_64x256 (
   input  logic         clk,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [5:0]   addr,
@@ -7,8 +8,18 @@ module asq_sram_64x256 (
   output logic [255:0] rdata
 );
 
+  // the memory draws its clock energy on every edge, enabled or not, so its clock stops while it is idle
+  logic ram_clk;
+
+  asq_clock_gate u_clock_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (ram_clk)
+  );
+
   fakeram7_64x256 u_ram (
-    .clk     (clk),
+    .clk     (ram_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),

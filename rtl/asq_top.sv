@@ -541,6 +541,7 @@ module asq_top (
 
   asq_top_tile_manager u_tile_manager (
     .clk               (clk),
+    .scan_en           (scan_en),
     .rst               (rst),
     .lane_rst          (lane_reset_q),
     .lane_rst_next     (lane_reset_next),

@@ -1,5 +1,6 @@
 module asq_top_tile_manager (
   input  logic         clk,
+  input  logic         scan_en,
   input  logic         rst,
   input  logic         lane_rst,
   input  logic         lane_rst_next,
@@ -161,12 +162,13 @@ module asq_top_tile_manager (
   assign unused_table_bits = table_rdata[63:39];
 
   asq_sram_256x64 u_tile_table (
-    .clk   (clk),
-    .ce    (table_ce),
-    .we    (table_we),
-    .addr  (table_addr),
-    .wdata (table_wdata),
-    .rdata (table_rdata)
+    .clk         (clk),
+    .test_enable (scan_en),
+    .ce          (table_ce),
+    .we          (table_we),
+    .addr        (table_addr),
+    .wdata       (table_wdata),
+    .rdata       (table_rdata)
   );
 
   function automatic logic [63:0] table_entry(input logic [3:0] state, input logic [6:0] rows, input logic [27:0] words);

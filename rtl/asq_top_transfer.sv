@@ -597,12 +597,13 @@ module asq_top_transfer #(
   // staging memories, used as a ping-pong pair
   for (genvar m = 0; m < 2; m++) begin : g_staging
     asq_sram_64x256 u_staging (
-      .clk   (clk),
-      .ce    (memory_ce[m]),
-      .we    (memory_we[m]),
-      .addr  (memory_addr[m]),
-      .wdata (memory_wdata[m]),
-      .rdata (memory_rdata[m])
+      .clk         (clk),
+      .test_enable (scan_en),
+      .ce          (memory_ce[m]),
+      .we          (memory_we[m]),
+      .addr        (memory_addr[m]),
+      .wdata       (memory_wdata[m]),
+      .rdata       (memory_rdata[m])
     );
   end
 

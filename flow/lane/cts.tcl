@@ -9,17 +9,36 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -cloc
 set block [ord::get_db_block]
 
 # the tree builder would give the SRAMs a macro tree of their own, clocked well ahead of the registers,
-# so their clock pins stay off the clock net until the register tree is built
+# so their clock gates stay off the clock net until the register tree is built
 set clock_net [[$block findBTerm clk] getNet]
 set srams {}
+set sram_gates {}
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        set pin [$inst findITerm clk]
-        if {[$pin getNet] ne $clock_net} { error "[$inst getName]/clk is not on the clock port's net" }
-        $pin disconnect
-        lappend srams $inst
+    if {![[$inst getMaster] isBlock]} continue
+    set gate [[[$inst findITerm clk] getNet] getFirstOutput]
+    if {$gate eq "NULL" || ![string match ICG* [[[$gate getInst] getMaster] getName]]} {
+        error "[$inst getName]/clk is not driven by a clock gate"
+    }
+    set gate [$gate getInst]
+    set pin [$gate findITerm CLK]
+    if {[$pin getNet] ne $clock_net} { error "[$gate getName]/CLK is not on the clock port's net" }
+    $pin disconnect
+    lappend srams $inst
+    lappend sram_gates $gate
+
+    # the gate drives the SRAM's heavy clock pin alone, so it is a strong one and stands beside that pin,
+    # outside the macro
+    $gate swapMaster [[ord::get_db] findMaster $env(SRAM_CLOCK_GATE)]
+    set box [$inst getBBox]
+    set step [expr {2 * [$block getDefUnits]}]
+    lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
+    if {2 * $pin_x < [$box xMin] + [$box xMax]} {
+        $gate setLocation [expr {[$box xMin] - $step}] $pin_y
+    } else {
+        $gate setLocation [expr {[$box xMax] + $step / 2}] $pin_y
     }
 }
+detailed_placement
 
 clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUFFER) \
     -max_slew $env(CLOCK_MAX_SLEW) -max_skew $env(CLOCK_MAX_SKEW)
@@ -44,11 +63,12 @@ while {[llength $pending]} {
 }
 if {![llength $leaves]} { error "the clock tree has no ungated leaf buffer" }
 
-# each SRAM gets a root buffer of its own, fed from two levels above the nearest ungated leaf, because
-# one strong stage into its heavy clock pin takes about as long as the two levels it skips
-foreach sram $srams {
-    set pin [$sram findITerm clk]
-    lassign [$pin getAvgXY] found pin_x pin_y
+# each SRAM's gate is fed from two levels above the nearest ungated leaf, because one strong stage into
+# the heavy clock pin takes about as long as the two levels it skips; the gate is that strong stage, since
+# the smallest gate took 179 ps into the pin at SS, and its late edge cost hold at every SRAM input
+foreach sram $srams gate $sram_gates {
+    set pin [$gate findITerm CLK]
+    lassign [[$sram findITerm clk] getAvgXY] found pin_x pin_y
     set nearest [lindex $leaves 0]
     set best inf
     foreach leaf $leaves {
@@ -63,8 +83,6 @@ foreach sram $srams {
     set feed [[$parent findITerm A] getNet]
     set name [$sram getName]
     $pin connect $feed
-    insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins [get_pins $name/clk] \
-        -buffer_name ${name}_clock_buffer -net_name ${name}_clock
     puts [format "%s fed from %s, above %s, %.1f um away" $name [$feed getName] [$nearest getName] \
         [expr {$best / double([$block getDefUnits])}]]
 }

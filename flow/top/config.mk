@@ -66,6 +66,7 @@ export SETUP_MARGIN = 10
 # clock tree
 export CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # insertion delay of the lane's slow view at its clock pin, in ps
 export LANE_CLOCK_INSERTION = 330
