@@ -6,11 +6,9 @@ BUILD := build
 JOBS ?= 4
 
 include tools/tools.mk
-include flow/base.mk
 include flow/lane.mk
 include flow/checks.mk
 -include flow/top.mk
--include flow/top/metal.mk
 include flow/measure.mk
 include model/murphi/model.mk
 
@@ -20,13 +18,12 @@ help:
 	@echo "make ci          the landing checks (bench, lane pins, lane through global placement, equivalence, early sign-off)"
 	@echo "make lane-place  the lane through global placement"
 	@echo "make model       the protocol models (outside CI)"
-	@echo "make signoff     every level from a clean checkout to GDS, the top's metal-only change on release 1.1's layout,"
-	@echo "                 then sign-off and the project's own checks"
+	@echo "make signoff     every level from a clean checkout to GDS, then sign-off and the project's own checks"
 	@echo "make views       the hand-off views of both levels, SDC resolved for every mode and corner, and their check"
 
 # landing checks
-ci: check-lock base-rtl base-rtl-bad bench-top bench-lane lane-pins lane-pins-bad model-test lane-place lane-equiv early-lane early-top \
-	floorplan-check spare-checks-bad slvt
+ci: check-lock bench-top bench-lane lane-pins lane-pins-bad model-test lane-place lane-equiv early-lane early-top floorplan-check \
+	spare-checks-bad slvt
 
 check-lock:
 	signoff lock
@@ -43,9 +40,8 @@ model-test:
 early-lane: lane-place
 	signoff run signoff/asq_lane.toml --early $(LANE_PLACED_DEF) -j $(JOBS) --out $(BUILD)/ci/lane_early
 
-# the synthesis of the current RTL, which the release signs off against
-early-top: top-metal-synth
-	signoff run signoff/asq_top.toml --early $(TOP_METAL)/synth.v -j $(JOBS) --out $(BUILD)/ci/top_early
+early-top: top-synth
+	signoff run signoff/asq_top.toml --early $(TOP_SYNTH_NETLIST) -j $(JOBS) --out $(BUILD)/ci/top_early
 
 # sign-off of both levels from their layouts, one whole run at a time, then the project's own checks;
 # every part runs even when one fails
@@ -53,7 +49,7 @@ early-top: top-metal-synth
 # runs/measured.csv
 SIGNOFF_OUT := $(BUILD)/signoff
 RECORD ?=
-signoff: lane-route lane-abstract top-route top-metal top-metal-synth
+signoff: lane-route lane-abstract top-route
 	status=0; \
 	signoff run signoff/asq_lane.toml -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT)/asq_lane || status=1; \
 	signoff run signoff/asq_top.toml -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT)/asq_top || status=1; \

@@ -902,9 +902,13 @@ its own, one beside the branch and one half way to the gate. Each lane builds
 its own tree (352 ps of insertion delay at SS), nearly as deep as the top's,
 so the top's register tree starts three buffers after the lane feeds. On the
 routed top the lanes' registers then come 23 ps after the top's at SS and 14
-ps before them at FF, against 79 ps after without the buffers. The SRAMs leave
-the clock net while the tree is built and hang on the register tree
-afterwards. ``ring_clk`` enters on the east edge and has a small tree of its
+ps before them at FF, against 79 ps after without the buffers. Every SRAM's
+clock passes a clock gate of its own in its wrapper, enabled by the memory's
+chip enable, so the memory is clocked only in the cycles that read or write
+it. The gate stands beside the memory's clock pin and drives it alone. The
+gates leave the clock net while the tree is built, and each is then fed by a
+strong buffer of its own from two levels above the nearest leaf of the
+register tree. ``ring_clk`` enters on the east edge and has a small tree of its
 own at the ring node.
 
 Register groups are clock-gated, through ``asq_clock_gate`` in the RTL or by
@@ -1057,30 +1061,11 @@ that serve. It takes the spare cells that it needs from the group nearest the
 logic that it changes, disconnects their inputs from the tie nets and
 connects them to the patch's nets, and disconnects the old logic's output from
 the register that the patch feeds. Only the nets whose pins changed are routed
-again. Every other net is held as it is, so no neighbour or clock wire moves.
-
-``rtl/`` always holds the function of the current release, as the testbench,
-CI and the sign-off read it. Each RTL change made after the base layers were
-frozen is also kept as a patch file of its own in ``eco/``. The base layouts
-of both levels are built from a copy of ``rtl/`` with those patches reversed
-(``make base-rtl``), which must give the RTL of the base release exactly: the
-copy is compared file by file with the checksums in
-``eco/release_1_1_rtl.sha256``, and the landing checks fail where it differs
-(``make base-rtl-bad`` shows the check failing on a copy with one added line).
-The base layouts built so must equal the base release's final DEF and GDS of
-both levels and the lane's LEF and Liberty views, byte for byte, by the
-checksums in ``eco/release_1_1_layout.sha256``. The patch's stage refuses to
-start on any other base (``make base-layout-bad`` moves one cell of the top by
-one site and shows the refusal).
-
-The patch has its own sign-off configuration with the same limits and a
-``[frozen]`` table whose start is the base release's final DEF. It keeps
-``base_layers``, ``placement``, ``ports``, ``pins``, ``pin_order``,
-``outline`` and ``clock_tree``, and lists every routing and via layer that the
-patch does not use, so the sign-off command fails a patch that moves, adds,
-removes or resizes a cell, or changes any wire on those layers. The sign-off's
-synthesized netlist is the synthesis of the changed RTL, so its equivalence
-checks prove the patched netlist against the new function.
+again, and every other net is held as it is. The patch has its own sign-off
+configuration with the same limits and a ``[frozen]`` table whose start is
+the base release's final DEF, and its synthesized netlist is the synthesis of
+the changed RTL, so the equivalence checks prove the patched netlist against
+the new function.
 
 A patch can invert or gate a condition, add a term to an enable, change a
 multiplexer select, fix a wrong constant (by moving a pin from a tie net to
@@ -1095,69 +1080,13 @@ A change of the lane is made once in the lane's layout and appears in all four
 lane instances, and it can use only the lane's spares, which are on the
 switched supply. A change of always-on logic uses the top's spares.
 
-The patch of release 1.2
-------------------------
-
-Release 1.2 changes the reset value of ``CONTROL.enable`` from 1 to 0 (see
-RTL freeze) as a metal-only change of the top (``flow/top/metal_edits.tcl``
-and ``flow/top/metal_route.tcl``). In the netlist of release 1.1 the register
-``u_config_regs.cfg_enable`` takes its next state from an ``AO221`` whose
-``C`` input is the core reset, so the reset loads a 1. The patch ANDs that
-next state with the core reset's deasserted-high copy in the ``AO22`` of the
-spare group nearest the register, and the register's ``D`` pin then takes
-the gate's output. The script finds every object by query and stops where
-one is missing or already in use:
-
-- the register by its name, and the net on its ``D`` pin with its driver;
-- the spare ``AO22`` whose output is nearest the register, with all four
-  inputs still on a spare tie net and its output open;
-- the core reset, deasserted high: the net behind the scan bypass of the
-  reset synchronizer's ``release_q`` (a non-inverting gate that passes the
-  register's ``QN`` while ``test_mode`` is 0) and every net that buffers
-  carry from it, of which the script takes the one with a pin nearest the
-  spare whose wires lie at or below the patch's top layer.
-
-========================================  ==================================
-connection                                patch
-========================================  ==================================
-spare ``AO22`` ``A1``                     from its tie to the old next state
-spare ``AO22`` ``A2``                     from its tie to the reset,
-                                          deasserted high
-spare ``AO22`` ``B1``, ``B2``             left on the tie
-spare ``AO22`` ``Y``                      to the new net
-                                          ``control_enable_next``
-register ``D``                            from the old next state to
-                                          ``control_enable_next``
-========================================  ==================================
-
-In the run of record ``make_signoff_03`` the script took
-``spare_9_0_ao22x1_0`` in the west band, 15.2 um from the register, and the
-reset net ``net8258``, 27.9 um from the spare. Four nets change their pins:
-the old next state, the reset net, the group's tie net and the new net. They are routed again, and only they. The routing
-session holds every other net as special wiring with its own shapes, so the
-router can neither move nor cross it, routes the four nets on M2 to M4 alone
-with every wire of theirs drawn again, and
-``scripts/splice_routes.py`` then writes the base DEF again with only those
-four nets' entries taken from the routing session. Every other line of the
-DEF is the base's. The script refuses a patch net that has wires above M4,
-because it would change a frozen layer when it is routed again. On M2 and M3
-alone the group's tie net loses a V3 via, so M4 is the fewest that serve.
-
-They hold 102 um of wire and 139 vias after the patch, against 26 um and
-78 vias before, because with every other wire held the router reaches the
-spare around them. The new path into the register keeps +190.5 ps of setup
-at SS and +95.3 ps of hold at FF in the router's timing, and the sign-off's
-worst paths of the top are those of release 1.1. The masks that change are
-M1 (the landing of each new V1 via on a cell pin), V1, M2, V2, M3, V3 and
-M4. The sign-off's ``[frozen]`` table holds the
-base layers, the placement, ports, pins, pin order, outline and clock tree,
-and every layer from V4 up, so it proves the rest unchanged.
-
-.. image:: images/asq_top_patch.png
-   :width: 480
-
-The picture shows the four nets of the patch (M2, M3 and M4) over the cells
-near the register, with every other wire left out.
+Release 1.2 was made this way. It changed the reset value of
+``CONTROL.enable`` (see RTL freeze) on the top of release 1.1 by one spare
+``AO22`` and four rerouted nets on M2 to M4, and its sign-off proved every
+cell and every layer from V4 up unchanged. Its patch stage, the base RTL
+that it reversed the patch to, and the checksums of the base layouts are
+kept at its commit, from which release 1.2 still builds. Release 1.3 is a new
+base-layer release and is built as a whole from ``rtl/``.
 
 Throughput
 ==========
@@ -1236,6 +1165,15 @@ and none spilled, before software has placed the spill area (see Reset
 structure). This is the only change to ``rtl/``, and the lane is unchanged.
 It is made as a metal-only change of the top on the layout of release 1.1
 (see ECO provision).
+
+Release 1.3 changes the RTL for power alone, where the power breakdown of
+release 1.2 named the SRAMs' clock pins and their enables as the cause (see
+Power). Each SRAM wrapper (``asq_sram_256x128``, ``asq_sram_256x64`` and
+``asq_sram_64x256``) gates its memory's clock with its own chip enable,
+through ``asq_clock_gate`` with the test enable on ``scan_en``. No register,
+pipeline stage, port or reset changes, and the function is release 1.2's.
+The change was reviewed before the layout (design review, section Power
+review).
 
 Testbench runs
 --------------

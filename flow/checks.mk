@@ -8,7 +8,7 @@ TOP_SIM_MODELS := $(LANE_SIM_MODELS) tb/models/fakeram7_64x256.sv
 
 # netlists under check; a damaged copy can be given on the command line
 LANE_CHECK_NETLIST ?= $(LANE)/final.v
-TOP_CHECK_NETLIST ?= $(BUILD)/top_metal/final.v
+TOP_CHECK_NETLIST ?= $(BUILD)/top/final.v
 LANE_SCAN_REPORT ?= $(LANE)/route.log
 TOP_SCAN_REPORT ?= $(BUILD)/top/place.log
 LANE_CHECK_DIR ?= $(CHECKS)/lane

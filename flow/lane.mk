@@ -39,11 +39,11 @@ LANE_LIBS_FAST := $(FAST_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))
 LANE_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))
 LANE_SDC := $(SDC_FILE) constraints/asq_lane_ports.sdc
 
-$(LANE)/synth.stamp: lane-always $(BASE)/rtl.stamp
-	$(call lane_stamp,$(call base_rtl,$(LANE_RTL)) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_LIBS_SLOW) leak=$(SYNTH_LEAK_PRICE))
+$(LANE)/synth.stamp: lane-always
+	$(call lane_stamp,$(LANE_RTL) $(LANE_SDC) $(SYNTH_SCRIPT),$(LANE_LIBS_SLOW) leak=$(SYNTH_LEAK_PRICE))
 
 $(LANE_SYNTH_NETLIST): SYNTH_TOP = asq_lane
-$(LANE_SYNTH_NETLIST): SYNTH_RTL = $(call base_rtl,$(LANE_RTL))
+$(LANE_SYNTH_NETLIST): SYNTH_RTL = $(LANE_RTL)
 $(LANE_SYNTH_NETLIST): SYNTH_SDC = $(SDC_FILE)
 $(LANE_SYNTH_NETLIST): SYNTH_LIBS = $(LANE_LIBS_SLOW)
 $(LANE_SYNTH_NETLIST): SYNTH_LEFS = $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))

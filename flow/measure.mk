@@ -12,7 +12,7 @@ lane_view_FF = $(LANE_LIB_FAST)
 lane_view_TT = $(LANE)/asq_lane_typical.lib
 
 # the top's parasitics as the routing step extracts them, one set for every corner
-top_spef = $(TOP_METAL)/final.spef
+top_spef = $(TOP)/final.spef
 
 # flat timing: the top with every lane as its own routed netlist, one mode and corner a session
 FLAT ?= $(BUILD)/flat_timing
@@ -23,7 +23,7 @@ FLAT_HOLD_CORNERS ?= SS FF
 FLAT_SDC_DIR ?= constraints
 FLAT_MACROS := $(sort $(LANE_MACROS) $(TOP_MACROS))
 
-export FLAT_TOP_NETLIST ?= $(TOP_METAL)/final.v
+export FLAT_TOP_NETLIST ?= $(TOP)/final.v
 export FLAT_LANE_NETLIST ?= $(LANE)/final.v
 export FLAT_LANE_SPEF ?= $(LANE)/final.spef
 export FLAT_LEFS := $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(FLAT_MACROS))
@@ -37,7 +37,7 @@ $(FLAT)/%/figures.txt: export FLAT_OUT = $(@D)
 $(FLAT)/%/figures.txt: export FLAT_SDC = $(FLAT_SDC_DIR)/asq_top_$(patsubst %/,%,$(dir $*)).sdc
 $(FLAT)/%/figures.txt: export FLAT_LIBS = $(corner_cells_$(notdir $*)) $(call macro_libs,$(FLAT_MACROS))
 $(FLAT)/%/figures.txt: export FLAT_TOP_SPEF = $(call top_spef,$(notdir $*))
-$(FLAT)/%/figures.txt: export FLAT_TOP_DB = $(TOP_METAL)/final.odb
+$(FLAT)/%/figures.txt: export FLAT_TOP_DB = $(TOP)/final.odb
 $(FLAT)/%/figures.txt: export FLAT_REFERENCE_LIBS = $(corner_cells_$(notdir $*)) $(call macro_libs,$(TOP_MACROS)) $(lane_view_$(notdir $*))
 $(FLAT)/%/figures.txt: measure-always
 	@rm -f $(FLAT)/summary.txt
@@ -68,7 +68,7 @@ $(MEASURE)/asq_lane.csv: $(call measure_parts,asq_lane)
 $(MEASURE)/asq_top/layout.csv: measure-always
 	python3 scripts/measure_layout.py --level asq_top --lef $(MEASURE_LEFS) --synth-netlist $(TOP)/synth.v \
 	  --floorplan-def $(TOP)/floorplan.def --floorplan-log $(TOP)/floorplan.log \
-	  --final-def $(TOP_METAL)/final.def --block asq_lane --channel-limit $(CHANNEL_LIMIT) \
+	  --final-def $(TOP)/final.def --block asq_lane --channel-limit $(CHANNEL_LIMIT) \
 	  --spare-reach $(TOP_SPARE_PITCH) --csv $@
 
 $(MEASURE)/asq_lane/layout.csv: measure-always
@@ -80,7 +80,7 @@ $(MEASURE)/asq_lane/layout.csv: measure-always
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_LEVEL = asq_top
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_CORNER = $*
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_LIBS = $(corner_cells_$*) $(call macro_libs,$(TOP_MACROS)) $(lane_view_$*)
-$(MEASURE)/asq_top/clock_%.csv: export MEASURE_DB = $(TOP_METAL)/final.odb
+$(MEASURE)/asq_top/clock_%.csv: export MEASURE_DB = $(TOP)/final.odb
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_SPEF = $(call top_spef,$*)
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_SDC = constraints/asq_top_func.sdc
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_OUT = $@

@@ -35,11 +35,11 @@ top-always:
 TOP_SDC := $(sort $(wildcard constraints/asq_top_*.sdc))
 TOP_SYNTH_LIBS := $(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
 
-$(TOP)/synth.stamp: top-always $(BASE)/rtl.stamp
-	$(call top_stamp,$(call base_rtl,$(TOP_RTL)) $(TOP_SDC) $(SYNTH_SCRIPT),$(TOP_SYNTH_LIBS) leak=$(SYNTH_LEAK_PRICE) ungated=$(TOP_UNGATED))
+$(TOP)/synth.stamp: top-always
+	$(call top_stamp,$(TOP_RTL) $(TOP_SDC) $(SYNTH_SCRIPT),$(TOP_SYNTH_LIBS) leak=$(SYNTH_LEAK_PRICE) ungated=$(TOP_UNGATED))
 
 $(TOP_SYNTH_NETLIST): SYNTH_TOP = asq_top
-$(TOP_SYNTH_NETLIST): SYNTH_RTL = $(call base_rtl,$(TOP_RTL))
+$(TOP_SYNTH_NETLIST): SYNTH_RTL = $(TOP_RTL)
 $(TOP_SYNTH_NETLIST): SYNTH_SDC = $(TOP_SDC_FILE)
 $(TOP_SYNTH_NETLIST): SYNTH_LIBS = $(TOP_SYNTH_LIBS)
 $(TOP_SYNTH_NETLIST): SYNTH_LEFS = $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS))
@@ -113,14 +113,13 @@ $(TOP)/final.png: export PICTURE_STAGE = final
 $(TOP)/final.png: $(TOP_FINAL_DEF) flow/top/picture.tcl
 	$(call picture,flow/top/picture.tcl,$(TOP)/final_picture.log)
 
-# the README's picture of the routed top of the release, small and in 64 colours
+# the README's picture of the routed top, small and in 64 colours
 .PHONY: top-readme-picture
 top-readme-picture: export PICTURE_STAGE = final
 top-readme-picture: export PICTURE_WIDTH = 480
-top-readme-picture: export TOP_DIR = $(TOP_METAL)
-top-readme-picture: $(TOP_METAL)/final.def flow/top/picture.tcl
-	$(call picture,flow/top/picture.tcl,$(TOP_METAL)/readme_picture.log)
-	convert $(TOP_METAL)/final_480.png -colors 64 PNG8:doc/images/asq_top_routed.png
+top-readme-picture: $(TOP_FINAL_DEF) flow/top/picture.tcl
+	$(call picture,flow/top/picture.tcl,$(TOP)/readme_picture.log)
+	convert $(TOP)/final_480.png -colors 64 PNG8:doc/images/asq_top_routed.png
 
 # the specification's picture of the spare groups over the routed top
 .PHONY: top-spares-picture

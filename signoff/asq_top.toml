@@ -2,17 +2,16 @@ include = ["signoff/asq_top.limits.toml", "signoff/asq_top_bumps.toml"]
 design = "design.json"
 patience = 4
 
-# release 1.2: release 1.1's routed top with a metal-only change, proved against the changed RTL's synthesis
 [files]
-synth = "build/top_metal/synth.v"
-def = "build/top_metal/final.def"
-gds = "build/top_metal/final.gds"
+synth = "build/top/synth.v"
+def = "build/top/final.def"
+gds = "build/top/final.gds"
 
-[frozen]
-start = "build/top/final.def"
-keep = ["base_layers", "placement", "ports", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
-reason = "release 1.2 changes only the wiring of the top on M2 to M4 and the vias V1 to V3 (with the M1 landing of each new V1 via on a cell pin), on release 1.1's layout, whose checksum the flow checks before the change starts"
+# power recovery of release 1.3: the standard cells' share of the workload's power (power_mw less the
+# SRAMs' fixed 101 mW) at least 10% below release 1.2's 152.8 mW
+[[goal]]
+figure = "power_mw"
+max = 238.5
 
 [[mode]]
 name = "func"
