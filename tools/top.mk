@@ -12,10 +12,10 @@ export ECO_REPAIR_HOOK := tools/eco_repair.tcl
 TOP_EQUIV := $(BUILD)/top/equiv
 TOP_EQUIV_LIBS = $(TYPICAL_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
 
-top-equiv: $(TOP_PLACED_DEF) $(BASE)/rtl.stamp
+top-equiv: $(TOP_PLACED_DEF)
 	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/inputs
 	$(PIN_CPUS) gatesyn ref --top asq_top --blackbox asq_lane $(foreach lib,$(TOP_EQUIV_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(TOP_EQUIV)/inputs/reference.v $(call base_rtl,$(TOP_RTL)) > $(TOP_EQUIV)/reference.log 2>&1 \
+	  --remove-port scan_out -o $(TOP_EQUIV)/inputs/reference.v $(TOP_RTL) > $(TOP_EQUIV)/reference.log 2>&1 \
 	  || { tail -30 $(TOP_EQUIV)/reference.log; exit 1; }
 	cp $(TOP)/placed_functional.v $(TOP_EQUIV)/inputs/netlist.v
 	cp -r $(TOP)/synth/hints $(TOP_EQUIV)/inputs/hints
