@@ -10,6 +10,7 @@ include flow/lane.mk
 include flow/checks.mk
 -include flow/top.mk
 include flow/measure.mk
+include flow/pins.mk
 include model/murphi/model.mk
 
 .PHONY: help ci check-lock bench-top bench-lane early-lane early-top model-test floorplan-check slvt signoff views

@@ -57,7 +57,7 @@ export LANE_LIBS_SLOW LANE_LIBS_FAST LANE_LEFS
 export LANE_DIR := $(LANE)
 
 $(LANE)/floorplan.stamp: lane-always | $(LANE_SYNTH_NETLIST)
-	$(call lane_stamp,$(LANE_SYNTH_NETLIST) $(LANE_SDC) flow/lane/config.mk flow/lane/floorplan.tcl flow/lane/read.tcl flow/lane/scan.tcl flow/lane/pdn.tcl,$(LANE_LIBS_SLOW) $(LANE_LEFS))
+	$(call lane_stamp,$(LANE_SYNTH_NETLIST) $(LANE_SDC) flow/lane/config.mk flow/lane/floorplan.tcl flow/lane/read.tcl flow/lane/scan.tcl flow/lane/pdn.tcl flow/lane/pins.tcl,$(LANE_LIBS_SLOW) $(LANE_LEFS))
 
 $(LANE_FLOORPLAN_DEF): $(LANE)/floorplan.stamp $(LANE_SYNTH_NETLIST)
 	$(call layout,flow/lane/floorplan.tcl,$(LANE)/floorplan.log)

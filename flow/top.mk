@@ -58,7 +58,7 @@ export TOP_DIR := $(TOP)
 
 $(TOP)/floorplan.stamp: top-always | $(TOP_SYNTH_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 	$(call top_stamp,$(TOP_SYNTH_NETLIST) $(TOP_SDC) $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/top/config.mk \
-	  flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/lane/scan.tcl,$(TOP_LIBS_SLOW) $(TOP_LEFS) $(TOP_SDC_FILE))
+	  flow/top/read.tcl flow/top/floorplan.tcl flow/top/pdn.tcl flow/top/pins.tcl flow/lane/scan.tcl,$(TOP_LIBS_SLOW) $(TOP_LEFS) $(TOP_SDC_FILE))
 
 $(TOP_FLOORPLAN_DEF): $(TOP)/floorplan.stamp $(TOP_SYNTH_NETLIST) $(LANE_LEF) $(LANE_LIB_SLOW) $(LANE_LIB_FAST)
 	$(call layout,flow/top/floorplan.tcl,$(TOP)/floorplan.log)

@@ -12,7 +12,13 @@ export SYNTH_LEAK_PRICE = 0.04
 
 # floorplan
 export CORE_UTILIZATION = 53
+# the outline of the first synthesis, 135.594 by 135.810 um of core, held since RTL freeze so that the
+# lane's pins and the top's bumps stay where they are
+export CORE_SITES = 2511
+export CORE_ROWS = 503
 export CORE_MARGIN = 1.08
+# pins of release 1.2, the chip's copy of the LEF (make pin-tables)
+export PIN_TABLE = flow/lane/pins.tcl
 export MACRO_HALO = 2.0
 export BANK_CHANNEL = 10.0
 export MACRO_ROWS_HALO_X = 2.0

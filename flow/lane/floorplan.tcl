@@ -34,12 +34,14 @@ foreach inst [$block getInsts] {
 if {[llength $banks] != 4 || [llength $bitmaps] != 1} {
     error "expected four value banks and one bitmap memory, found [llength $banks] and [llength $bitmaps]"
 }
-set side [expr {sqrt($cell_area / ($env(CORE_UTILIZATION) / 100.0))}]
-set rows [expr {int(ceil($side / $row_height))}]
-set sites [expr {int(ceil($side / $site_width))}]
+set core_width [expr {$env(CORE_SITES) * $site_width}]
+set core_height [expr {$env(CORE_ROWS) * $row_height}]
+set utilization [expr {100.0 * $cell_area / ($core_width * $core_height)}]
+if {abs($utilization - $env(CORE_UTILIZATION)) > 0.5} {
+    error [format "starting utilization %.2f%% is off the target of %s%%, so the outline must be derived again" \
+        $utilization $env(CORE_UTILIZATION)]
+}
 set margin $env(CORE_MARGIN)
-set core_width [expr {$sites * $site_width}]
-set core_height [expr {$rows * $row_height}]
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 puts [format "cell and macro area %.1f um2, core %.3f x %.3f um, utilization %.1f%%" \
@@ -115,57 +117,68 @@ swap_scan_flops $block
 
 source flow/lane/pdn.tcl
 
-# pins by interface
+# pins of a released outline stay where the chip's LEF has them, from a table written from that release's
+# final DEF; a new outline gets its pins by interface
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
-set die_box [$block getDieArea]
-set die_top [um [$die_box yMax]]
-set chain_count $env(SCAN_CHAINS)
-set band [expr {$die_top / $chain_count}]
-for {set chain 0} {$chain < $chain_count} {incr chain} {
-    set low [format %.3f [expr {$chain * $band + 2}]]
-    set high [format %.3f [expr {($chain + 1) * $band - 2}]]
-    set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] -region left:$low-$high
-}
-set_io_pin_constraint -pin_names {clk rst scan_en} -region left:[expr {$die_top / 2 - 6}]-[expr {$die_top / 2 + 6}]
-set_io_pin_constraint -pin_names [concat xfer_cmd_valid xfer_cmd_fill xfer_cmd_slot* xfer_cmd_words* xfer_cmd_bitmaps* \
-    xfer_done sp_valid sp_data* sp_credit fl_valid fl_data* fl_credit] -region left:*
-set_io_pin_constraint -pin_names [concat wr_valid wr_data* wr_slot* wr_row* wr_last wr_credit wr_done_*] -region top:*
-set_io_pin_constraint -pin_names [concat rd_cmd_* rd_row_* rd_credit] -region bottom:*
-place_pins -hor_layers $env(PIN_LAYERS_HORIZONTAL) -ver_layers $env(PIN_LAYERS_VERTICAL) -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
-
-# north and south pins spread evenly over their whole edge, in the order that place_pins chose
-# clustered near the logic, they brought the top's wires into a short stretch of the channel between
-# the lane rows, which overflowed there
-set track_offset 0.012
-set track_pitch 0.048
-set die_right [um [$die_box xMax]]
-foreach edge {top bottom} {
-    set pins {}
+if {$env(PIN_TABLE) ne ""} {
+    source $env(PIN_TABLE)
     foreach port [$block getBTerms] {
-        foreach pin [$port getBPins] {
-            foreach box [$pin getBoxes] {
-                set y_low [um [$box yMin]]
-                set y_high [um [$box yMax]]
-                if {($edge eq "top" && $y_high >= $die_top - 0.001) || ($edge eq "bottom" && $y_low <= 0.001)} {
-                    lappend pins [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}] [$port getName] \
-                        [[$box getTechLayer] getName] [expr {[um [$box xMax]] - [um [$box xMin]]}] [expr {$y_high - $y_low}] \
-                        [expr {($y_low + $y_high) / 2.0}]]
+        if {[$port getSigType] ni {POWER GROUND} && [llength [$port getBPins]] == 0} {
+            error "port [$port getName] has no place in $env(PIN_TABLE)"
+        }
+    }
+} else {
+    # pins by interface
+    set die_box [$block getDieArea]
+    set die_top [um [$die_box yMax]]
+    set chain_count $env(SCAN_CHAINS)
+    set band [expr {$die_top / $chain_count}]
+    for {set chain 0} {$chain < $chain_count} {incr chain} {
+        set low [format %.3f [expr {$chain * $band + 2}]]
+        set high [format %.3f [expr {($chain + 1) * $band - 2}]]
+        set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] -region left:$low-$high
+    }
+    set_io_pin_constraint -pin_names {clk rst scan_en} -region left:[expr {$die_top / 2 - 6}]-[expr {$die_top / 2 + 6}]
+    set_io_pin_constraint -pin_names [concat xfer_cmd_valid xfer_cmd_fill xfer_cmd_slot* xfer_cmd_words* xfer_cmd_bitmaps* \
+        xfer_done sp_valid sp_data* sp_credit fl_valid fl_data* fl_credit] -region left:*
+    set_io_pin_constraint -pin_names [concat wr_valid wr_data* wr_slot* wr_row* wr_last wr_credit wr_done_*] -region top:*
+    set_io_pin_constraint -pin_names [concat rd_cmd_* rd_row_* rd_credit] -region bottom:*
+    place_pins -hor_layers $env(PIN_LAYERS_HORIZONTAL) -ver_layers $env(PIN_LAYERS_VERTICAL) -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+
+    # north and south pins spread evenly over their whole edge, in the order that place_pins chose
+    # clustered near the logic, they brought the top's wires into a short stretch of the channel between
+    # the lane rows, which overflowed there
+    set track_offset 0.012
+    set track_pitch 0.048
+    set die_right [um [$die_box xMax]]
+    foreach edge {top bottom} {
+        set pins {}
+        foreach port [$block getBTerms] {
+            foreach pin [$port getBPins] {
+                foreach box [$pin getBoxes] {
+                    set y_low [um [$box yMin]]
+                    set y_high [um [$box yMax]]
+                    if {($edge eq "top" && $y_high >= $die_top - 0.001) || ($edge eq "bottom" && $y_low <= 0.001)} {
+                        lappend pins [list [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}] [$port getName] \
+                            [[$box getTechLayer] getName] [expr {[um [$box xMax]] - [um [$box xMin]]}] [expr {$y_high - $y_low}] \
+                            [expr {($y_low + $y_high) / 2.0}]]
+                    }
                 }
             }
         }
+        set count [llength $pins]
+        set first 2.0
+        set step [expr {($die_right - 4.0) / ($count - 1)}]
+        set index 0
+        foreach pin [lsort -real -index 0 $pins] {
+            lassign $pin - name layer width height y
+            set x [expr {$first + $index * $step}]
+            set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
+            place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+            incr index
+        }
+        puts [format "%s edge: %d pins %.3f um apart" $edge $count $step]
     }
-    set count [llength $pins]
-    set first 2.0
-    set step [expr {($die_right - 4.0) / ($count - 1)}]
-    set index 0
-    foreach pin [lsort -real -index 0 $pins] {
-        lassign $pin - name layer width height y
-        set x [expr {$first + $index * $step}]
-        set x [expr {$track_offset + round(($x - $track_offset) / $track_pitch) * $track_pitch}]
-        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
-        incr index
-    }
-    puts [format "%s edge: %d pins %.3f um apart" $edge $count $step]
 }
 
 write_db $lane/floorplan.odb

@@ -24,6 +24,8 @@ export CORE_UTILIZATION = 52
 export CORE_SITES = 7546
 export CORE_ROWS = 1510
 export CORE_MARGIN = 2.16
+# pins of release 1.2, the chip's copy of the LEF (make pin-tables)
+export PIN_TABLE = flow/top/pins.tcl
 export LANE_CHANNEL = 10.8
 export WEST_BAND = 70.2
 export NEIGHBOR_STRIP = 20.25

@@ -311,36 +311,47 @@ foreach inst [$block getInsts] {
 
 source flow/top/pdn.tcl
 
-# pins by interface
+# pins of a released outline stay where the chip's LEF has them, from a table written from that release's
+# final DEF; a new outline gets its pins by interface
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER)
-set west_column [format %.3f-%.3f [expr {$array_left}] [expr {$array_left + $lane_width}]]
-set east_column [format %.3f-%.3f [expr {$array_left + $column_step}] [expr {$array_left + $array_width}]]
-set north_span [format %.3f-%.3f [expr {$array_bottom + $array_height + 2}] [expr {$core_top - 2}]]
-set table_top [um [[[lindex $tile_table 0] getBBox] yMax]]
-set memory_span [format %.3f-%.3f $staging_low $table_top]
-set low_span [format %.3f-%.3f [expr {$core_bottom + 5}] [expr {$staging_low - 5}]]
-proc bits {name from to} {
-    set names {}
-    for {set index $from} {$index <= $to} {incr index} { lappend names "$name\[$index\]" }
-    return $names
-}
+if {$env(PIN_TABLE) ne ""} {
+    source $env(PIN_TABLE)
+    foreach port [$block getBTerms] {
+        if {[$port getSigType] ni {POWER GROUND} && [llength [$port getBPins]] == 0} {
+            error "port [$port getName] has no place in $env(PIN_TABLE)"
+        }
+    }
+} else {
+    # pins by interface
+    set west_column [format %.3f-%.3f [expr {$array_left}] [expr {$array_left + $lane_width}]]
+    set east_column [format %.3f-%.3f [expr {$array_left + $column_step}] [expr {$array_left + $array_width}]]
+    set north_span [format %.3f-%.3f [expr {$array_bottom + $array_height + 2}] [expr {$core_top - 2}]]
+    set table_top [um [[[lindex $tile_table 0] getBBox] yMax]]
+    set memory_span [format %.3f-%.3f $staging_low $table_top]
+    set low_span [format %.3f-%.3f [expr {$core_bottom + 5}] [expr {$staging_low - 5}]]
+    proc bits {name from to} {
+        set names {}
+        for {set index $from} {$index <= $to} {incr index} { lappend names "$name\[$index\]" }
+        return $names
+    }
 
-set_io_pin_constraint -pin_names [concat prod_valid prod_last prod_ready [bits prod_tile 0 7] [bits prod_data 0 255]] -region top:$west_column
-set_io_pin_constraint -pin_names [bits prod_data 256 511] -region top:$east_column
-set_io_pin_constraint -pin_names [concat cons_req_valid cons_req_ready cons_ready cons_valid cons_last cons_err \
-    [bits cons_req_tile 0 7] [bits cons_tile 0 7] [bits cons_data 0 255]] -region bottom:$west_column
-set_io_pin_constraint -pin_names [bits cons_data 256 511] -region bottom:$east_column
-set_io_pin_constraint -pin_names [concat nbr_in_valid [bits nbr_in_data 0 511]] -region left:$north_span
-set_io_pin_constraint -pin_names [concat nbr_out_valid [bits nbr_out_data 0 511]] -region right:$north_span
-set_io_pin_constraint -pin_names [get_ports axi_*] -region left:$memory_span
-set_io_pin_constraint -pin_names [concat rst_n lane_rst_n lane_iso_en test_mode scan_en \
-    [bits scan_in 0 19] [bits scan_out 0 19]] -region left:$low_span
-# the clock enters at the middle of the west edge, which keeps the tree's trunks short
-set middle_span [format %.3f-%.3f [expr {$middle - 3}] [expr {$middle + 3}]]
-set_io_pin_constraint -pin_names clk -region left:$middle_span
-set_io_pin_constraint -pin_names [get_ports ring_*] -region right:$memory_span
-place_pins -hor_layers $env(PIN_LAYERS_HORIZONTAL) -ver_layers $env(PIN_LAYERS_VERTICAL) \
-    -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+    set_io_pin_constraint -pin_names [concat prod_valid prod_last prod_ready [bits prod_tile 0 7] [bits prod_data 0 255]] -region top:$west_column
+    set_io_pin_constraint -pin_names [bits prod_data 256 511] -region top:$east_column
+    set_io_pin_constraint -pin_names [concat cons_req_valid cons_req_ready cons_ready cons_valid cons_last cons_err \
+        [bits cons_req_tile 0 7] [bits cons_tile 0 7] [bits cons_data 0 255]] -region bottom:$west_column
+    set_io_pin_constraint -pin_names [bits cons_data 256 511] -region bottom:$east_column
+    set_io_pin_constraint -pin_names [concat nbr_in_valid [bits nbr_in_data 0 511]] -region left:$north_span
+    set_io_pin_constraint -pin_names [concat nbr_out_valid [bits nbr_out_data 0 511]] -region right:$north_span
+    set_io_pin_constraint -pin_names [get_ports axi_*] -region left:$memory_span
+    set_io_pin_constraint -pin_names [concat rst_n lane_rst_n lane_iso_en test_mode scan_en \
+        [bits scan_in 0 19] [bits scan_out 0 19]] -region left:$low_span
+    # the clock enters at the middle of the west edge, which keeps the tree's trunks short
+    set middle_span [format %.3f-%.3f [expr {$middle - 3}] [expr {$middle + 3}]]
+    set_io_pin_constraint -pin_names clk -region left:$middle_span
+    set_io_pin_constraint -pin_names [get_ports ring_*] -region right:$memory_span
+    place_pins -hor_layers $env(PIN_LAYERS_HORIZONTAL) -ver_layers $env(PIN_LAYERS_VERTICAL) \
+        -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+}
 
 foreach group [$block getGroups] {
     if {[llength [$group getInsts]] == 0} { error "fence [$group getName] lost its registers" }
