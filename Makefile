@@ -60,3 +60,4 @@ signoff: lane-route lane-abstract top-route
 	exit $$status
 
 include flow/views.mk
+include flow/power.mk
