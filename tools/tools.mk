@@ -28,6 +28,15 @@ define layout
 	@if grep -E '$(UNMATCHED)' $(2); then echo "$(2): a name matches nothing"; exit 1; fi
 endef
 
+# Liberty view of a level: $(1) script, $(2) log
+# laypnr takes a gate's early delay lower when its inputs switch together, and sign-off's timer does not. The
+# views are written with that off, because with it on the top's model of release 1.2 read the hold of cons_ready
+# 9.7 ps below the signed-off netlist at SS.
+define timing_model
+	@printf 'set ::sta_joint_inputs 0\nsource %s\n' $(1) > $(basename $(2)).tcl
+	$(call layout,$(basename $(2)).tcl,$(2))
+endef
+
 # timer session: $(1) script, $(2) log
 # The constraints that sign-off resolves are resolved in OpenROAD too: in the router, the sign-off command's
 # SDC script takes another branch and picks other port-budget reference registers.
