@@ -564,7 +564,8 @@ the check passes.
        ``asq_lane_fast.lib``
      - ``asq_top_slow.lib``, ``asq_top_typical.lib``,
        ``asq_top_fast.lib``
-     - func mode, one corner a session
+     - func mode, one corner a session, with sign-off's parasitics of that
+       corner
    * - UPF
      -
      - ``asq_top.upf``
@@ -575,15 +576,30 @@ the check passes.
      - the check of the views
 
 Each Liberty view models its level in the func mode, from its final layout,
-with the clock tree's own insertion and no source latency. The top's views
-are timed with the parasitics that sign-off extracted at the view's corner
-(``SS.spef`` for the slow view, ``TT.spef`` for the typical one, ``FF.spef``
-for the fast one). The lane's views are those of release 1.1 byte for byte,
-because release 1.2 leaves the lane unchanged, and they were timed with the
-lane layout's own extraction (``final.spef``). The lane's arcs differ from
-views written with sign-off's parasitics by at most 12 ps, as below (ps, the
-largest difference over every arc and table point of a group, sign-off's
-extraction less the lane's own).
+with the clock tree's own insertion and no source latency. It is timed with
+the parasitics that sign-off extracted at the view's corner (``SS.spef`` for
+the slow view, ``TT.spef`` for the typical one, ``FF.spef`` for the fast
+one), the files that the views hold, so the views wait for ``make signoff``.
+A view is written again when the content of its SPEF changes. Its session
+stops when the SPEF is missing or does not fit the layout (see Check of the
+views). The router writes the views with its reduction of the early delay
+through a gate whose inputs switch together turned off, because sign-off's
+timer makes no such reduction.
+
+The lane's layout writes a second set of Liberty views in ``build/lane``,
+timed with the layout's own extraction (``final.spef``) but otherwise written
+by the same script. The top's layout reads them from its floorplan on, and
+the top's sign-off reads them as the lane macro's timing. They stay the
+lane's timing in the top's flow for two reasons. ``make signoff`` builds both
+layouts before it runs either sign-off, so views from the lane's sign-off
+parasitics would hold the top's layout back until the lane's sign-off had
+ended. The top's sign-off must also judge the top with the lane model that
+its layout was closed with, because a model that changes at sign-off leaves
+no layout step to repair what it moves. The hand-off's lane views are
+written into ``build/lane/handoff`` after the lane's sign-off, and the top
+does not read them. The two sets differ by the extraction alone, as below
+(ps, the largest difference over every arc and table point of a group,
+sign-off's extraction less the lane's own).
 
 =========================  =========  =========  =========  =========
 lane inputs                setup, SS  hold, SS   setup, FF  hold, FF
@@ -608,18 +624,33 @@ scan                       -5.1 and -5.2        -1.7 and -1.7
 
 With sign-off's extraction the lane's clock tree arrives 2.0 ps earlier at SS
 and 1.1 ps later at FF, and its minimum period is 8.9 ps shorter at SS. The
-lane's view check times its model against its own extraction as well as
-sign-off's, so these differences stand inside the check's allowance (see
-Check of the views). The comparison was made with scratch views written from
-sign-off's parasitics of the release 1.1 lane, which is the release 1.2 lane,
-by the same script with only the SPEF changed, and interpolated table by
-table. The scratch views are not part of the hand-off. As the check of the views times them, their
-setup and hold checks already hold the block's derates of 5%, while their
-delays from ``clk`` to the outputs are nominal, so chip timing must derate the
-views like its own cells. Each delay arc stands twice, and the early one is
-the timing group with an ``sdf_cond``, as the comment at the head of each view
-says. The lanes_off and shift modes have no model, so chip timing of those
-modes needs the netlists, the SPEF and the SDC. The model writer leaves out exceptions given with ``-through`` or
+tables compare views of the release 1.1 lane, which is the release 1.2 lane,
+written by release 1.1's script from either extraction and interpolated
+table by table.
+
+The difference leaves the top's worst slack as it is. The release 1.2 top,
+timed with sign-off's parasitics and with either set of the current scripts
+in place of the lane macro, reads +18.8 ps of setup at SS and +13.6 ps of
+hold at FF, because its worst paths do not pass the lanes' pins. The paths
+through those pins move by at most 5.8 ps, as below (ps, the top's worst
+slack).
+
+==========================  =====  =================  =====================
+paths                       check  lane's extraction  sign-off's extraction
+==========================  =====  =================  =====================
+through the lanes' outputs  setup  +73.7 at SS        +79.5 at SS
+to the lanes' inputs        setup  +144.7 at SS       +140.9 at SS
+through the lanes' outputs  hold   +22.0 at FF        +19.5 at FF
+to the lanes' inputs        hold   +32.7 at FF        +31.5 at FF
+==========================  =====  =================  =====================
+
+As the check of the views times them, their setup and hold checks already hold
+the block's derates of 5%, while their delays from ``clk`` to the outputs are
+nominal, so chip timing must derate the views like its own cells. Each delay
+arc stands twice, and the early one is the timing group with an ``sdf_cond``,
+as the comment at the head of each view says. The lanes_off and shift modes
+have no model, so chip timing of those modes needs the netlists, the SPEF and
+the SDC. The model writer leaves out exceptions given with ``-through`` or
 ``-to`` (the false setup paths of the lane chains' scan ports), so the models
 may be tighter than the block. The kit's SRAMs have typical views only, which
 every corner reuses with a derate of 10% instead of 5%, so the timing of paths
@@ -711,7 +742,7 @@ views-check`` runs it again on ``build/views``. Each part passes as below.
        type gives, and the DEF's supply pins, and the three views agree
    * - port timing
      - at SS and FF, the worst setup and hold slack of each port group in
-       the model agrees with that of the final netlist within the allowance
+       the model agrees with that of the final netlist within the bound
        below, and every port is timed in both or in neither
    * - supplies
      - in the top's ``final_pg.v`` every supply port of the UPF is a port,
@@ -732,13 +763,22 @@ setup slacks and its early arrival for the hold slacks, from the reference
 table, and the real clock reaches the clock pin with none, as the chip would
 time it (see Resolved constraints). This counts every budget from the edge
 that sign-off counts it from, without counting the tree twice. The netlist's
-sessions read the final layout with the lanes by their own Liberty views, as
-sign-off does, and the same resolved SDC, once with sign-off's parasitics and
-once with the layout's own, from which the views were written. Every session
+session reads the final layout with the lanes by the views that sign-off
+reads, the hand-off's SPEF of the corner, which is sign-off's and the one
+that the model was written from, and the same resolved SDC. Every session
 runs in OpenROAD, whose port slacks with sign-off's parasitics are sign-off's
 own. The router's timer counts an output budget from the reference's early
 arrival with credit for the shared tree, and on release 1.0 it read
 ``scan_out[18]`` at -4.7 ps where sign-off read +52.8 ps.
+
+Every session that reads a SPEF stops with an error when the SPEF does not
+fit its layout. These are the sessions that write the Liberty views, those
+that resolve the constraints and the netlist's port timing. A session stops
+on any warning of the SPEF reader (such as STA-1650, a net that the layout
+does not have, or STA-1648, an instance), on a driver whose net is annotated
+in part, and on a net with a load that has no parasitics. A driver without a
+load, such as a spare cell's output, has none in sign-off's extraction and
+is passed over.
 
 The ports are compared in groups, inputs and outputs apart. At the top the
 groups are the producer (``prod_*``), the consumer's requests
@@ -754,12 +794,16 @@ hold, the lane chains' false setup) are not compared, because the model holds
 no such exception, and the report lists each of them with its reason. It also
 lists the ports that no session times, such as the constant AXI fields.
 
-The model's slack of a group may differ from the netlist's with sign-off's
-parasitics by the bound of 25 ps (``VIEW_SLACK_BOUND`` in ``flow/views.mk``)
-plus the difference of extraction. The allowance follows from
-what the model approximates, as below. The bound is the sum of the first
-three rows, 22 ps, rounded up. The clock edge was timed by hand on the
-release 1.0 top, with and without the driving cell on ``clk``.
+The model's slack of a group may differ from the netlist's by the bound of 3
+ps either way (``VIEW_SLACK_BOUND`` in ``flow/views.mk``). The model is
+written with the parasitics that the netlist is timed with, and the router
+that writes it makes no reduction for inputs that switch together, as
+sign-off's timer makes none, so the bound covers what the model approximates,
+as below. The first three rows act on every group and were measured together,
+as the largest difference of any group and check of either level on views that
+these scripts wrote from the layouts and sign-off parasitics of
+``make_signoff_03``. That spread, rounded up, and a margin for the next layout
+give the bound.
 
 .. list-table::
    :header-rows: 1
@@ -772,52 +816,54 @@ release 1.0 top, with and without the driving cell on ``clk``.
      - The views are written with an ideal edge at ``clk``, because a
        driving cell there would be counted into every arc. The chip's driver
        slows the edge through the first buffers of the tree, which the
-       tables follow only by the transition at the pin. This row was
-       derived by hand on the release 1.0 top at 15 ps at SS. On the views
-       of release 1.2, written with the parasitics that the netlist is timed
-       with, the top's groups agree within 2 ps but for one, so most of the
-       offsets that release 1.1 showed came from the two extractions (the
-       clock reached the registers 10 to 13 ps earlier in the layout's own)
-       and not from the edge. The allowance is kept.
-     - 15 ps in the bound
+       tables follow only by the transition at the pin.
+     - in the spread
    * - driving cell and load
      - The model holds each port's net as one pin capacitance, where the
        netlist's driver and load see the extracted net.
-     - 5 ps in the bound
+     - in the spread
    * - table interpolation
      - The tables have 5 to 8 points an index, linear between them.
+     - in the spread
+   * - spread on ``make_signoff_03``
+     - largest difference of the 92 groups and checks of both levels, 1.1
+       ps (the lane's outputs in setup at SS, lower in the model)
      - 2 ps in the bound
+   * - margin
+     - for the next layout
+     - 1 ps in the bound
+   * - inputs that switch together
+     - The router takes a gate's early delay lower when several of its
+       inputs switch at once, and sign-off's timer does not. The views are
+       written with this off.
+     - none
    * - derates
      - The model's delays to the outputs are nominal, and the session derates
        them by 5% like the netlist's cells. Its checks hold the block's
        derates already and are not derated again.
      - none
    * - extraction
-     - The top's views are written with sign-off's parasitics, so the two
-       agree. The lane's views are written from the lane layout's own
-       extraction, while sign-off extracts afresh, and its groups differ by
-       at most 12 ps (see Hand-off views). On release 1.1's top, whose views
-       came from its own extraction, the ring differed by 63 ps on its inputs
-       and 41 ps on its outputs, because its paths run about 1 ns of buffered
-       wire at SS.
-     - the netlist's difference of slack between sign-off's parasitics and
-       those that the views were written from, measured in each run and
-       shown in the report (none at the top)
+     - The views of both levels are written with sign-off's parasitics of
+       their corner, which the netlist is timed with.
+     - none
    * - exceptions and case analysis
      - The model holds no exception given with ``-through`` or ``-to`` and
        no case analysis of its own ports.
      - not compared, listed
 
-On the release 1.2 views every group of the top agrees with the netlist
-within 2 ps, but for the hold of the consumer's row inputs (``cons_ready``),
-whose model reads 9.7 ps lower at SS and 5.0 ps lower at FF, on the safe
-side. Every group of the lane, whose views are release 1.1's from its own
-extraction, agrees within 9 ps (the write row and transfer outputs read 8.3
-ps lower in setup at SS, 5.4 ps of it from the extraction). No port group has
-a negative slack in either model (the top's AXI inputs are the lowest, at
-+18.4 ps of setup at SS against +18.8 ps in the netlist). On release 1.1's
-views, written from the top's own extraction, the top's groups differed by up
-to 17 ps and its ring inputs by 30 ps.
+On release 1.2's views every group of the top agreed with the netlist within
+2 ps but the hold of the consumer's row inputs (``cons_ready``), which read
+9.7 ps lower in the model at SS and 5.0 ps at FF. The router had written
+those views with its reduction for inputs that switch together. The hold
+paths of ``cons_ready`` pass through cells whose inputs the router found
+switching together, such as the ``AO32x1`` cell ``_054870_`` on the path to
+``u_consumer_port.behind_data[205]``, whose falling delay it took as 15.0 ps
+at SS where sign-off's timer takes 26.3 ps. With the reduction off, the
+group reads 0.2 ps lower at SS and 0.3 ps lower at FF. No port group of
+either level has a negative slack in its model, and the top's AXI inputs
+are the lowest, at +18.8 ps of setup at SS in the model and in the netlist.
+On the views of release 1.1, written from the top's own extraction, the
+top's groups differed by up to 17 ps and its ring inputs by 30 ps.
 
 ``make views-check-bad``, run by hand and not among the landing checks,
 builds a copy of the views of hard links for each case below, replaces one
@@ -846,12 +892,28 @@ requires the part named to fail on it with its own message.
    * - ``asq_top_slow.lib``
      - every delay table of ``prod_ready`` 500 ps later
      - port timing
+   * - ``asq_lane_slow.lib``
+     - every delay table of ``wr_done_valid`` 10 ps later, which the former
+       bound of 25 ps let pass
+     - port timing
+   * - ``asq_lane/SS.spef``
+     - the first net between cells with a load left out
+     - port timing, whose netlist session stops
+   * - ``asq_lane/FF.spef``
+     - replaced by the top's ``FF.spef``
+     - port timing, whose netlist session stops
    * - ``asq_top/final_pg.v``
      - the first cell's ``VDD`` pin on ``VDD_LANE``
      - supplies
    * - ``asq_top_func_SS.sdc``
      - the sign-off command's SDC script sourced again
      - constraints
+
+``make views-spef-bad``, also run by hand, gives the sessions that write the
+views the same kind of SPEF. It requires the session of the lane's slow
+Liberty view to stop on sign-off's ``SS.spef`` with the first net between
+cells left out, and the session that resolves the lane's func constraints
+at FF to stop on the top's ``FF.spef``.
 
 What was run on the views
 -------------------------
@@ -933,6 +995,18 @@ ring, outputs               +3960.3             +3960.4               +231.3    
 scan, inputs                +41.2               +41.2                 +22.9              +23.1
 scan, outputs               +143.1              +143.6                +87.3              +87.3
 ==========================  ==================  ====================  =================  ===================
+
+The scripts as described in this section, with the lane's views from
+sign-off's parasitics, the reduction for inputs that switch together turned
+off and the bound of 3 ps, were run with ``make views`` on copies of the
+layouts and sign-off outputs of ``make_signoff_03``. Every part of the check
+passed, with every group of both levels within 1.1 ps. The consumer's row
+inputs read +72.5 ps of hold at SS in the model against +72.7 ps in the
+netlist, and +23.9 ps against +24.2 ps at FF. ``make views-check-bad``
+failed each part on each of its cases, the model with ``wr_done_valid`` 10
+ps later among them (write row outputs 11.6 ps low in setup at SS), which
+passes with the bound of 25 ps. ``make views-spef-bad`` stopped both of its
+sessions. No layout, sign-off or flat timing was run again for them.
 
 Known limitations
 =================

@@ -105,7 +105,7 @@ $(LANE)/final.png: export PICTURE_STAGE = final
 $(LANE)/final.png: $(LANE_FINAL_DEF) flow/lane/picture.tcl
 	$(call picture,flow/lane/picture.tcl,$(LANE)/final_picture.log)
 
-# timing views for the top, one corner a session, from constraints without the ports' driving cell
+# timing views, one corner a session, from constraints without the ports' driving cell
 $(LANE)/views/asq_lane_func.sdc: $(LANE_SDC)
 	@mkdir -p $(@D)
 	cp constraints/asq_lane_func.sdc $@
@@ -118,12 +118,39 @@ LANE_VIEW_LIBS_slow := $(LANE_LIBS_SLOW)
 LANE_VIEW_LIBS_typical := $(TYPICAL_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))
 LANE_VIEW_LIBS_fast := $(LANE_LIBS_FAST)
 
+# The top's layout and sign-off read these, timed with the lane layout's own extraction, because make signoff
+# builds both layouts before it runs either sign-off.
 $(LANE)/asq_lane_%.lib: export VIEW_CORNER = $*
 $(LANE)/asq_lane_%.lib: export VIEW_LIBS = $(LANE_VIEW_LIBS_$*)
+$(LANE)/asq_lane_%.lib: export VIEW_SPEF = $(LANE)/final.spef
+$(LANE)/asq_lane_%.lib: export VIEW_OUT = $@
+$(LANE)/asq_lane_slow.lib: export VIEW_LEF = $(LANE)/asq_lane.lef
 $(LANE)/asq_lane_%.lib: $(LANE)/views.stamp | $(LANE)/views/asq_lane_func.sdc
-	$(call layout,flow/lane/views.tcl,$(LANE)/views_$*.log)
+	$(call timing_model,flow/lane/views.tcl,$(LANE)/views_$*.log)
 
 $(LANE)/asq_lane.lef: $(LANE)/asq_lane_slow.lib
+
+# The hand-off's Liberty views are timed with sign-off's parasitics of the matching corner, so they wait for
+# make signoff. Each corner's stamp holds the checksum of its SPEF, and that corner's view is written again
+# when the content changes.
+LANE_HANDOFF := $(LANE)/handoff
+LANE_HANDOFF_VIEWS := $(foreach corner,slow typical fast,$(LANE_HANDOFF)/asq_lane_$(corner).lib)
+LANE_VIEW_SPEF_slow = $(SIGNOFF_OUT)/asq_lane/parasitics/SS.spef
+LANE_VIEW_SPEF_typical = $(SIGNOFF_OUT)/asq_lane/parasitics/TT.spef
+LANE_VIEW_SPEF_fast = $(SIGNOFF_OUT)/asq_lane/parasitics/FF.spef
+
+LANE_HANDOFF_STAMPS := $(foreach corner,slow typical fast,$(LANE_HANDOFF)/views_$(corner).stamp)
+$(LANE_HANDOFF_STAMPS): $(LANE_HANDOFF)/views_%.stamp: lane-always
+	@test -f $(LANE_VIEW_SPEF_$*) || \
+	  { echo "$(LANE_VIEW_SPEF_$*) is missing: the lane's Liberty views take sign-off's parasitics, so run make signoff first"; exit 1; }
+	$(call lane_stamp,$(LANE_VIEW_SPEF_$*),)
+
+$(LANE_HANDOFF)/asq_lane_%.lib: export VIEW_CORNER = $*
+$(LANE_HANDOFF)/asq_lane_%.lib: export VIEW_LIBS = $(LANE_VIEW_LIBS_$*)
+$(LANE_HANDOFF)/asq_lane_%.lib: export VIEW_SPEF = $(LANE_VIEW_SPEF_$*)
+$(LANE_HANDOFF)/asq_lane_%.lib: export VIEW_OUT = $@
+$(LANE_HANDOFF)/asq_lane_%.lib: $(LANE)/views.stamp $(LANE_HANDOFF)/views_%.stamp | $(LANE)/views/asq_lane_func.sdc
+	$(call timing_model,flow/lane/views.tcl,$(LANE_HANDOFF)/views_$*.log)
 
 # netlist with supply pins
 $(LANE)/final_pg.v: export NETLIST_DIR = $(LANE)

@@ -3,8 +3,6 @@ include flow/top/eco.mk
 include tools/top.mk
 
 TOP := $(BUILD)/top
-# release 1.2: the top of release 1.1 with a metal-only change
-TOP_METAL := $(BUILD)/top_metal
 TOP_SPARE_PITCH := $(SPARE_PITCH)
 TOP_SYNTH_NETLIST := $(TOP)/synth.v
 TOP_FLOORPLAN_DEF := $(TOP)/floorplan.def
@@ -130,18 +128,18 @@ top-spares-picture: $(TOP)/final.gds scripts/spares_picture.py
 
 # timing views and abstract of the release's top for the chip, one corner a session, from the functional
 # constraints without the ports' driving cell and with sign-off's parasitics of the matching corner
-TOP_VIEWS := $(TOP_METAL)/asq_top.lef $(foreach corner,slow typical fast,$(TOP_METAL)/asq_top_$(corner).lib)
+TOP_VIEWS := $(TOP)/asq_top.lef $(foreach corner,slow typical fast,$(TOP)/asq_top_$(corner).lib)
 
 .PHONY: top-abstract
 top-abstract: $(TOP_VIEWS)
 
-$(TOP_METAL)/views/asq_top_func.sdc: $(TOP_SDC)
+$(TOP)/views/asq_top_func.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	cp constraints/asq_top_func.sdc $@
 	grep -v '^set_driving_cell' constraints/asq_top_ports.sdc > $(@D)/asq_top_ports.sdc
 
-$(TOP_METAL)/views.stamp: top-always | $(TOP_METAL)/final.odb $(LANE_VIEWS)
-	$(call top_stamp,$(TOP_METAL)/final.def $(TOP_SDC) $(LANE_VIEWS) flow/top/views.tcl,$(TOP_LIBS_SLOW) $(TYPICAL_CELL_LIBS) $(TOP_LIBS_FAST))
+$(TOP)/views.stamp: top-always | $(TOP)/final.odb $(LANE_VIEWS)
+	$(call top_stamp,$(TOP)/final.def $(TOP_SDC) $(LANE_VIEWS) flow/top/views.tcl,$(TOP_LIBS_SLOW) $(TYPICAL_CELL_LIBS) $(TOP_LIBS_FAST))
 
 TOP_VIEW_LIBS_slow := $(TOP_LIBS_SLOW)
 TOP_VIEW_LIBS_typical := $(TYPICAL_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE)/asq_lane_typical.lib
@@ -153,22 +151,21 @@ TOP_VIEW_SPEF_fast = $(SIGNOFF_OUT)/asq_top/parasitics/FF.spef
 
 # The Liberty views are timed with sign-off's extraction, so they wait for make signoff. Each corner's
 # stamp holds the checksum of its SPEF, and that corner's view is written again when the content changes.
-TOP_VIEW_STAMPS := $(foreach corner,slow typical fast,$(TOP_METAL)/views_$(corner).stamp)
-$(TOP_VIEW_STAMPS): $(TOP_METAL)/views_%.stamp: top-always
+TOP_VIEW_STAMPS := $(foreach corner,slow typical fast,$(TOP)/views_$(corner).stamp)
+$(TOP_VIEW_STAMPS): $(TOP)/views_%.stamp: top-always
 	@test -f $(TOP_VIEW_SPEF_$*) || \
 	  { echo "$(TOP_VIEW_SPEF_$*) is missing: the top's Liberty views take sign-off's parasitics, so run make signoff first"; exit 1; }
 	$(call top_stamp,$(TOP_VIEW_SPEF_$*),)
 
 # the constraints are copied whenever they are touched, but the views are written again only when
 # the content of a stamp changes
-$(TOP_METAL)/asq_top_%.lib: export TOP_DIR = $(TOP_METAL)
-$(TOP_METAL)/asq_top_%.lib: export VIEW_CORNER = $*
-$(TOP_METAL)/asq_top_%.lib: export VIEW_LIBS = $(TOP_VIEW_LIBS_$*)
-$(TOP_METAL)/asq_top_%.lib: export VIEW_SPEF = $(TOP_VIEW_SPEF_$*)
-$(TOP_METAL)/asq_top_%.lib: $(TOP_METAL)/views.stamp $(TOP_METAL)/views_%.stamp | $(TOP_METAL)/views/asq_top_func.sdc
-	$(call layout,flow/top/views.tcl,$(TOP_METAL)/views_$*.log)
+$(TOP)/asq_top_%.lib: export VIEW_CORNER = $*
+$(TOP)/asq_top_%.lib: export VIEW_LIBS = $(TOP_VIEW_LIBS_$*)
+$(TOP)/asq_top_%.lib: export VIEW_SPEF = $(TOP_VIEW_SPEF_$*)
+$(TOP)/asq_top_%.lib: $(TOP)/views.stamp $(TOP)/views_%.stamp | $(TOP)/views/asq_top_func.sdc
+	$(call timing_model,flow/top/views.tcl,$(TOP)/views_$*.log)
 
-$(TOP_METAL)/asq_top.lef: $(TOP_METAL)/asq_top_slow.lib
+$(TOP)/asq_top.lef: $(TOP)/asq_top_slow.lib
 
 # netlist with supply pins
 $(TOP)/final_pg.v: export NETLIST_DIR = $(TOP)

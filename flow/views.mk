@@ -10,7 +10,7 @@ VIEW_CORNERS := SS TT FF
 
 # each corner's libraries as sign-off reads them, the lanes by their own views
 view_layout_asq_lane = $(LANE)
-view_layout_asq_top = $(TOP_METAL)
+view_layout_asq_top = $(TOP)
 view_lefs_asq_lane = $(LANE_LEFS)
 view_lefs_asq_top = $(TOP_LEFS)
 view_libs_asq_lane_SS = $(LANE_LIBS_SLOW)
@@ -56,11 +56,12 @@ define reference_table
 	  > $(VIEWS)/$(1)/$(1)_reference.csv
 endef
 
-views: lane-route lane-abstract top-metal top-abstract $(LANE)/final_pg.v $(TOP_METAL)/final_pg.v $(VIEW_SDCS)
+views: lane-route lane-abstract $(LANE_HANDOFF_VIEWS) top-route top-abstract $(LANE)/final_pg.v $(TOP)/final_pg.v \
+  $(VIEW_SDCS)
 	rm -rf $(VIEWS) && mkdir -p $(VIEWS)/asq_lane $(VIEWS)/asq_top
-	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final_pg.v $(LANE_VIEWS) $(VIEWS)/asq_lane/
+	cp $(LANE)/final.gds $(LANE)/final.v $(LANE)/final_pg.v $(LANE)/asq_lane.lef $(LANE_HANDOFF_VIEWS) $(VIEWS)/asq_lane/
 	cp $(call VIEW_SPEF_FILES,asq_lane) $(VIEWS)/asq_lane/
-	cp $(TOP_METAL)/final.gds $(TOP_METAL)/final.v $(TOP_METAL)/final_pg.v $(TOP_VIEWS) $(VIEWS)/asq_top/
+	cp $(TOP)/final.gds $(TOP)/final.v $(TOP)/final_pg.v $(TOP_VIEWS) $(VIEWS)/asq_top/
 	cp $(call VIEW_SPEF_FILES,asq_top) upf/asq_top.upf $(VIEWS)/asq_top/
 	$(foreach level,$(VIEW_LEVELS),cp $(filter $(VIEW_WORK)/$(level)/%,$(VIEW_SDCS)) $(VIEWS)/$(level)/;)
 	$(call reference_table,asq_lane)
@@ -68,17 +69,17 @@ views: lane-route lane-abstract top-metal top-abstract $(LANE)/final_pg.v $(TOP_
 	$(MAKE) --no-print-directory views-check; status=$$?; cp $(VIEW_CHECK_OUT)/report.txt $(VIEWS)/view_check.txt; \
 	  exit $$status
 	python3 scripts/views_manifest.py --views $(VIEWS) --out $(VIEWS)/MANIFEST.txt \
-	  --layout asq_lane=$(LANE_FINAL_DEF) --layout asq_top=$(TOP_METAL)/final.def \
-	  --signoff asq_lane=$(SIGNOFF_OUT)/asq_lane --signoff asq_top=$(SIGNOFF_OUT)/asq_top --signoff-liberty asq_top \
+	  --layout asq_lane=$(LANE_FINAL_DEF) --layout asq_top=$(TOP)/final.def \
+	  --signoff asq_lane=$(SIGNOFF_OUT)/asq_lane --signoff asq_top=$(SIGNOFF_OUT)/asq_top \
 	  --source upf/asq_top.upf --constraints constraints
 
 # own check of the views against the final layouts, also on a copy of the views given on the command line
 VIEW_CHECK_VIEWS ?= $(VIEWS)
 VIEW_CHECK_OUT ?= $(VIEW_WORK)/check
 VIEW_CHECK_LEVELS ?= $(VIEW_LEVELS)
-# largest difference in ps between the port slacks of a model and of its netlist, beyond the differences
-# of extraction and of the common clock path (the integration notes, section Check of the views)
-VIEW_SLACK_BOUND := 25
+# largest difference in ps between the port slacks of a model and of its netlist (the integration notes,
+# section Check of the views)
+VIEW_SLACK_BOUND := 3
 
 views-check:
 	rm -rf $(VIEW_CHECK_OUT) && mkdir -p $(VIEW_CHECK_OUT)
@@ -106,13 +107,13 @@ views-check-pins:
 	exit $$status
 
 # Port slacks of one level at one corner in the func mode, the only one with a model: the model in a
-# wrapper from the hand-off files alone, and the final netlist with sign-off's parasitics and with the
-# parasitics that the model was written from. The stem is the level and the corner, as asq_top_SS.
+# wrapper from the hand-off files alone, and the final netlist with the hand-off's SPEF of that corner, which
+# is sign-off's and the one the model was written from. The stem is the level and the corner, as asq_top_SS.
 VIEW_TIMING_CORNERS := SS FF
 view_corner = $(lastword $(subst _, ,$(1)))
 view_level = $(patsubst %_$(call view_corner,$(1)),%,$(1))
 view_timing_files = $(foreach level,$(VIEW_CHECK_LEVELS),$(foreach corner,$(VIEW_TIMING_CORNERS),\
-  $(foreach session,model netlist own,$(VIEW_CHECK_OUT)/$(level)_$(corner)/$(session).csv)))
+  $(foreach session,model netlist,$(VIEW_CHECK_OUT)/$(level)_$(corner)/$(session).csv)))
 .PHONY: views-check-always
 views-check-always:
 
@@ -133,27 +134,16 @@ $(VIEW_CHECK_OUT)/%/model.csv: views-check-always
 	  --reference $(VIEW_CHECK_VIEWS)/$(call view_level,$*)/$(call view_level,$*)_reference.csv --out $(@D)
 	$(call timer,flow/views_timing.tcl,$(@D)/model.log)
 
-# the same netlist with each extraction
-view_netlist_libs = $(view_libs_$(call view_level,$*)_$(call view_corner,$*))
-view_netlist_sdc = $(VIEW_CHECK_VIEWS)/$(call view_level,$*)/$(call view_level,$*)_func_$(call view_corner,$*).sdc
-
-$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_SPEF = $(SIGNOFF_OUT)/$(call view_level,$*)/parasitics/$(call view_corner,$*).spef
-# the parasitics that each level's Liberty views were written from: the lane's views are release 1.1's,
-# from its own extraction, and the top's take sign-off's
-view_model_spef_asq_lane = $(LANE)/final.spef
-view_model_spef_asq_top = $(SIGNOFF_OUT)/asq_top/parasitics/$(1).spef
-$(VIEW_CHECK_OUT)/%/own.csv: export VIEW_SPEF = $(call view_model_spef_$(call view_level,$*),$(call view_corner,$*))
-$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_TIMING = netlist
-$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_LIBS = $(view_netlist_libs)
-$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_LEFS = $(view_lefs_$(call view_level,$*))
-$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_DEF = $(view_layout_$(call view_level,$*))/final.def
-$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_SDC = $(view_netlist_sdc)
-$(foreach session,netlist own,$(VIEW_CHECK_OUT)/%/$(session).csv): export VIEW_OUT = $@
+# the final netlist, with the lanes by the views that sign-off reads
+$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_TIMING = netlist
+$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_LIBS = $(view_libs_$(call view_level,$*)_$(call view_corner,$*))
+$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_LEFS = $(view_lefs_$(call view_level,$*))
+$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_DEF = $(view_layout_$(call view_level,$*))/final.def
+$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_SPEF = $(VIEW_CHECK_VIEWS)/$(call view_level,$*)/$(call view_corner,$*).spef
+$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_SDC = \
+  $(VIEW_CHECK_VIEWS)/$(call view_level,$*)/$(call view_level,$*)_func_$(call view_corner,$*).sdc
+$(VIEW_CHECK_OUT)/%/netlist.csv: export VIEW_OUT = $@
 $(VIEW_CHECK_OUT)/%/netlist.csv: views-check-always
-	@mkdir -p $(@D)
-	$(call timer,flow/views_timing.tcl,$(basename $@).log)
-
-$(VIEW_CHECK_OUT)/%/own.csv: views-check-always
 	@mkdir -p $(@D)
 	$(call timer,flow/views_timing.tcl,$(basename $@).log)
 
@@ -164,7 +154,7 @@ views-check-timing: $(view_timing_files)
 	  --bound $(VIEW_SLACK_BOUND) \
 	  $(foreach corner,$(VIEW_TIMING_CORNERS),--corner $(corner) \
 	  --sdc $(VIEW_CHECK_VIEWS)/$(level)/$(level)_func_$(corner).sdc --model $(VIEW_CHECK_OUT)/$(level)_$(corner)/model.csv \
-	  --netlist $(VIEW_CHECK_OUT)/$(level)_$(corner)/netlist.csv --own $(VIEW_CHECK_OUT)/$(level)_$(corner)/own.csv) \
+	  --netlist $(VIEW_CHECK_OUT)/$(level)_$(corner)/netlist.csv) \
 	  --report $(VIEW_CHECK_OUT)/report.txt || status=1;) \
 	exit $$status
 
@@ -209,5 +199,32 @@ views-check-bad:
 	$(call view_failure,liberty_direction,asq_lane/asq_lane_fast.lib,liberty-pin-direction,views-check-pins VIEW_CHECK_LEVELS=asq_lane,pin .* is output where the DEF has input)
 	$(call view_failure,liberty_missing,asq_top/asq_top_typical.lib,liberty-pin-missing,views-check-pins VIEW_CHECK_LEVELS=asq_top,asq_top_typical.lib: pin .* of the DEF is missing)
 	$(call view_failure,model_arc,asq_top/asq_top_slow.lib,model-arc --pin prod_ready --shift 500,views-check-timing VIEW_CHECK_LEVELS=asq_top,SS producer out setup: model .* outside)
+	$(call view_failure,model_arc_small,asq_lane/asq_lane_slow.lib,model-arc --pin wr_done_valid --shift 10,views-check-timing VIEW_CHECK_LEVELS=asq_lane,SS write rows out setup: model .* outside)
+	$(call view_failure,spef_net_removed,asq_lane/SS.spef,spef-net-removed,views-check-timing VIEW_CHECK_LEVELS=asq_lane,has a load and no parasitics)
+	$(call view_failure,spef_other,asq_lane/FF.spef,spef-other --other $(VIEWS)/asq_top/FF.spef,views-check-timing VIEW_CHECK_LEVELS=asq_lane,does not fit)
 	$(call view_failure,wrong_rail,asq_top/final_pg.v,supply-rail,views-check-supplies VIEW_CHECK_LEVELS=asq_top,has power pin VDD on VDD_LANE where domain PD_TOP gives VDD)
 	$(call view_failure,sdc_source,asq_top/asq_top_func_SS.sdc,sdc-source,views-check-constraints VIEW_CHECK_LEVELS=asq_top,asq_top_func_SS.sdc: .source .* is no plain constraint)
+
+# The Liberty and resolved-constraints sessions must stop on parasitics that do not fit the layout: the
+# lane's slow view given its SS SPEF with one net left out, and its func constraints at FF given the top's SPEF.
+VIEW_SPEF_BAD := $(VIEW_WORK)/spef_bad
+VIEW_SPEF_BAD_MAKE = $(MAKE) --no-print-directory SIGNOFF_OUT=$(VIEW_SPEF_BAD)/signoff LANE_HANDOFF=$(VIEW_SPEF_BAD)/lane \
+  VIEW_WORK=$(VIEW_SPEF_BAD)/work
+
+# $(1) case, $(2) target, $(3) message
+define spef_failure
+	if $(VIEW_SPEF_BAD_MAKE) $(2) > $(VIEW_SPEF_BAD)/$(1).log 2>&1; then echo "the $(1) session passed"; exit 1; fi
+	grep -qE '$(3)' $(VIEW_SPEF_BAD)/$(1).log || \
+	  { tail -5 $(VIEW_SPEF_BAD)/$(1).log; echo "the $(1) session failed without the message '$(3)'"; exit 1; }
+	@echo "the $(1) session stopped, as it must:"
+	@grep -oE 'Error: .*$(3).*' $(VIEW_SPEF_BAD)/$(1).log | head -2
+endef
+
+.PHONY: views-spef-bad
+views-spef-bad:
+	rm -rf $(VIEW_SPEF_BAD) && mkdir -p $(VIEW_SPEF_BAD)/signoff/asq_lane/parasitics
+	$(DAMAGE_VIEW) spef-net-removed --input $(SIGNOFF_OUT)/asq_lane/parasitics/SS.spef \
+	  --output $(VIEW_SPEF_BAD)/signoff/asq_lane/parasitics/SS.spef
+	ln -s $(abspath $(SIGNOFF_OUT)/asq_top/parasitics/FF.spef) $(VIEW_SPEF_BAD)/signoff/asq_lane/parasitics/FF.spef
+	$(call spef_failure,liberty,$(VIEW_SPEF_BAD)/lane/asq_lane_slow.lib,has a load and no parasitics)
+	$(call spef_failure,constraints,$(VIEW_SPEF_BAD)/work/asq_lane/asq_lane_func_FF.sdc,does not fit)

@@ -7,11 +7,32 @@ if {$env(VIEW_TIMING) eq "model"} {
     read_sdc $env(VIEW_SDC)
 } else {
     read_def $env(VIEW_DEF)
-    read_spef $env(VIEW_SPEF)
+    set spef $env(VIEW_SPEF)
+    with_output_to_variable spef_log { read_spef $::spef }
+    puts -nonewline $spef_log
+    if {[regexp {\[WARNING STA-\d+\][^\n]*} $spef_log warning]} { error "$spef does not fit $env(VIEW_DEF): $warning" }
     read_sdc $env(VIEW_SDC)
 
     # loads that the constraints set are timed only once the parasitics are read again
-    read_spef $env(VIEW_SPEF)
+    read_spef $spef
+
+    # parasitics on every driver with a load
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) partially unannotated} $annotation -> partial]} { error "no count of partly annotated drivers" }
+    if {$partial} { error "$spef annotates $partial drivers of $env(VIEW_DEF) in part" }
+    set block [ord::get_db_block]
+    foreach {line name} [regexp -all -inline -line {^ (\S+)$} $annotation] {
+        if {[string first / $name] < 0} {
+            set net [get_nets -quiet $name]
+        } else {
+            set net [get_nets -quiet -of_objects [get_pins $name]]
+        }
+        if {$net in {"" NULL}} { continue }
+        set connected [$block findNet [get_full_name $net]]
+        if {$connected ne "NULL" && [llength [$connected getITerms]] + [llength [$connected getBTerms]] > 1} {
+            error "net [get_full_name $net] of $env(VIEW_DEF) has a load and no parasitics in $spef"
+        }
+    }
 }
 
 # worst setup and hold slack through every port

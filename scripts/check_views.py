@@ -557,20 +557,19 @@ def figure(value):
 
 def compare_timing(arguments):
     failures = Failures(f"view check timing {arguments.level}")
-    if not (len(arguments.corner) == len(arguments.sdc) == len(arguments.model) == len(arguments.netlist)
-            == len(arguments.own)):
-        raise SystemExit("give --sdc, --model, --netlist and --own once for each --corner")
+    if not len(arguments.corner) == len(arguments.sdc) == len(arguments.model) == len(arguments.netlist):
+        raise SystemExit("give --sdc, --model and --netlist once for each --corner")
     rows, left_out, untimed = [], {}, set()
-    for corner, sdc, model_path, netlist_path, own_path in zip(arguments.corner, arguments.sdc, arguments.model,
-                                                                arguments.netlist, arguments.own):
+    for corner, sdc, model_path, netlist_path in zip(arguments.corner, arguments.sdc, arguments.model,
+                                                     arguments.netlist):
         held = exceptions(sdc)
         clocks = {port for command in sdc_commands(sdc) if command.startswith("create_clock")
                   for port in re.findall(r"get_ports \{([^}]+)\}", command)}
-        model, netlist, own = read_slacks(model_path), read_slacks(netlist_path), read_slacks(own_path)
-        for port in sorted((set(model) ^ set(netlist)) | (set(netlist) ^ set(own))):
+        model, netlist = read_slacks(model_path), read_slacks(netlist_path)
+        for port in sorted(set(model) ^ set(netlist)):
             failures.add(f"{corner}: port {port} is missing from one of the sessions")
         worst = {}
-        for port in sorted(set(model) & set(netlist) & set(own)):
+        for port in sorted(set(model) & set(netlist)):
             direction = "in" if netlist[port][0] == "input" else "out"
             if port in clocks:
                 left_out.setdefault(port, "clock")
@@ -580,41 +579,34 @@ def compare_timing(arguments):
                 if reasons:
                     left_out.setdefault(f"{port} {check}", "; ".join(sorted(set(reasons))))
                     continue
-                figures = (model[port][column], netlist[port][column], own[port][column])
+                figures = (model[port][column], netlist[port][column])
                 if all(math.isinf(value) for value in figures):
                     untimed.add(f"{port} {check}")
                     continue
                 if any(math.isinf(value) for value in figures):
-                    failures.add(f"{corner}: {port} {check} is timed in some sessions only (model, netlist, "
-                                 f"own extraction: {', '.join(figure(value) for value in figures)})")
+                    failures.add(f"{corner}: {port} {check} is timed in one session only (model, netlist: "
+                                 f"{', '.join(figure(value) for value in figures)})")
                     continue
                 key = (group_of(arguments.level, port), direction, check)
-                entry = worst.setdefault(key, {"model": math.inf, "netlist": math.inf, "own": math.inf, "port": ""})
-                for name, value in zip(("model", "netlist", "own"), figures):
+                entry = worst.setdefault(key, {"model": math.inf, "netlist": math.inf, "port": ""})
+                for name, value in zip(("model", "netlist"), figures):
                     entry[name] = min(entry[name], value)
                 if figures[1] <= entry["netlist"]:
                     entry["port"] = port
 
-        # The model may differ from the netlist by the bound and by what the layout's own extraction, from
-        # which it was written, differs from sign-off's.
         for (group, direction, check), entry in sorted(worst.items()):
             difference = entry["model"] - entry["netlist"]
-            extraction = entry["own"] - entry["netlist"]
-            high = arguments.bound + abs(extraction)
-            low = -high
-            rows.append((corner, group, direction, check, entry["model"], entry["netlist"], difference, extraction,
-                         low, high, entry["port"]))
-            if not low <= difference <= high:
+            rows.append((corner, group, direction, check, entry["model"], entry["netlist"], difference,
+                         entry["port"]))
+            if abs(difference) > arguments.bound:
                 failures.add(f"{corner} {group} {direction} {check}: model {figure(entry['model'])} ps against "
                              f"netlist {figure(entry['netlist'])} ps, {figure(difference)} outside "
-                             f"{low:+.1f} to {high:+.1f} ps")
+                             f"{-arguments.bound:+.1f} to {arguments.bound:+.1f} ps")
 
-    header = ("corner", "ports", "", "check", "model", "netlist", "difference", "own extraction", "allowed",
-              "worst port in the netlist")
+    header = ("corner", "ports", "", "check", "model", "netlist", "difference", "worst port in the netlist")
     table = [header] + [(corner, group, direction, check, figure(model_slack), figure(netlist_slack),
-                         figure(difference), figure(extraction), f"{low:+.1f} to {high:+.1f}", port)
-                        for corner, group, direction, check, model_slack, netlist_slack, difference, extraction,
-                        low, high, port in rows]
+                         figure(difference), port)
+                        for corner, group, direction, check, model_slack, netlist_slack, difference, port in rows]
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     lines = ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in table]
     grouped = {}
@@ -804,7 +796,6 @@ def main():
     timing.add_argument("--sdc", action="append", required=True, help="resolved constraints of the corner")
     timing.add_argument("--model", action="append", required=True, help="port slacks of the model")
     timing.add_argument("--netlist", action="append", required=True, help="of the netlist, sign-off's parasitics")
-    timing.add_argument("--own", action="append", required=True, help="of the netlist, the layout's own")
     timing.add_argument("--bound", type=float, required=True, help="ps")
 
     supply = commands.add_parser("supplies", help="supply pins of every cell in the netlist with supply pins")

@@ -53,8 +53,6 @@ def main():
     parser.add_argument("--views", required=True, help="folder with one subfolder a level")
     parser.add_argument("--layout", action="append", default=[], help="LEVEL=final.def of that level")
     parser.add_argument("--signoff", action="append", default=[], help="LEVEL=sign-off output folder")
-    parser.add_argument("--signoff-liberty", action="append", default=[],
-                        help="a level whose Liberty views are timed with sign-off's parasitics")
     parser.add_argument("--source", nargs="*", default=[], help="files copied as they are, not built")
     parser.add_argument("--constraints", help="folder of the constraints that the SDC views resolve")
     parser.add_argument("--out", required=True)
@@ -100,10 +98,9 @@ def main():
                           f" with sign-off's {corner} parasitics")
             elif path.suffix == ".lib":
                 corner = {"slow": "SS", "typical": "TT", "fast": "FF"}.get(path.stem.rsplit("_", 1)[-1])
-                if level in args.signoff_liberty:
-                    origin = f"{layouts[level]} with sign-off's {corner} parasitics"
-                else:
-                    origin = f"{layouts[level]} with its own extraction"
+                if not (folder / f"{corner}.spef").is_file():
+                    sys.exit(f"{path}: {folder / f'{corner}.spef'}, which it is timed with, is missing")
+                origin = f"{layouts[level]} with sign-off's {corner} parasitics ({level}/{corner}.spef)"
             elif path.name == f"{level}_reference.csv":
                 origin = f"reference registers of the resolved SDC, on {layouts[level]}"
             for source_digest, source in sources.get(path.name, []):

@@ -118,10 +118,28 @@ def sdc_source(arguments, text):
     return f"source {arguments.sourced}\n" + text
 
 
+def spef_net_removed(arguments, text):
+    names = dict(re.findall(r"(?m)^(\*\d+) (\S+)$", text.split("*PORTS", 1)[0].split("*D_NET", 1)[0]))
+    for net in re.finditer(r"(?ms)^\*D_NET (\S+) .*?^\*END\s*$", text):
+        # a net between cells with a load, so that nothing but its parasitics is missing
+        connections = net.group(0).split("*CAP", 1)[0]
+        if "\n*P " not in connections and re.search(r"(?m)^\*I \S+ I\b", connections):
+            print(f"net {names.get(net.group(1), net.group(1))} left out")
+            return text[:net.start()] + text[net.end():].lstrip("\n")
+    raise SystemExit("no net with a load")
+
+
+def spef_other(arguments, text):
+    print(f"replaced by {arguments.other}")
+    with open(arguments.other) as handle:
+        return handle.read()
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("damage", choices=["lef-pin-moved", "lef-pin-layer", "liberty-pin-direction",
-                                           "liberty-pin-missing", "model-arc", "supply-rail", "sdc-source"])
+                                           "liberty-pin-missing", "model-arc", "supply-rail", "sdc-source",
+                                           "spef-net-removed", "spef-other"])
     parser.add_argument("--input", required=True)
     parser.add_argument("--output", required=True)
     parser.add_argument("--distance", type=float, default=1.0, help="um that a pin moves")
@@ -132,12 +150,14 @@ def main():
     parser.add_argument("--rail", default="VDD")
     parser.add_argument("--other-rail", default="VDD_LANE")
     parser.add_argument("--sourced", default="/opt/signoff/sdc.tcl")
+    parser.add_argument("--other", help="another layout's SPEF")
     arguments = parser.parse_args()
     with open(arguments.input) as handle:
         text = handle.read()
     damage = {"lef-pin-moved": lef_pin_moved, "lef-pin-layer": lef_pin_layer,
               "liberty-pin-direction": liberty_pin_direction, "liberty-pin-missing": liberty_pin_missing,
-              "model-arc": model_arc, "supply-rail": supply_rail, "sdc-source": sdc_source}
+              "model-arc": model_arc, "supply-rail": supply_rail, "sdc-source": sdc_source,
+              "spef-net-removed": spef_net_removed, "spef-other": spef_other}
     text = damage[arguments.damage](arguments, text)
     os.makedirs(os.path.dirname(os.path.abspath(arguments.output)), exist_ok=True)
     with open(arguments.output, "w") as handle:
