@@ -41,3 +41,6 @@ make_signoff_03,lane,signoff,88.0,0,7.9,0,0,4429,910b61a
 make_signoff_03,top,signoff,18.8,0,13.6,0,0,10738,910b61a
 release_1_2,lane,signoff,88.0,0,7.9,0,0,4429,910b61a
 release_1_2,top,signoff,18.8,0,13.6,0,0,10738,910b61a
+power_02,lane,trial,72.9,0,8.0,,,,4e69228
+power_02,top,trial,26.2,0,11.9,,,,4e69228
+power_03,top,trial,29.8,0,6.9,,,,4e69228
