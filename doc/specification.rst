@@ -892,6 +892,51 @@ dense rows move both ways with spill traffic and a toggling neighbor bus. The
 SRAMs are taken at 5 mW for each 256x128 and 3 mW for each 256x64 and 64x256,
 which is 23 mW in each lane and 9 mW at the top.
 
+Power
+-----
+
+Sign-off computes the workload's power at TT on the final netlist of each
+level, with its extracted parasitics and the activity of the ``workload``
+testbench run between its power marks. A level's figure holds its cells, the
+SRAMs' own Liberty power and the fixed SRAM figures of the requirements (5 mW
+a 256x128, 3 mW a 256x64 or 64x256), and the top counts each lane at the
+lane's own figure. The goal of release 1.3 is the standard cells' share of the
+top's figure, that is the figure less the 101 mW of fixed SRAM figures (23 mW
+in each lane and 9 mW at the top), at least 10% below release 1.2's 152.8 mW,
+so the top's ``power_mw`` must be at most 238.5 mW. ``make power-breakdown``
+breaks each level's figure down by class, unit and threshold voltage from
+sign-off's own inputs and fails where its total is more than 2% from
+sign-off's.
+
+In release 1.2 the SRAMs' Liberty power was the largest share after the fixed
+figures at both levels, 15.0 mW of each lane's 26.7 mW and 8.9 mW of the
+top's own 46.1 mW. The kit's SRAM views charge 1.345 pJ on every edge of the
+clock pin whatever the chip enable holds, while the workload enables the value
+banks in about a third of the cycles, the bitmap memory in 42%, each staging
+buffer in a tenth and the tile table almost never. Release 1.3 therefore gates
+each SRAM's clock with its chip enable (see Clocking and RTL freeze). The
+gain rests on the kit's views, so it is an estimate: a compiled memory that
+stops its own clock when its chip enable is low would save much less. The
+standard cells themselves draw about what they drew in release 1.2.
+
+==========================================  ===========  ===========
+figure                                      release 1.2  release 1.3
+==========================================  ===========  ===========
+lane ``power_mw``                           49.68 mW     40.12 mW
+lane SRAM Liberty power                     15.32 mW     5.76 mW
+top's own cells and SRAM Liberty power      46.06 mW     37.38 mW
+top ``power_mw``, four lanes included       253.78 mW    206.88 mW
+standard cells' share (less 101 mW)         152.78 mW    105.88 mW
+==========================================  ===========  ===========
+
+Release 1.2 figures are from record ``make_signoff_03`` and release 1.3's
+from ``make_signoff_04``. The next shares at the top are the registers' clock
+pins, the clock tree and the buffers that repair adds on the long nets of the
+neighbor bus and the read path. Nearly all of the buffers that repair adds
+for slew and capacitance at the top sharpen the edges of nets into and over
+the lanes against crosstalk. Leaving them out saved only 0.9 mW and cost 5 ps
+of hold at FF in a trial (record ``power_03``), so they stay.
+
 Clocking
 --------
 
@@ -1028,13 +1073,13 @@ groups of the lane are on the lane's own supply, which is ``VDD_LANE`` at the
 top, and the top's on ``VDD``. The outline is unchanged.
 
 =======================================  ===============  ===============
-figure (run ``make_signoff_02``)         lane             top
+figure (run ``make_signoff_04``)         lane             top
 =======================================  ===============  ===============
 grid pitch                               30 um            35 um
 groups                                   22               101
 spare cells                              330              1,515
-placed cells without spares              23,413           75,796
-spares as a share of the placed cells    1.41%            2.00%
+placed cells without spares              22,746           76,175
+spares as a share of the placed cells    1.45%            1.99%
 farthest placed cell from a group        21.3 um          24.9 um
 =======================================  ===============  ===============
 
@@ -1338,7 +1383,9 @@ and 16 of the 20 drawn in control logic, and in the lane 27 of 30 and 19 of
 20. Release 1.1 caught 17 of the top's 20: the fill scan's mutant below was
 caught then only by a coincidence of timing in the axi_errors run, which the
 opening of the queue over the ring at the start of each run of release 1.2
-moved by about 300 cycles. The survivors below are known weaknesses of the testbench. Two of them
+moved by about 300 cycles. With the RTL of release 1.3 the mutant checks give the same scores and the same survivors,
+and no drawn mutant falls on the SRAMs' clock gates. A gate whose enable is held at 1 changes no function,
+only the power, so such a mutant would survive any testbench. The survivors below are known weaknesses of the testbench. Two of them
 are caught by the lane pin check (see Own scripts), which reads the lane
 instances' pins that the sign-off's testbench may not read. It was run by
 hand on a copy of the RTL with each of the two changes made in the source,
