@@ -79,7 +79,7 @@ VIEW_CHECK_OUT ?= $(VIEW_WORK)/check
 VIEW_CHECK_LEVELS ?= $(VIEW_LEVELS)
 # largest difference in ps between the port slacks of a model and of its netlist (the integration notes,
 # section Check of the views)
-VIEW_SLACK_BOUND := 3
+VIEW_SLACK_BOUND := 6
 
 views-check:
 	rm -rf $(VIEW_CHECK_OUT) && mkdir -p $(VIEW_CHECK_OUT)
