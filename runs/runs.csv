@@ -46,3 +46,5 @@ power_02,top,trial,26.2,0,11.9,,,,4e69228
 power_03,top,trial,29.8,0,6.9,,,,4e69228
 make_signoff_04,lane,signoff,72.9,0,8.0,0,0,4390,ef2a3b3
 make_signoff_04,top,signoff,16.4,0,12.3,0,0,10718,ef2a3b3
+release_1_3,lane,signoff,72.9,0,8.0,0,0,4390,ef2a3b3
+release_1_3,top,signoff,16.4,0,12.3,0,0,10718,ef2a3b3
