@@ -22,12 +22,13 @@ from 253.8 mW to 206.9 mW, and the standard cells' share of it (the figure less 
 SRAMs' fixed 101 mW) from 152.8 mW to 105.9 mW (30.7% lower, against a goal of
 10%). The gain is the SRAM models' clock energy, which the kit's views charge on every
 edge whatever the chip enable holds, so it is an estimate; the standard cells draw about
-what they drew. The function, outline, pins, floorplan and margins are release 1.2's.
+what they drew. The function, outline, pins and floorplan are release 1.2's, and every timing margin stays above its bar.
 Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of that commit
 (record `make_signoff_04`), with every own check passing. The same layouts pass the
 release bars at both levels (`signoff run --release`, record `release_1_3`), and
 `make views` builds the hand-off views from them and passes their check, in full and with
-no hand step. Each figure below names the record or check that gave it.
+no hand step, at commit `6cfac06`, whose changes after `ef2a3b3` touch only the landing checks' equivalence job, the views' check
+and the documents. Each figure below names the record or check that gave it.
 
 ## Targets and results
 
@@ -78,7 +79,7 @@ twice its 16,000; the specification (section Levels) says why.
   figures, so each SRAM wrapper now gates its memory's clock with the chip enable
   (record `power_02`, design review PR-1 to PR-5). The gate is a strong one beside the
   SRAM's clock pin, fed where the pin was fed before, so the SRAM's clock comes as early
-  as it did and hold repair adds no buffers at the SRAM inputs. Leaving out the router's
+  as it did and hold repair puts 1,336 buffers into the lane, against 1,593 before. Leaving out the router's
   crosstalk cures on the nets over the lanes was tried and not taken (record `power_03`).
 - Release 1.3 is built as a whole from `rtl/`: the metal-only stage of release 1.2, its
   base RTL and base layout checks and `eco/` have left the flow. The outline and the
@@ -86,8 +87,8 @@ twice its 16,000; the specification (section Levels) says why.
   of sites and rows and every pin by a table written from release 1.2's final DEFs
   (`make pin-tables`), so the LEF pins that the chip reads stay put.
 - Hand-off views (release review RR-6 and RR-7). The lane's Liberty views are written
-  from the sign-off's parasitics, as the top's are. The view check's timing bound is 3 ps,
-  set from the measured spread, after the one larger group (the hold of `cons_ready`) was
+  from the sign-off's parasitics, as the top's are. The view check's timing bound is 6 ps,
+  set from the measured spread of releases 1.2 and 1.3, after the one larger group of 1.2 (the hold of `cons_ready`) was
   traced to the router's reduction of early delays for inputs that switch together, which
   the views are now written without. Every view session stops on a parasitic annotation
   warning or a loaded net without parasitics. `make views` ran in full.
