@@ -102,6 +102,16 @@ data FIFO, as before), which stays above the margin of +15 ps. The lane's worst 
 to a cluster of cells near (22.4, 83.3) um, where VSS reads 0.54% against 0.50% before
 at a clock buffer, within the lane's 0.6%.
 
+Kept from release 1.2, as measured in this run: the die areas (19,006 and 169,671 um2),
+the channels between the lanes (10.854 and 11.070 um), the power grid's scripts and the
+bumps (the floorplan's feed points equal ``signoff/asq_top_bumps.toml``), the spare groups
+(22 and 101 on 30 and 35 um grids), the 20 scan chains (scan shift through every chain
+passes), clock gating (113 gates in the lane and 493 at the top, the SRAM gates among
+them), the SLVT share (1.6% and 9.3% of the final cells), the throughput of the workload
+(1.0 sparse and 0.985 dense rows per cycle), the port register offsets (31.9 and 17.6 ps
+at SS, at most 47.2 ps) and the clock slews, which sign-off's electrical check passed at
+every pin (worst 32.7 ps in the lane and 50.1 ps at the top).
+
 Not run or not judged
 ---------------------
 
