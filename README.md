@@ -137,7 +137,7 @@ which tool runs each step). The build folder is `build/`. The chip team's refere
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, which CI runs through `.ci/run` (20.0 minutes here on a fresh clone of commit `24ee30e` with an empty HOME) |
+| `make ci` | the landing checks, which CI runs through `.ci/run` (19.1 minutes here on a fresh clone of commit `8a7728b` with an empty HOME; the commits after it change the README and a record only) |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project's own checks (68 minutes here on twelve jobs, with a landing check beside it) |
 | `make views` | the hand-off views of both levels from the layouts and sign-off of `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC resolved for every mode and corner, UPF, the check of the views and a manifest (10 minutes here with `-j 4`) |
 | `make views-check-bad`, `make views-spef-bad` | the check of the views and the view sessions on damaged copies, each of which must fail |
