@@ -96,3 +96,63 @@ $(MEASURE)/asq_lane/clock_%.csv: export MEASURE_SDC = constraints/asq_lane_func.
 $(MEASURE)/asq_lane/clock_%.csv: export MEASURE_OUT = $@
 $(MEASURE)/asq_lane/clock_%.csv: measure-always
 	$(call clock_measure,$(basename $@).log)
+
+# hold cells of each routed level by the class of path they serve, what their paths needed before repair,
+# and the clock trees at SS and FF, from sign-off's parasitics
+CENSUS ?= $(MEASURE)/hold_census
+CENSUS_SIGNOFF ?= $(BUILD)/signoff
+CENSUS_LANE_DEF ?= $(LANE)/final.def
+CENSUS_TOP_DEF ?= $(TOP)/final.def
+CENSUS_CORNERS = FF SS
+# the func-mode derates, to split the clock arrivals
+CENSUS_EARLY_DERATE = 0.95
+CENSUS_LATE_DERATE = 1.05
+
+.PHONY: hold-census hold-census-bad
+.PRECIOUS: $(CENSUS)/%/session_FF.log $(CENSUS)/%/session_SS.log
+
+census_def_asq_lane = $(CENSUS_LANE_DEF)
+census_def_asq_top = $(CENSUS_TOP_DEF)
+census_libs_asq_lane_FF = $(FAST_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))
+census_libs_asq_lane_SS = $(SLOW_CELL_LIBS) $(call macro_libs,$(LANE_MACROS))
+census_libs_asq_top_FF = $(FAST_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_LIB_FAST)
+census_libs_asq_top_SS = $(SLOW_CELL_LIBS) $(call macro_libs,$(TOP_MACROS)) $(LANE_LIB_SLOW)
+census_lefs_asq_lane = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(LANE_MACROS))
+census_lefs_asq_top = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $(LANE_LEF)
+
+# one session of level $(1) at corner $(2) into folder $(3)
+define census_session
+	@for input in $(census_def_$(1)) $(CENSUS_SIGNOFF)/$(1)/parasitics/$(2).spef constraints/$(1)_func.sdc \
+	  $(census_libs_$(1)_$(2)) $(census_lefs_$(1)); do \
+	  test -f $$input || { echo "$(1): $$input is missing, so its hold census can't be taken"; exit 1; }; done
+	@mkdir -p $(3)
+	CENSUS_OUT=$(3) CENSUS_CORNER=$(2) CENSUS_MODE=func CENSUS_DEF=$(census_def_$(1)) \
+	CENSUS_SPEF=$(CENSUS_SIGNOFF)/$(1)/parasitics/$(2).spef CENSUS_SDC=constraints/$(1)_func.sdc \
+	CENSUS_LIBS="$(census_libs_$(1)_$(2))" CENSUS_LEFS="$(census_lefs_$(1))" \
+	$(call timer,scripts/hold_census.tcl,$(3)/session_$(2).log)
+endef
+
+$(CENSUS)/%/session_FF.log: measure-always
+	$(call census_session,$*,FF,$(@D))
+
+$(CENSUS)/%/session_SS.log: measure-always
+	$(call census_session,$*,SS,$(@D))
+
+$(CENSUS)/%/summary.txt: $(CENSUS)/%/session_FF.log $(CENSUS)/%/session_SS.log
+	python3 scripts/hold_census.py --level $* --folder $(@D) --corners $(CENSUS_CORNERS) \
+	  --early-derate $(CENSUS_EARLY_DERATE) --late-derate $(CENSUS_LATE_DERATE)
+
+hold-census: $(CENSUS)/asq_lane/summary.txt $(CENSUS)/asq_top/summary.txt
+
+# the census must fail on a hold cell that no path can pass: the lane with one spare buffer, whose output
+# is open, renamed into the hold cells
+hold-census-bad:
+	rm -rf $(CENSUS)/bad && mkdir -p $(CENSUS)/bad
+	spare=$$(grep -m1 -oE -- '- spare_[^ ]+ BUFx2_' $(CENSUS_LANE_DEF) | cut -d' ' -f2) && test -n "$$spare" && \
+	  sed "s/\b$$spare\b/hold_$$spare/g" $(CENSUS_LANE_DEF) > $(CENSUS)/bad/final.def
+	@if $(MAKE) --no-print-directory CENSUS=$(CENSUS)/bad CENSUS_LANE_DEF=$(CENSUS)/bad/final.def \
+	  $(CENSUS)/bad/asq_lane/summary.txt > $(CENSUS)/bad/run.log 2>&1; then \
+	  tail -5 $(CENSUS)/bad/run.log; echo "the hold census passed on a hold cell without nets"; exit 1; fi
+	@grep 'no path can classify it' $(CENSUS)/bad/run.log || { tail -10 $(CENSUS)/bad/run.log; \
+	  echo "the hold census failed without 'no path can classify it'"; exit 1; }
+	@echo "the hold census fails on a hold cell without nets, as it must"
