@@ -9,6 +9,8 @@ POWER_TOP_SYNTH ?= $(TOP)/synth.v
 POWER_LIMIT_PCT ?= 2
 # sign-off's own bar for pins annotated from the activity file
 POWER_ANNOTATED_PCT ?= 95
+# the top's standard cells alone, four lanes included, in mW
+POWER_CELLS_GOAL_MW ?= 78.5
 
 .PHONY: power-breakdown power-breakdown-bad power-always
 power-always:
@@ -26,12 +28,14 @@ power_lefs_asq_top = $(TECH_LEF) $(CELL_LEFS) $(call macro_lefs,$(TOP_MACROS)) $
 power_spef = $(1)/parasitics/TT.spef
 power_activity = $(1)/activity/activity.tcl
 power_ports = $(1)/power/ports.sdc
+power_instances = $(1)/power/instances.tsv
 
 # one level's session and tables: $(1) level, $(2) sign-off folder of the level, $(3) output folder,
 # $(4) more options of the tables
 define power_level
 	@for input in $(power_layout_$(1))/final.def $(power_synth_$(1)) $(call power_spef,$(2)) \
-	  $(call power_activity,$(2)) $(call power_ports,$(2)) $(2)/report.json $(power_libs_$(1)) $(power_lefs_$(1)); do \
+	  $(call power_activity,$(2)) $(call power_ports,$(2)) $(call power_instances,$(2)) $(2)/report.json \
+	  $(power_libs_$(1)) $(power_lefs_$(1)); do \
 	  test -f $$input || { echo "$(1): $$input is missing, so the power of this level can't be computed"; exit 1; }; done
 	@mkdir -p $(3)
 	POWER_OUT=$(3) POWER_DEF=$(power_layout_$(1))/final.def POWER_SPEF=$(call power_spef,$(2)) \
@@ -49,19 +53,22 @@ $(POWER)/asq_lane/summary.txt: power-always
 
 # the top counts every lane at the lane's own sign-off power, as sign-off does
 $(POWER)/asq_top/summary.txt: power-always
-	@test -f $(POWER_SIGNOFF)/asq_lane/report.json || \
-	  { echo "asq_top: $(POWER_SIGNOFF)/asq_lane/report.json is missing, so the lanes can't be counted"; exit 1; }
-	$(call power_level,asq_top,$(POWER_SIGNOFF)/asq_top,$(@D),--lane-report $(POWER_SIGNOFF)/asq_lane/report.json)
+	@for input in $(POWER_SIGNOFF)/asq_lane/report.json $(call power_instances,$(POWER_SIGNOFF)/asq_lane); do \
+	  test -f $$input || { echo "asq_top: $$input is missing, so the lanes can't be counted"; exit 1; }; done
+	$(call power_level,asq_top,$(POWER_SIGNOFF)/asq_top,$(@D),--lane-report $(POWER_SIGNOFF)/asq_lane/report.json \
+	  --lane-limits signoff/asq_lane.limits.toml --cells-goal-mw $(POWER_CELLS_GOAL_MW))
 
+# the top's rule passes a missed goal so that make keeps its tables, and the goal fails here
 power-breakdown: $(POWER)/asq_lane/summary.txt $(POWER)/asq_top/summary.txt
+	@! grep '^FAIL' $(POWER)/asq_top/summary.txt
 
-# the lane's breakdown must fail on an activity file that keeps one entry in ten, and on parasitics
-# that keep one net in ten
+# the lane's breakdown must fail on an activity file that keeps one entry in ten, on parasitics
+# that keep one net in ten, and on a layout with a buffer that no rule names
 POWER_BAD := $(BUILD)/power_bad
 
-# $(1) case, $(2) text that its failure must give
+# $(1) case, $(2) text that its failure must give, $(3) more settings of the case
 define power_failure
-	@if $(MAKE) --no-print-directory POWER=$(POWER_BAD)/$(1) POWER_SIGNOFF=$(POWER_BAD)/$(1)/signoff \
+	@if $(MAKE) --no-print-directory POWER=$(POWER_BAD)/$(1) POWER_SIGNOFF=$(POWER_BAD)/$(1)/signoff $(3) \
 	  $(POWER_BAD)/$(1)/asq_lane/summary.txt > $(POWER_BAD)/$(1)/run.log 2>&1; then \
 	  tail -5 $(POWER_BAD)/$(1)/run.log; echo "the power breakdown passed on the $(1) case"; exit 1; fi
 	@grep -A3 '$(2)' $(POWER_BAD)/$(1)/run.log || { tail -10 $(POWER_BAD)/$(1)/run.log; \
@@ -80,6 +87,11 @@ power-breakdown-bad:
 	ln -s $(abspath $(call power_activity,$(POWER_SIGNOFF)/asq_lane)) $(call power_activity,$(POWER_BAD)/parasitics/signoff/asq_lane)
 	awk '/^\*D_NET/ { nets++ } !nets || nets % 10 == 0' $(call power_spef,$(POWER_SIGNOFF)/asq_lane) \
 	  > $(call power_spef,$(POWER_BAD)/parasitics/signoff/asq_lane)
+	mkdir -p $(POWER_BAD)/class/signoff $(POWER_BAD)/class/lane
+	ln -s $(abspath $(POWER_SIGNOFF))/asq_lane $(POWER_BAD)/class/signoff/asq_lane
+	awk '/^COMPONENTS / { print "COMPONENTS " $$2 + 1 " ;"; print "    - eco_buffer_0 BUFx2_ASAP7_75t_R + PLACED ( 0 0 ) N ;"; next } 1' \
+	  $(POWER_LANE_LAYOUT)/final.def > $(POWER_BAD)/class/lane/final.def
 	$(call power_failure,activity,took activity from the activity file)
 	$(call power_failure,parasitics,differs from power_mw)
-	@echo "the power breakdown fails on thinned activity and on thinned parasitics, as it must"
+	$(call power_failure,class,in no class,POWER_LANE_LAYOUT=$(POWER_BAD)/class/lane)
+	@echo "the power breakdown fails on thinned activity, on thinned parasitics and on a cell in no class, as it must"

@@ -107,6 +107,17 @@ def synthesized_names(path):
     return names
 
 
+def sram_liberty(path):
+    models = switching = 0.0
+    counts = collections.Counter()
+    for row in read_table(path):
+        if row["cell"].startswith("fakeram"):
+            counts[row["cell"]] += 1
+            models += mw(row["internal_w"]) + mw(row["leakage_w"])
+            switching += mw(row["switching_w"])
+    return counts, models, switching
+
+
 def def_components(path):
     components = []
     with open(path) as handle:
@@ -160,6 +171,9 @@ def main():
     parser.add_argument("--synth-netlist", required=True, type=pathlib.Path)
     parser.add_argument("--def", dest="def_path", type=pathlib.Path, help="final DEF, for the census")
     parser.add_argument("--lane-report", type=pathlib.Path, help="the lane's report.json, at the top")
+    parser.add_argument("--lane-limits", type=pathlib.Path, help="the lane's sign-off limits, at the top")
+    parser.add_argument("--cells-goal-mw", type=float,
+                        help="most power of the standard cells alone, lanes included, at the top")
     parser.add_argument("--limit-pct", type=float, default=2.0, help="largest difference from power_mw")
     parser.add_argument("--annotated-pct", type=float, default=95.0, help="fewest pins annotated from the file")
     args = parser.parse_args()
@@ -185,6 +199,9 @@ def main():
     found = re.search(r"Found (\d+) unannotated drivers", (folder / "parasitics.txt").read_text())
     bare_drivers = int(found.group(1)) if found else len(netlist.drivers)
 
+    synthesized = synthesized_names(args.synth_netlist)
+    synth_cells = {name for name, cell in synthesized.items() if "ASAP7" in cell}
+
     # kind of every instance
     kind = {}
     for name, (cell, *_) in power.items():
@@ -203,8 +220,10 @@ def main():
             kind[name] = "registers"
         elif cell.startswith("TIE"):
             kind[name] = "tie cells"
-        else:
+        elif name in synth_cells:
             kind[name] = "combinational logic"
+        else:
+            kind[name] = "no class"
 
     # clock network from the clock ports: tree buffers, gates and the registers behind each gate
     tree = set()
@@ -228,6 +247,7 @@ def main():
     strays = sorted(name for name in tree if kind[name] != "clock tree")
     for name in tree:
         kind[name] = "clock tree"
+    classless = sorted(name for name in power if kind[name] == "no class")
 
     # unit by name, else forward to the units of the loads, repair buffers back to their driver
     units = UNITS[args.level]
@@ -297,6 +317,8 @@ def main():
 
     for name, (cell, internal, switching, leakage) in power.items():
         group = kind[name]
+        if group == "lanes":
+            continue
         if group == "registers":
             clock = clock_only.get(name, internal + switching)
             add("registers, clock pins", 1, clock, 0.0, leakage)
@@ -315,6 +337,7 @@ def main():
     order = ["SRAMs, fixed figures", "SRAMs, Liberty", "lanes, each at the lane's power_mw",
              "clock tree buffers and inverters", "clock gates", "registers, clock pins", "registers, data",
              "combinational logic", "tie cells"] + [group for _, group, _ in ADDED if group != "clock tree"] + ["spare cells"]
+    order += sorted(label for label in classes if label not in order)
     classes = collections.OrderedDict((label, classes[label]) for label in order if label in classes)
     total = sum(sum(row[1:]) for row in classes.values())
     write_csv(folder / "classes.csv", ["class", "count", "internal_mw", "switching_mw", "leakage_mw", "total_mw"],
@@ -369,8 +392,6 @@ def main():
     # census of the placed cells
     census = []
     if args.def_path:
-        synthesized = synthesized_names(args.synth_netlist)
-        synth_cells = {name for name, cell in synthesized.items() if "ASAP7" in cell}
         components = def_components(args.def_path)
         placed_names = {name for name, _ in components}
         counts = collections.Counter()
@@ -410,9 +431,31 @@ def main():
                      if group not in ("fill and decap", "taps and end caps", "macros", "spare cells"))
         write_csv(folder / "census.csv", ["kind", "count"], census)
 
+    # standard cells alone, from sign-off's figures and instance tables
+    # the SRAMs' Liberty power is their internal and leakage power, since the switching that sign-off charges to an
+    # SRAM is that of the wires and cell inputs it drives, and it stays with the cells
+    lanes = sum(1 for cell, *_ in power.values() if cell == "asq_lane")
+    if lanes and not (args.lane_report and args.lane_limits):
+        parser.error("a level with lanes needs --lane-report and --lane-limits")
+    _, own_models, own_nets = sram_liberty(args.report.parent / "power" / "instances.tsv")
+    own_mw = report["power_mw"] - lanes * lane_mw
+    cells = [[f"{args.level}, own" if lanes else args.level, own_mw, fixed, own_models, own_nets]]
+    if lanes:
+        lane_counts, lane_models, lane_nets = sram_liberty(args.lane_report.parent / "power" / "instances.tsv")
+        lane_macro_mw = tomllib.loads(args.lane_limits.read_text())["power"]["macro_mw"]
+        lane_fixed = sum(lane_macro_mw[cell] * count for cell, count in lane_counts.items())
+        cells.append([f"asq_lane, each of {lanes}", lane_mw, lane_fixed, lane_models, lane_nets])
+        cells.append([f"{args.level}, {lanes} lanes included", report["power_mw"], fixed + lanes * lane_fixed,
+                      own_models + lanes * lane_models, own_nets + lanes * lane_nets])
+    for row in cells:
+        row[5:] = [row[1] - row[2], row[1] - row[2] - row[3]]
+    write_csv(folder / "cells.csv", ["level", "power_mw", "fixed_sram_mw", "sram_liberty_mw", "sram_nets_mw",
+                                     "cells_and_sram_liberty_mw", "cells_alone_mw"],
+              [[row[0], *(f"{value:.4f}" for value in row[1:])] for row in cells])
+
     # summary
     sign_off = report["internal_power_mw"] + report["switching_power_mw"] + report["leakage_power_mw"]
-    expected = sign_off + fixed + sum(1 for cell, *_ in power.values() if cell == "asq_lane") * lane_mw
+    expected = sign_off + fixed + lanes * lane_mw
     say(f"{args.level}: power of the workload at TT from {args.report.parent}")
     say(f"sign-off: cells and SRAM Liberty {sign_off:.3f} mW + fixed SRAM figures {fixed:.3f} mW"
         + (f" + lanes {expected - sign_off - fixed:.3f} mW" if lane_mw else "")
@@ -430,6 +473,23 @@ def main():
         sources["ports" if driver == "PORT" else kind.get(driver, "other")] += 1
     if sources:
         say("  on nets driven by " + ", ".join(f"{group} ({count})" for group, count in sources.most_common()))
+    say()
+    say(f"{'standard cells alone':28s} {'power_mw':>9s} {'fixed SRAM':>11s} {'SRAM Liberty':>13s} "
+        f"{'cells and SRAM Liberty':>23s} {'cells alone':>12s}")
+    for label, total_mw, fixed_mw, models_mw, _, both_mw, alone_mw in cells:
+        say(f"{label:28s} {total_mw:9.3f} {fixed_mw:11.3f} {models_mw:13.3f} {both_mw:23.3f} {alone_mw:12.3f}")
+    say("Cells and SRAM Liberty is power_mw less the fixed SRAM figures.")
+    say("SRAM Liberty is the models' internal and leakage power in sign-off's instance tables.")
+    say(f"The {cells[-1][4]:.3f} mW of switching on the nets that the SRAMs drive stays with the cells.")
+    goal_missed = None
+    if args.cells_goal_mw is not None:
+        alone_mw = cells[-1][6]
+        verdict = "missed by" if alone_mw > args.cells_goal_mw else "met with"
+        say(f"goal of the standard cells alone, {cells[-1][0]}: at most {args.cells_goal_mw:.3f} mW, "
+            f"{verdict} {abs(alone_mw - args.cells_goal_mw):.3f} mW")
+        if alone_mw > args.cells_goal_mw:
+            goal_missed = (f"the standard cells alone draw {alone_mw:.3f} mW ({cells[-1][0]}), "
+                           f"over the goal of {args.cells_goal_mw:.3f} mW")
     say()
     say(f"{'class':44s} {'count':>7s} {'internal':>9s} {'switching':>9s} {'leakage':>9s} {'mW':>9s} {'share':>6s}")
     for label, row in classes.items():
@@ -494,6 +554,12 @@ def main():
     if annotated < args.annotated_pct:
         faults.append(f"only {annotated:.1f}% of the pins took activity from the activity file, "
                       f"under {args.annotated_pct}%")
+    if classless:
+        faults.append((f"1 instance of {len(power)} falls in no class, as neither its name nor its master matches a rule: "
+                       if len(classless) == 1 else
+                       f"{len(classless)} instances of {len(power)} fall in no class, as neither their names nor "
+                       f"their masters match a rule: ")
+                      + ", ".join(f"{name} ({power[name][0]})" for name in classless[:5]))
     if faults:
         say()
         for fault in faults:
@@ -510,6 +576,11 @@ def main():
                     missing[kind[name]] += theirs - sum(power[name][1:])
             for group, value in sorted(missing.items(), key=lambda item: -abs(item[1]))[:3]:
                 say(f"  {group}: {value:+.3f} mW in sign-off's own instance table against this one")
+
+    # a missed goal keeps the exit status at 0 so that make keeps the tables, and power-breakdown fails on this line
+    if goal_missed:
+        say()
+        say(f"FAIL: {goal_missed}")
     text = "\n".join(lines) + "\n"
     (folder / "summary.txt").write_text(text)
     print(text, end="")
