@@ -734,9 +734,10 @@ views-check`` runs it again on ``build/views``. Each part passes as below.
        direction, each bus expanded into exactly the DEF's bits and as its
        type gives, and the DEF's supply pins, and the three views agree
    * - port timing
-     - at SS and FF, the worst setup and hold slack of each port group in
+     - at SS and FF, the setup and hold slack of every input and output in
        the model agrees with that of the final netlist within the bound
-       below, and every port is timed in both or in neither
+       below, and every port is in the results of both sessions and timed
+       in both or in neither
    * - supplies
      - in the top's ``final_pg.v`` every supply port of the UPF is a port,
        every cell connects to the supplies of its domain in the UPF (``VDD``
@@ -773,8 +774,13 @@ in part, and on a net with a load that has no parasitics. A driver without a
 load, such as a spare cell's output, has none in sign-off's extraction and
 is passed over.
 
-The ports are compared in groups, inputs and outputs apart. At the top the
-groups are the producer (``prod_*``), the consumer's requests
+Every port is compared on its own, in setup and in hold, and a port that
+lies outside the bound fails the check whatever its group's slack. A port
+that is in the results of one session and not of the other, or that is an
+input in one and an output in the other, fails too. The report also lists
+the ports by group, inputs and outputs apart, with the worst slack of the
+group in each session and the largest difference of any of its ports. At the
+top the groups are the producer (``prod_*``), the consumer's requests
 (``cons_req_*``) and rows (the other ``cons_*``), the AXI master
 (``axi_*``), the neighbor bus in (``nbr_in_*``) and out (``nbr_out_*``), the
 ring (``ring_in_*``, ``ring_out_*``, ``ring_node_id``) and the scan ports. In
@@ -787,17 +793,18 @@ hold, the lane chains' false setup) are not compared, because the model holds
 no such exception, and the report lists each of them with its reason. It also
 lists the ports that no session times, such as the constant AXI fields.
 
-The model's slack of a group may differ from the netlist's by the bound of 6
+The model's slack of a port may differ from the netlist's by the bound of 6
 ps either way (``VIEW_SLACK_BOUND`` in ``flow/views.mk``). The model is
 written with the parasitics that the netlist is timed with, and the router
 that writes it makes no reduction for inputs that switch together, as
 sign-off's timer makes none, so the bound covers what the model approximates,
-as below. The first three rows act on every group and were measured together,
-as the largest difference of any group and check of either level on views that
-these scripts wrote from the layouts and sign-off parasitics of
-``make_signoff_03`` and ``make_signoff_04``. That spread, rounded up, and a
-margin for the next layout give the bound. A bound of 3 ps, set from the first
-of the two alone, failed on the views of release 1.3.
+as below. The first three rows act on every port and were measured together,
+as the largest difference of any port and check of either level on the views
+of release 1.3, which these scripts wrote from the layouts and sign-off
+parasitics of ``make_signoff_04``. That spread, rounded up, and a margin for
+the next layout give the bound. A port can differ by more than its group's
+worst slack does, because the worst port of a group need not be the one that
+the model approximates least well.
 
 .. list-table::
    :header-rows: 1
@@ -819,15 +826,22 @@ of the two alone, failed on the views of release 1.3.
    * - table interpolation
      - The tables have 5 to 8 points an index, linear between them.
      - in the spread
-   * - spread on ``make_signoff_03`` and ``make_signoff_04``
-     - largest difference of the 92 groups and checks of both levels, 1.1
-       ps on release 1.2 (the lane's outputs in setup at SS, lower in the
-       model) and 4.8 ps on release 1.3 (the lane's read command inputs in
-       setup at FF, higher in the model, every other group within 1.5 ps).
-       The netlist's worst path there runs from ``rd_cmd_valid`` through a
-       full adder's carry and sum into the command FIFO's count, and the
-       router times it within 0.2 ps of sign-off's timer, so the difference
-       lies in the model's setup table for that input, not in the delays.
+   * - spread on ``make_signoff_04``
+     - largest difference of the 12,752 port checks of both levels, 4.9 ps
+       (``axi_arready`` in setup at SS, higher in the model), with
+       ``rd_cmd_valid`` in setup at FF next at 4.8 ps. Both netlist paths run
+       from the input through a full adder's carry output into its sum
+       (``FAx1``, ``CON`` to ``SN`` of the same cell) into a count register
+       (``u_axi_master.rq_count`` and the lane's command FIFO). The router
+       times the second within 0.2 ps of sign-off's timer, so the difference
+       lies in the model's setup table for that input, not in the delays. A
+       check of each group's worst slack saw only the second, because
+       ``axi_wready`` sets the AXI inputs' setup slack and agrees within 0.2
+       ps. The top's ``scan_in[2]`` and ``scan_in[3]``,
+       whose hold paths end at a lane's scan pins, follow at 2.6 to 2.8 ps,
+       higher in the model. Seven checks differ by more than 2 ps and 94 by
+       more than 1 ps. On ``make_signoff_03`` every group agreed within 1.1
+       ps, and its ports were not compared one by one.
      - 5 ps in the bound
    * - margin
      - for the next layout
@@ -895,9 +909,13 @@ requires the part named to fail on it with its own message.
      - every delay table of ``prod_ready`` 500 ps later
      - port timing
    * - ``asq_lane_slow.lib``
-     - every delay table of ``wr_credit`` 10 ps later. The check compares
-       each group's worst port, so the shift must fall on the port that
-       sets the write row outputs' setup slack at SS.
+     - every delay table of ``wr_credit``, the port that sets the write row
+       outputs' setup slack at SS, 10 ps later
+     - port timing
+   * - ``asq_lane_slow.lib``
+     - every delay table of ``wr_done_valid`` 10 ps later. It sets neither
+       slack of the write row outputs, so the groups' worst slacks do not
+       change.
      - port timing
    * - ``asq_lane/SS.spef``
      - the first net between cells with a load left out

@@ -77,8 +77,8 @@ views: lane-route lane-abstract $(LANE_HANDOFF_VIEWS) top-route top-abstract $(L
 VIEW_CHECK_VIEWS ?= $(VIEWS)
 VIEW_CHECK_OUT ?= $(VIEW_WORK)/check
 VIEW_CHECK_LEVELS ?= $(VIEW_LEVELS)
-# largest difference in ps between the port slacks of a model and of its netlist (the integration notes,
-# section Check of the views)
+# largest difference in ps between the slack of any port in a model and in its netlist (the integration
+# notes, section Check of the views)
 VIEW_SLACK_BOUND := 6
 
 views-check:
@@ -198,10 +198,11 @@ views-check-bad:
 	$(call view_failure,lef_pin_layer,asq_lane/asq_lane.lef,lef-pin-layer,views-check-pins VIEW_CHECK_LEVELS=asq_lane,asq_lane.lef: pin .* on the wrong layer)
 	$(call view_failure,liberty_direction,asq_lane/asq_lane_fast.lib,liberty-pin-direction,views-check-pins VIEW_CHECK_LEVELS=asq_lane,pin .* is output where the DEF has input)
 	$(call view_failure,liberty_missing,asq_top/asq_top_typical.lib,liberty-pin-missing,views-check-pins VIEW_CHECK_LEVELS=asq_top,asq_top_typical.lib: pin .* of the DEF is missing)
-	$(call view_failure,model_arc,asq_top/asq_top_slow.lib,model-arc --pin prod_ready --shift 500,views-check-timing VIEW_CHECK_LEVELS=asq_top,SS producer out setup: model .* outside)
-	# The check compares each group's worst port, so the small shift must fall on the port that sets the group's
-	# slack (wr_credit in release 1.3; wr_done_valid was that port in release 1.2, and its shift passed here).
-	$(call view_failure,model_arc_small,asq_lane/asq_lane_slow.lib,model-arc --pin wr_credit --shift 10,views-check-timing VIEW_CHECK_LEVELS=asq_lane,SS write rows out setup: model .* outside)
+	$(call view_failure,model_arc,asq_top/asq_top_slow.lib,model-arc --pin prod_ready --shift 500,views-check-timing VIEW_CHECK_LEVELS=asq_top,SS prod_ready out setup: model .* outside)
+	$(call view_failure,model_arc_small,asq_lane/asq_lane_slow.lib,model-arc --pin wr_credit --shift 10,views-check-timing VIEW_CHECK_LEVELS=asq_lane,SS wr_credit out setup: model .* outside)
+	# wr_done_valid sets neither slack of the write row outputs in release 1.3, so only a check of every port
+	# sees this shift. A check of each group's worst port passed it.
+	$(call view_failure,model_arc_hidden,asq_lane/asq_lane_slow.lib,model-arc --pin wr_done_valid --shift 10,views-check-timing VIEW_CHECK_LEVELS=asq_lane,SS wr_done_valid out setup: model .* outside)
 	$(call view_failure,spef_net_removed,asq_lane/SS.spef,spef-net-removed,views-check-timing VIEW_CHECK_LEVELS=asq_lane,has a load and no parasitics)
 	$(call view_failure,spef_other,asq_lane/FF.spef,spef-other --other $(VIEWS)/asq_top/FF.spef,views-check-timing VIEW_CHECK_LEVELS=asq_lane,does not fit)
 	$(call view_failure,wrong_rail,asq_top/final_pg.v,supply-rail,views-check-supplies VIEW_CHECK_LEVELS=asq_top,has power pin VDD on VDD_LANE where domain PD_TOP gives VDD)

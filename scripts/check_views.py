@@ -560,16 +560,23 @@ def compare_timing(arguments):
     if not len(arguments.corner) == len(arguments.sdc) == len(arguments.model) == len(arguments.netlist):
         raise SystemExit("give --sdc, --model and --netlist once for each --corner")
     rows, left_out, untimed = [], {}, set()
+    compared, largest = 0, (0.0, "")
     for corner, sdc, model_path, netlist_path in zip(arguments.corner, arguments.sdc, arguments.model,
                                                      arguments.netlist):
         held = exceptions(sdc)
         clocks = {port for command in sdc_commands(sdc) if command.startswith("create_clock")
                   for port in re.findall(r"get_ports \{([^}]+)\}", command)}
         model, netlist = read_slacks(model_path), read_slacks(netlist_path)
-        for port in sorted(set(model) ^ set(netlist)):
-            failures.add(f"{corner}: port {port} is missing from one of the sessions")
-        worst = {}
+        for port in sorted(set(model) - set(netlist)):
+            failures.add(f"{corner}: port {port} is in the model's slacks and not in the netlist's")
+        for port in sorted(set(netlist) - set(model)):
+            failures.add(f"{corner}: port {port} is in the netlist's slacks and not in the model's")
+        groups = {}
         for port in sorted(set(model) & set(netlist)):
+            if model[port][0] != netlist[port][0]:
+                failures.add(f"{corner}: port {port} is {model[port][0]} in the model and {netlist[port][0]} "
+                             f"in the netlist")
+                continue
             direction = "in" if netlist[port][0] == "input" else "out"
             if port in clocks:
                 left_out.setdefault(port, "clock")
@@ -587,26 +594,33 @@ def compare_timing(arguments):
                     failures.add(f"{corner}: {port} {check} is timed in one session only (model, netlist: "
                                  f"{', '.join(figure(value) for value in figures)})")
                     continue
+
+                difference = figures[0] - figures[1]
+                compared += 1
+                if abs(difference) > abs(largest[0]):
+                    largest = (difference, f"{port} {check} at {corner}")
+                if abs(difference) > arguments.bound:
+                    failures.add(f"{corner} {port} {direction} {check}: model {figure(figures[0])} ps against "
+                                 f"netlist {figure(figures[1])} ps, {figure(difference)} outside "
+                                 f"{-arguments.bound:+.1f} to {arguments.bound:+.1f} ps")
                 key = (group_of(arguments.level, port), direction, check)
-                entry = worst.setdefault(key, {"model": math.inf, "netlist": math.inf, "port": ""})
-                for name, value in zip(("model", "netlist"), figures):
-                    entry[name] = min(entry[name], value)
-                if figures[1] <= entry["netlist"]:
-                    entry["port"] = port
+                entry = groups.setdefault(key, {"ports": 0, "model": math.inf, "netlist": math.inf,
+                                                "difference": 0.0, "port": ""})
+                entry["ports"] += 1
+                entry["model"] = min(entry["model"], figures[0])
+                entry["netlist"] = min(entry["netlist"], figures[1])
+                if abs(difference) >= abs(entry["difference"]):
+                    entry["difference"], entry["port"] = difference, port
+        if not groups:
+            failures.add(f"{corner}: no port is timed in both sessions")
+        for (group, direction, check), entry in sorted(groups.items()):
+            rows.append((corner, group, direction, check, str(entry["ports"]), figure(entry["model"]),
+                         figure(entry["netlist"]), figure(entry["difference"]), entry["port"]))
 
-        for (group, direction, check), entry in sorted(worst.items()):
-            difference = entry["model"] - entry["netlist"]
-            rows.append((corner, group, direction, check, entry["model"], entry["netlist"], difference,
-                         entry["port"]))
-            if abs(difference) > arguments.bound:
-                failures.add(f"{corner} {group} {direction} {check}: model {figure(entry['model'])} ps against "
-                             f"netlist {figure(entry['netlist'])} ps, {figure(difference)} outside "
-                             f"{-arguments.bound:+.1f} to {arguments.bound:+.1f} ps")
-
-    header = ("corner", "ports", "", "check", "model", "netlist", "difference", "worst port in the netlist")
-    table = [header] + [(corner, group, direction, check, figure(model_slack), figure(netlist_slack),
-                         figure(difference), port)
-                        for corner, group, direction, check, model_slack, netlist_slack, difference, port in rows]
+    # groups for reading, every port for the verdict
+    header = ("corner", "ports", "", "check", "compared", "worst, model", "worst, netlist", "largest difference",
+              "at port")
+    table = [header] + rows
     widths = [max(len(row[column]) for row in table) for column in range(len(header))]
     lines = ["  ".join(value.ljust(width) for value, width in zip(row, widths)).rstrip() for row in table]
     grouped = {}
@@ -627,8 +641,12 @@ def compare_timing(arguments):
     if arguments.report:
         with open(arguments.report, "a") as handle:
             handle.write(f"port timing of {arguments.level} in ps, the model in its wrapper against the final netlist "
-                         f"with sign-off's parasitics, bound {arguments.bound:g} ps\n" + "\n".join(lines) + "\n")
-    return failures.verdict(arguments.report, f"{len(rows)} port groups and checks, bound {arguments.bound:g} ps")
+                         f"with sign-off's parasitics, worst slack of each group and the largest difference of "
+                         f"any of its ports, bound {arguments.bound:g} ps on every port\n" + "\n".join(lines) + "\n")
+    summary = f"{compared} port checks in {len(rows)} groups, bound {arguments.bound:g} ps"
+    if compared:
+        summary += f", largest difference {figure(largest[0])} ps ({largest[1]})"
+    return failures.verdict(arguments.report, summary)
 
 
 def compress(names):
@@ -790,7 +808,7 @@ def main():
     wrapper.add_argument("--corner", required=True)
     wrapper.add_argument("--out", required=True)
 
-    timing = commands.add_parser("timing", help="worst port slacks of the model against the netlist's")
+    timing = commands.add_parser("timing", help="port slacks of the model against the netlist's")
     timing.add_argument("--level", required=True)
     timing.add_argument("--corner", action="append", required=True)
     timing.add_argument("--sdc", action="append", required=True, help="resolved constraints of the corner")
