@@ -54,8 +54,9 @@ endef
 # $(1) folder, $(2) netlist without scan outputs, $(3) hints folder of synthesis
 define prove_equivalent
 	rm -rf $(1) && mkdir -p $(1)/inputs
-	$(PIN_CPUS) gatesyn ref --top $(SYNTH_TOP) $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(1)/inputs/reference.v $(SYNTH_RTL) > $(1)/reference.log 2>&1
+	$(PIN_CPUS) gatesyn ref --top $(SYNTH_TOP) $(foreach box,$(EQUIV_BLACKBOXES),--blackbox $(box)) \
+	  $(foreach lib,$(EQUIV_LIBS),--lib $(lib)) --remove-port scan_out -o $(1)/inputs/reference.v $(SYNTH_RTL) \
+	  > $(1)/reference.log 2>&1 || { tail -30 $(1)/reference.log; exit 1; }
 	cp $(2) $(1)/inputs/netlist.v
 	cp -r $(3) $(1)/inputs/hints
 	printf '%s\n' \
@@ -68,12 +69,13 @@ define prove_equivalent
 	  "mode: replace" \
 	  "golden_x: $(or $(EQUIV_GOLDEN_X),free)" \
 	  "coarse_cells: true" \
-	  "clock: ['clk']" \
-	  "constants: {scan_en: 0}" \
+	  "clock: [$(subst $(eval) ,$(comma) ,$(foreach clock,$(or $(EQUIV_CLOCKS),clk),'$(clock)'))]" \
+	  $(if $(word 2,$(EQUIV_CLOCKS)),"control_rule: off") \
+	  "constants: {scan_en: 0$(if $(EQUIV_CONSTANTS),$(comma) $(EQUIV_CONSTANTS))}" \
 	  $(if $(EQUIV_RESET),"reset: $(EQUIV_RESET)" "reset_cycles: 4") \
 	  "hints: ['inputs/hints']" \
 	  "threads: $(THREADS)" \
-	  "budget_wall_s: 3600" \
+	  "budget_wall_s: $(or $(EQUIV_BUDGET),3600)" \
 	  "report_json: report.json" \
 	  > $(1)/job.yaml
 	cd $$(realpath $(1)) && $(PIN_CPUS) eqcheck --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }

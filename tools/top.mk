@@ -8,33 +8,21 @@ export ROUTE_FINISH_HOOK := tools/route_finish.tcl
 export ECO_REPAIR_HOOK := tools/eco_repair.tcl
 
 # equivalence of the top's placed netlist with its RTL, the lanes and SRAMs compared at their pins
-# two clocks, so glitches and crossings are left to sign-off; scan and test held off, scan outputs removed
+# the rule is read before flow/top.mk names the placed DEF, so the path is spelled out
 TOP_EQUIV := $(BUILD)/top/equiv
-TOP_EQUIV_LIBS = $(TYPICAL_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
-
-top-equiv: $(TOP_PLACED_DEF)
-	rm -rf $(TOP_EQUIV) && mkdir -p $(TOP_EQUIV)/inputs
-	$(PIN_CPUS) gatesyn ref --top asq_top --blackbox asq_lane $(foreach lib,$(TOP_EQUIV_LIBS),--lib $(lib)) \
-	  --remove-port scan_out -o $(TOP_EQUIV)/inputs/reference.v $(TOP_RTL) > $(TOP_EQUIV)/reference.log 2>&1 \
-	  || { tail -30 $(TOP_EQUIV)/reference.log; exit 1; }
-	cp $(TOP)/placed_functional.v $(TOP_EQUIV)/inputs/netlist.v
-	cp -r $(TOP)/synth/hints $(TOP_EQUIV)/inputs/hints
-	printf '%s\n' \
-	  "input_paths:" \
-	  "  - ['inputs/reference.v', 'inputs/reference.v.boxes']" \
-	  "  - ['inputs/netlist.v', 'inputs/reference.v.boxes']" \
-	  "verilog_design1_top: 'asq_top'" \
-	  "verilog_design2_top: 'asq_top'" \
-	  "liberty_files: [$(subst $(eval) ,$(comma) ,$(foreach lib,$(TOP_EQUIV_LIBS),'$(lib)'))]" \
-	  "mode: replace" \
-	  "golden_x: free" \
-	  "coarse_cells: true" \
-	  "clock: ['clk', 'ring_clk']" \
-	  "control_rule: off" \
-	  "constants: {scan_en: 0, test_mode: 0}" \
-	  "hints: ['inputs/hints']" \
-	  "threads: $(THREADS)" \
-	  "budget_wall_s: 3600" \
-	  "report_json: report.json" \
-	  > $(TOP_EQUIV)/job.yaml
-	cd $$(realpath $(TOP_EQUIV)) && $(PIN_CPUS) eqcheck --config job.yaml > equiv.log 2>&1 || { tail -30 equiv.log; exit 1; }
+TOP_EQUIV_NETLIST = $(TOP)/placed_functional.v
+top-equiv: SYNTH_TOP = asq_top
+top-equiv: SYNTH_RTL = $(TOP_RTL)
+top-equiv: EQUIV_LIBS = $(TYPICAL_CELL_LIBS) $(call macro_libs,$(TOP_MACROS))
+top-equiv: EQUIV_BLACKBOXES = asq_lane
+# two clocks, so glitches and crossings are left to sign-off
+top-equiv: EQUIV_CLOCKS = clk ring_clk
+top-equiv: EQUIV_CONSTANTS = test_mode: 0
+# The tile table and staging buffers have gated clocks as the lane's SRAMs do, but the top is proved with
+# golden_x free and without a reset, which claim more than the lane's settings. Take those only if this
+# search ends without a verdict.
+# The proof takes under half a minute. A netlist with one NOR2 made an OR2 got no verdict and ended as no
+# answer (exit 2), so the budget is cut to let a faulty netlist fail within 10 minutes.
+top-equiv: EQUIV_BUDGET = 600
+top-equiv: $(BUILD)/top/placed.def
+	$(call prove_equivalent,$(TOP_EQUIV),$(TOP_EQUIV_NETLIST),$(TOP)/synth/hints)
