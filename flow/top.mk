@@ -79,7 +79,7 @@ $(TOP)/placed.png: $(TOP_PLACED_DEF) flow/top/picture.tcl
 TOP_LAYOUT_SCRIPTS := flow/top/read.tcl flow/top/summary.tcl flow/top/config.mk
 
 $(TOP)/cts.stamp: top-always | $(TOP_PLACED_DEF)
-	$(call top_stamp,$(TOP_PLACED_DEF) $(TOP_SDC) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/top/cts.tcl $(TOP_LAYOUT_SCRIPTS),)
+	$(call top_stamp,$(TOP_PLACED_DEF) $(TOP_SDC) $(LANE_LIB_SLOW) $(LANE_LIB_FAST) flow/top/cts.tcl flow/scan_order.tcl $(TOP_LAYOUT_SCRIPTS),)
 
 $(TOP_CTS_DEF): $(TOP)/cts.stamp
 	$(call layout,flow/top/cts.tcl,$(TOP)/cts.log)

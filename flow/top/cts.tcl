@@ -1,5 +1,7 @@
 source flow/top/read.tcl
 source flow/top/summary.tcl
+source flow/lane/scan.tcl
+source flow/scan_order.tcl
 read_db $top/placed.odb
 read_constraints
 source $platform/setRC.tcl
@@ -210,6 +212,9 @@ for {set stage 0} {$stage < $env(TOP_TREE_DELAY)} {incr stage} {
     set follower [$buffer findITerm A]
     set loads [get_pins [$buffer getName]/A]
 }
+
+# the top's own chains again, in the order of the tree
+order_chains_by_tree $block {clk ring_clk} {16 17 18 19}
 
 # a buffer at every port that switches
 buffer_ports
