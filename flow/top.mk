@@ -93,7 +93,7 @@ $(TOP_ROUTED_DEF): $(TOP)/route.stamp
 
 # the last repair on the extracted routes gives the final layout, merged with the lane's own layout
 $(TOP)/eco.stamp: top-always | $(TOP_ROUTED_DEF)
-	$(call top_stamp,$(TOP_ROUTED_DEF) $(TOP_SDC) flow/top/eco.tcl flow/top/eco.mk $(ECO_REPAIR_HOOK) $(ROUTE_FINISH_HOOK) $(TOP_LAYOUT_SCRIPTS),)
+	$(call top_stamp,$(TOP_ROUTED_DEF) $(TOP_SDC) flow/top/eco.tcl flow/hold_trim.tcl flow/top/eco.mk $(ECO_REPAIR_HOOK) $(ROUTE_FINISH_HOOK) $(TOP_LAYOUT_SCRIPTS),)
 
 $(TOP_FINAL_DEF): $(TOP)/eco.stamp
 	$(call layout,flow/top/eco.tcl,$(TOP)/eco.log)

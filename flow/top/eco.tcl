@@ -1,5 +1,6 @@
 source flow/top/read.tcl
 source flow/top/summary.tcl
+source flow/hold_trim.tcl
 read_db $top/routed.odb
 set ::clock_tree_built 1
 read_constraints
@@ -8,6 +9,11 @@ set_wire_rc -clock -layer M5
 set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -clock $env(MIN_CLOCK_LAYER)-$env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 foreach corner {slow fast} { read_spef -corner $corner $top/routed.spef }
+
+# hold cells of the tree step that the extracted routes show to be more than needed
+trim_routed_hold_cells $env(HOLD_TRIM_SLACK) \
+    [list -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER)] \
+    [list -ext_model_file $platform/rcx_patterns.rules] $top/trimmed.spef
 
 # sign-off read slews up to 5% over the flow's own reading of the same pins, so the repair works to a
 # tighter limit than the cells' 320 ps
