@@ -3,6 +3,11 @@ include tools/measure.mk
 .PHONY: flat-timing measure-top measure-lane measure-always
 measure-always:
 
+# hold cells of each level, at most half of release 1.3's 14,738 at the top and no more than release 1.3's
+# 1,336 in a lane
+TOP_HOLD_CELLS_GOAL ?= 7369
+LANE_HOLD_CELLS_GOAL ?= 1336
+
 # cell and lane views by corner
 corner_cells_SS = $(SLOW_CELL_LIBS)
 corner_cells_FF = $(FAST_CELL_LIBS)
@@ -69,12 +74,12 @@ $(MEASURE)/asq_top/layout.csv: measure-always
 	python3 scripts/measure_layout.py --level asq_top --lef $(MEASURE_LEFS) --synth-netlist $(TOP)/synth.v \
 	  --floorplan-def $(TOP)/floorplan.def --floorplan-log $(TOP)/floorplan.log \
 	  --final-def $(TOP)/final.def --block asq_lane --channel-limit $(CHANNEL_LIMIT) \
-	  --spare-reach $(TOP_SPARE_PITCH) --csv $@
+	  --spare-reach $(TOP_SPARE_PITCH) --hold-cells-max $(TOP_HOLD_CELLS_GOAL) --csv $@
 
 $(MEASURE)/asq_lane/layout.csv: measure-always
 	python3 scripts/measure_layout.py --level asq_lane --lef $(MEASURE_LEFS) --synth-netlist $(LANE)/synth.v \
 	  --floorplan-def $(LANE)/floorplan.def --floorplan-log $(LANE)/floorplan.log \
-	  --final-def $(LANE)/final.def --spare-reach $(LANE_SPARE_PITCH) --csv $@
+	  --final-def $(LANE)/final.def --spare-reach $(LANE_SPARE_PITCH) --hold-cells-max $(LANE_HOLD_CELLS_GOAL) --csv $@
 
 # clock figures of the routed level at each corner, in its main mode
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_LEVEL = asq_top
