@@ -1,49 +1,50 @@
 # Chains are stitched by location before the clock tree exists, so neighbors on a chain often hang on
-# different branches, and every shift path between branches needs hold delay for the skew and the
-# derates below the branch point. Once the tree is built, each chain keeps its registers but takes
-# them in the order in which a walk of the tree reaches them, so that neighbors share a leaf or a
-# branch. The walk takes the eastern branch first, so that every chain ends near the west edge, where
-# its scan output is.
+# different leaves, and every shift path between leaves needs hold delay for the skew and the derates
+# below the branch point. Once the tree is built, each chain keeps its registers but takes them in a
+# snake over the centres of their leaves, so that the registers of one leaf follow each other, the steps
+# between leaves stay short for the shift paths' setup, which the func mode times too, and the chain
+# still starts and ends at the west edge beside its ports.
 
-# registers in the order of a depth-first walk of the tree from each clock port
-proc clock_tree_walk {block ports} {
-    set order [dict create]
-    foreach port $ports {
-        set stack [list [[$block findBTerm $port] getNet]]
-        while {[llength $stack]} {
-            set net [lindex $stack end]
-            set stack [lrange $stack 0 end-1]
-            set branches {}
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} continue
-                set inst [$iterm getInst]
-                set master [$inst getMaster]
-                if {[$master isBlock]} continue
-                set name [$master getName]
-                set x [lindex [$inst getLocation] 0]
-                if {[string match SDF* $name] || [string match DFF* $name]} {
-                    lappend branches [list $x register $inst]
-                } elseif {[string match ICG* $name]} {
-                    lappend branches [list $x net [[$inst findITerm GCLK] getNet]]
-                } elseif {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
-                    lappend branches [list $x net [[$inst findITerm Y] getNet]]
-                }
-            }
-
-            # east first: registers are numbered in that order, and branches go on the stack in the reverse
-            set nets {}
-            foreach branch [lsort -integer -decreasing -index 0 $branches] {
-                lassign $branch x kind object
-                if {$kind eq "register"} {
-                    if {![dict exists $order $object]} { dict set order $object [dict size $order] }
-                } elseif {$object ne "NULL"} {
-                    lappend nets $object
-                }
-            }
-            lappend stack {*}[lreverse $nets]
-        }
+# a snake over an even number of strips, on given points: a list of {x y inst}
+proc west_snake_points {points strip_height} {
+    set dbu [[ord::get_db_block] getDefUnits]
+    set rows [lsort -integer -index 1 $points]
+    set low [lindex $rows 0 1]
+    set high [lindex $rows end 1]
+    set strips [expr {max(2, 2 * int(round(($high - $low) / (2.0 * $strip_height * $dbu))))}]
+    set count [llength $rows]
+    set order {}
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set members [lrange $rows [expr {$strip * $count / $strips}] [expr {($strip + 1) * $count / $strips - 1}]]
+        set members [lsort -integer -index 0 $members]
+        if {$strip % 2} { set members [lreverse $members] }
+        lappend order {*}[lmap member $members { lindex $member 2 }]
     }
     return $order
+}
+
+# each register at the centre of the clock pins on its clock net
+proc leaf_centres {registers} {
+    set centres [dict create]
+    set points {}
+    foreach inst $registers {
+        set net [[$inst findITerm CLK] getNet]
+        if {![dict exists $centres $net]} {
+            set sum_x 0
+            set sum_y 0
+            set count 0
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                lassign [[$iterm getInst] getLocation] x y
+                incr sum_x $x
+                incr sum_y $y
+                incr count
+            }
+            dict set centres $net [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+        }
+        lappend points [list {*}[dict get $centres $net] $inst]
+    }
+    return $points
 }
 
 # what a scan net reaches across buffers and inverters, and the buffers and inverters on the way
@@ -111,17 +112,11 @@ proc port_entry {net port} {
     error "no path of buffers alone from [$net getName] to $port"
 }
 
-proc order_chains_by_tree {block clock_ports scan_ports} {
-    set order [clock_tree_walk $block $clock_ports]
+proc order_chains_by_tree {block scan_ports strip_height} {
     foreach port $scan_ports {
         lassign [chain_registers $block $port] registers path_cells
         set old_last [lindex $registers end]
-        set ranked {}
-        foreach inst $registers {
-            if {![dict exists $order $inst]} { error "[$inst getName] of chain $port is not reached from the clock ports" }
-            lappend ranked [list [dict get $order $inst] $inst]
-        }
-        set registers [lmap row [lsort -integer -index 0 $ranked] { lindex $row 1 }]
+        set registers [west_snake_points [leaf_centres $registers] $strip_height]
 
         # a chain must neither start nor end on the first stage of a synchronizer
         foreach end {0 end} inner {1 end-1} {
@@ -175,6 +170,6 @@ proc order_chains_by_tree {block clock_ports scan_ports} {
             set previous $leaf
         }
         if {[llength [lindex [chain_registers $block $port] 0]] != [llength $registers]} { error "chain $port lost registers in the new order" }
-        puts "chain $port in tree order, [llength $registers] registers, leaf changes $before before and $after after, $removed cells removed"
+        puts "chain $port leaf by leaf, [llength $registers] registers, leaf changes $before before and $after after, $removed cells removed"
     }
 }

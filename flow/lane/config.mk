@@ -32,9 +32,11 @@ export PNR_SEED = 1
 export SPARE_PITCH = 30
 
 # clock tree
-export CLOCK_BUFFERS = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R
-export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_R
-export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_R
+# LVT, as at the top: the RVT tree shrank from SS to FF by 0.55 against the top's 0.62, so a lane
+# balanced at SS launched its outputs 50 to 70 ps early at FF, which cost hold cells on every lane output
+export CLOCK_BUFFERS = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
+export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export CLOCK_MAX_SLEW = 50
 export CLOCK_MAX_SKEW = 30
 export MIN_CLOCK_LAYER = M4

@@ -70,13 +70,19 @@ export CLOCK_BUFFERS = BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export CLOCK_ROOT_BUFFER = BUFx16f_ASAP7_75t_L
 export SRAM_CLOCK_GATE = ICGx8DC_ASAP7_75t_L
 export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
-# insertion delay of the lane's slow view at its clock pin, in ps
-export LANE_CLOCK_INSERTION = 330
+# the lane clock gates in LVT as well, so that the whole way to a lane's registers scales with the corner as
+# the top's tree does
+export LANE_CLOCK_GATE = ICGx1_ASAP7_75t_L
+# insertion delay of the lane's slow view at its clock pin, in ps: the mean register arrival of the routed
+# lane at SS (263.5 ps with the LVT tree) and the 12 ps by which release 1.3 set it above the mean
+export LANE_CLOCK_INSERTION = 276
 # buffers ahead of the top's register tree, which the extracted layout showed 79 ps ahead of the lanes' registers
 export TOP_TREE_DELAY = 3
 export CLOCK_MAX_SLEW = 70
 export CLOCK_MAX_SKEW = 30
 export CLOCK_BUFFER_DISTANCE = 80
+# clock gates of the producer path, which pass a row every cycle, fed from one leaf
+export SHARED_CLOCK_GATES = u_producer_skid.*u_icg u_write_dist.*u_icg
 export MIN_CLOCK_LAYER = M4
 
 # hold repair after the tree, at both corners, in ps

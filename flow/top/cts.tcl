@@ -56,6 +56,7 @@ foreach inst [$block getInsts] {
     lappend lane_blocks $inst
 
     # the gate goes beside the lane's clock pin, since its weak output can't drive a long wire
+    $gate swapMaster [[ord::get_db] findMaster $env(LANE_CLOCK_GATE)]
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     $gate setLocation [expr {$pin_x - [dbu 2.0]}] $pin_y
 }
@@ -66,6 +67,46 @@ detailed_placement
 clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUFFER) \
     -max_slew $env(CLOCK_MAX_SLEW) -max_skew $env(CLOCK_MAX_SKEW) \
     -distance_between_buffers $env(CLOCK_BUFFER_DISTANCE) -apply_ndr none
+
+# The producer skid entries and the write distribution exchange a row every cycle across four clock gates
+# of 521 to 556 registers each, which the builder hangs on four leaves. On the extracted routes their
+# branches came apart by up to 40 ps, and the last repair put about 2,000 hold cells on those paths, so
+# the gates are fed from one leaf, the one nearest their middle, and share all of the tree above them.
+set gates {}
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    foreach pattern $env(SHARED_CLOCK_GATES) {
+        if {[string match $pattern [$inst getName]]} { lappend gates $inst }
+    }
+}
+if {[llength $gates] < 2} { error "clock gates $env(SHARED_CLOCK_GATES): [llength $gates] found, expected two or more" }
+set sum_x 0
+set sum_y 0
+foreach gate $gates {
+    lassign [$gate getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+}
+set middle_x [expr {$sum_x / [llength $gates]}]
+set middle_y [expr {$sum_y / [llength $gates]}]
+set nearest {}
+set best inf
+foreach gate $gates {
+    lassign [$gate getLocation] x y
+    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
+    if {$distance < $best} {
+        set nearest $gate
+        set best $distance
+    }
+}
+set feed [[$nearest findITerm CLK] getNet]
+foreach gate $gates {
+    set pin [$gate findITerm CLK]
+    if {[$pin getNet] eq $feed} continue
+    $pin disconnect
+    $pin connect $feed
+}
+puts "[llength $gates] clock gates fed from [$feed getName]: [join [lmap gate $gates { $gate getName }] {, }]"
 
 # leaf buffers of the ungated tree, those that drive registers without a clock gate between
 set leaves {}
@@ -213,8 +254,8 @@ for {set stage 0} {$stage < $env(TOP_TREE_DELAY)} {incr stage} {
     set loads [get_pins [$buffer getName]/A]
 }
 
-# the top's own chains again, in the order of the tree
-order_chains_by_tree $block {clk ring_clk} {16 17 18 19}
+# the top's own chains again, leaf by leaf of the tree
+order_chains_by_tree $block {16 17 18 19} 5.0
 
 # a buffer at every port that switches
 buffer_ports

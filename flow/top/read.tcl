@@ -20,7 +20,4 @@ proc read_constraints {} {
     read_sdc $::env(TOP_SDC_FILE)
     unset_case_analysis [get_ports scan_en]
     set_false_path -setup -from [get_ports scan_en]
-    # the chains follow the clock tree, so some shift paths are long; their setup belongs to the shift
-    # mode at 10 ns, and at 0.943 ns they drew setup repair away from the paths of the func mode
-    set_false_path -setup -to [get_pins -hierarchical */SI]
 }
