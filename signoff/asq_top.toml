@@ -7,11 +7,11 @@ synth = "build/top/synth.v"
 def = "build/top/final.def"
 gds = "build/top/final.gds"
 
-# power recovery of release 1.3: the standard cells' share of the workload's power (power_mw less the
-# SRAMs' fixed 101 mW) at least 10% below release 1.2's 152.8 mW
+# power recovery of release 1.4: the standard cells alone at least 5% below release 1.3's 82.7 mW,
+# so power_mw at most 206.88 less 4.1 mW
 [[goal]]
 figure = "power_mw"
-max = 238.5
+max = 202.7
 
 [[mode]]
 name = "func"
