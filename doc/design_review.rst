@@ -247,7 +247,9 @@ findings and what answered them are below. RR-4 and RR-5 are answered by
 release 1.2, a metal-only change of the top on the layout of release 1.1.
 Release 1.2 was read in the same way before release 1.3 (its records, the
 patch stage, the testbench changes and the record of its views, with no flow
-run), which gave RR-6 to RR-9.
+run), which gave RR-6 to RR-9, and release 1.3 before release 1.4 (records,
+scripts, the SRAM gates and the record of its views), which gave RR-10 to
+RR-13. RR-8 and RR-9 stay open for the next functional release.
 
 .. list-table::
    :header-rows: 1
@@ -380,6 +382,55 @@ run), which gave RR-6 to RR-9.
        the interface reference states).
      - none yet
 
+   * - RR-10
+     - The README's targets table, the specification's Power table and
+       record ``make_signoff_04`` call ``power_mw`` less 101 mW "the
+       standard cells' share", but that figure also holds the SRAM models'
+       own Liberty power (about 70 mW of release 1.2's 152.8 mW), and the
+       standard cells alone did not change in release 1.3.
+     - minor for the claim
+     - The figure is named for what it is (cells and SRAM models' power),
+       and the standard cells alone stand beside it in each table for
+       releases 1.2, 1.3 and 1.4. ``make power-breakdown`` computes both at
+       each level and checks the standard cells alone against their goal.
+     - ``make power-breakdown`` on ``make_signoff_04`` and
+       ``make_signoff_05``
+   * - RR-11
+     - The top spends 19% of its placed cells on hold, about one hold cell
+       for each register, on a tree of 611 ps at SS.
+     - minor for area and power
+     - The census (record ``hold_01``) found 5,750 of the 14,738 cells on
+       shift paths between neighbors on other leaves; the top's chains now
+       follow the clock tree after it is built. The other classes, inputs
+       whose budgets count from the mean with the whole tree derated on one
+       side and lane outputs launched early at FF, were tried and are open
+       (record ``hold_02``).
+     - ``make hold-census`` and the measurement of ``make_signoff_05``
+   * - RR-12
+     - The view check compared only each port group's worst port, so a
+       model error on another port passed until it changed its group's
+       worst slack.
+     - minor for the hand-off
+     - Every port is compared in setup and hold at SS and FF, with a bound
+       of 6 ps from release 1.3's per-port spread (largest 4.9 ps, the setup
+       of ``axi_arready``), and a port found on one side only fails.
+     - ``make views-check-bad``: a 10 ps shift on ``wr_done_valid``, which
+       sets no group's slack, now fails
+   * - RR-13
+     - ``top-equiv`` was in neither the landing checks nor ``make signoff``,
+       was not run for release 1.3, and ran on whatever netlist stood in
+       the build folder, since its rule named no prerequisite.
+     - minor for the flow
+     - The target waits for the placed top and runs in ``make signoff``. On
+       release 1.3's placed top it proved equivalence in 17 s with the
+       golden's unknown bits free, so the lane's don't-care setting is not
+       needed there. A copy with one NOR2 made an OR2 got no verdict within
+       its 10-minute budget and failed, which is a failure as it must be,
+       but the check cannot tell such a fault from a search that does not
+       end.
+     - ``make signoff`` of ``make_signoff_05``; the damaged copy by hand
+       (``tests/cases/damage_gate.py``)
+
 Power review
 ============
 
@@ -457,3 +508,111 @@ the lane crossings sound.
        ``rtl/`` by ``make signoff``, with no frozen start. Release 1.2
        builds from its commit.
      - ``make_signoff_04``
+
+Clock review
+============
+
+Release 1.4 changes the clock and scan structure to take out hold cells at
+their cause (specification, sections Clocking and Scan): the top's chains
+are stitched again after its clock tree, the lane's tree and the lane clock
+gates in the top are LVT, and the four clock gates of the producer path share
+one leaf. The plan of the first two changes was reviewed before its layout by
+a review that had no part in it and read only the requirements and the
+changed plan. Its findings and what answered them are below. The third change
+came from the census of a trial layout and was not reviewed before that
+layout. The review found the offset allowance, the chains' keeping of their
+registers, ports, clock domains and inversion, the synchronizer rule, LVT
+outside the SLVT limit and the shorter non-common clock paths sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-1
+     - An LVT lane tree alone does not balance the lanes at FF. From
+       release 1.3's figures the lane clock pin came at 149 ps at FF
+       against 281 ps at SS (0.53), while the top's tree shrinks by about
+       0.65, so the feed in the top (the tap, its two buffers and the lane's
+       RVT clock gate) puts about 35 ps of the early arrival at FF on its
+       own.
+     - serious
+     - The lane clock gates in the top are LVT too (``LANE_CLOCK_GATE``),
+       so the whole way to a lane's registers is LVT. The tap is still
+       chosen at SS, where the lane outputs' setup is tight. No limit on
+       the lanes' offset from the top at FF was added.
+     - the census of ``make_signoff_05`` (lane clock pins against the mean
+       at SS and FF, and the hold cells on lane outputs)
+   * - CR-2
+     - ``LANE_CLOCK_INSERTION`` was a typed figure that no document defined
+       (330 ps in release 1.3 against the lane tree's 363 to 380 ps on the
+       placement estimate).
+     - serious
+     - It is defined in the top's settings as the mean register arrival of
+       the routed lane at SS (263.5 ps with the LVT tree) plus the 12 ps by
+       which release 1.3 set it above that mean. It is still typed, not read
+       from the lane's view, so a later lane change must set it again.
+     - the census of ``make_signoff_05``
+   * - CR-3
+     - The lane's 108 clock gates from synthesis stay RVT, so gated branches
+       shrink from SS to FF less than the LVT buffers around them.
+     - minor
+     - Left as they are. The census reads the lane's skew and its port
+       registers' offsets at SS and FF, and sign-off checks the offsets at
+       every corner.
+     - the census and sign-off of ``make_signoff_05``
+   * - CR-4
+     - With thousands of hold cells gone, the SLVT share of the top's cells
+       rises, since hold cells are not SLVT.
+     - minor
+     - The share is measured after the final repair at both levels and
+       recorded against release 1.3's.
+     - ``make_signoff_05``
+   * - CR-5
+     - A chain ordered by place can still step between leaves under
+       different clock gates, and most of release 1.3's shift-path hold
+       cells were placed by the last repair on the extracted tree.
+     - minor
+     - Registers of one leaf follow each other, and the number of steps
+       between leaves is printed for each chain. The shift-path hold cells
+       are counted by the census after the last repair.
+     - the census of ``make_signoff_05``
+   * - CR-6
+     - The centres of the leaves are sparser than registers, so a strip
+       may hold a single leaf and a step can cross the band.
+     - minor
+     - Sign-off times the shift paths in the func mode at the core clock,
+       so a long step fails there. A walk of the tree that was tried first
+       left steps of up to 400 um, which failed sign-off's setup by up to
+       498 ps, and the snake replaced it (record ``hold_02``).
+     - sign-off of ``make_signoff_05`` (setup of every mode)
+   * - CR-7
+     - The chains stitched again are not covered by the landing checks,
+       which read the placed design.
+     - minor
+     - The clock tree step traces each chain again and stops if a register
+       is lost; the scan shift simulation traces every chain of the final
+       netlist, compares each length with the flow's report and shifts
+       patterns through it; buffers left on old shift paths are removed
+       from the innermost out. The integration notes' positions of the
+       synchronizers' first stages are written again from the final
+       netlist.
+     - ``make signoff`` (scan shift) of ``make_signoff_05``
+   * - CR-8
+     - The plan's split of release 1.3's hold cells by step did not add up
+       to its total.
+     - minor
+     - Record ``hold_01`` gives the split from the logs: 7,141 at the clock
+       tree step, 559 on the global routes and 7,038 in the last repair.
+     - ``runs/hold_01.rst``
+   * - CR-9
+     - The lanes' insertion changes, and the top's with it, which a chip
+       integrator reads from the views.
+     - minor
+     - The views are written again from release 1.4's layouts, and the
+       integration notes give their clock figures.
+     - ``make views`` of release 1.4

@@ -944,10 +944,18 @@ Clocking
 top's registers and the four lane clock gates, which stand beside each lane's
 west clock pin. Each gate is fed from the tree's first branch by two buffers of
 its own, one beside the branch and one half way to the gate. Each lane builds
-its own tree (352 ps of insertion delay at SS), nearly as deep as the top's,
-so the top's register tree starts three buffers after the lane feeds. On the
-routed top the lanes' registers then come 23 ps after the top's at SS and 14
-ps before them at FF, against 79 ps after without the buffers. Every SRAM's
+its own tree, nearly as deep as the top's, so the top's register tree starts
+three buffers after the lane feeds. Both trees and the lane clock gates are
+LVT, because a tree shrinks from SS to FF by its share of cell delay: with an
+RVT lane tree (release 1.3, 0.55 against the top's 0.62) a lane balanced at
+SS launched its outputs 50 to 70 ps early at FF, and the top spent 2,678 hold
+cells on them (record ``hold_01``). The tap for each lane is chosen on a trial
+global route so that the lane pin arrives ``LANE_CLOCK_INSERTION`` (the mean
+register arrival of the routed lane at SS, 263.5 ps, plus 12 ps) ahead of the
+mean arrival at the top's registers. The four clock gates of the producer
+path (the two producer skid entries and the write distribution's head and
+lane registers, about 520 registers each) exchange a row every cycle, so they
+are fed from one leaf of the tree and share all of it above them. Every SRAM's
 clock passes a clock gate of its own in its wrapper, enabled by the memory's
 chip enable, so the memory is clocked only in the cycles that read or write
 it. The gate stands beside the memory's clock pin and drives it alone. The
@@ -1019,7 +1027,13 @@ domain: four in each lane (16 in all), three on ``clk`` in the top and one on
 ``ring_clk``. Top ports ``scan_in[4i+3:4i]`` and ``scan_out[4i+3:4i]`` serve
 the chains of lane i, and ``scan_in[19:16]`` and ``scan_out[19:16]`` the top's
 own. Chains are stitched by location after a first global placement, and no
-chain starts or ends on a synchronizer's first stage. The first stages of
+chain starts or ends on a synchronizer's first stage. Once the clock tree is
+built, each chain keeps its registers and ports but is stitched again in a
+snake over the centres of its registers' leaf clock nets, so that the
+registers of one leaf follow each other and a shift path rarely crosses from
+one branch of the tree to another. The lane has done so from its first
+release. At the top it took the hold cells on shift paths from 5,750 in
+release 1.3 to a few hundred (records ``hold_01`` and ``hold_02``). The first stages of
 four synchronizers are scan flops inside chains 16, 17 and 19
 (``u_lane_rst_sync.meta``, ``u_iso_sync.meta``,
 ``u_config_regs.u_req_sync.meta`` and ``u_ring_node.u_ack_sync.meta``). They

@@ -27,8 +27,8 @@ Hold cells by class
    all                    14738  314968.0   all                       1336   20399
 
 No hold cell serves an output, the ring or a path from the top into a lane. Of the top's cells,
-7,141 were placed by the clock tree step and 7,037 more by the last repair on extracted
-parasitics, the rest on global routes.
+7,141 were placed by the clock tree step, 559 on the global routes and 7,038 by the last repair
+on extracted parasitics (the flow's logs).
 
 What the paths needed
 ---------------------
