@@ -48,3 +48,17 @@ make_signoff_04,lane,signoff,72.9,0,8.0,0,0,4390,ef2a3b3
 make_signoff_04,top,signoff,16.4,0,12.3,0,0,10718,ef2a3b3
 release_1_3,lane,signoff,72.9,0,8.0,0,0,4390,ef2a3b3
 release_1_3,top,signoff,16.4,0,12.3,0,0,10718,ef2a3b3
+hold_02_A,top,trial,-10.2,-10.2,12.1,,,90505,2976998
+hold_02_D,top,trial,-5.6,-5.6,14.0,,,,2976998
+hold_02_F,top,trial,-36.5,-115.2,12.4,,,,2976998
+hold_02_G,top,trial,-33.7,-4549.9,12.3,,,,2976998
+hold_02_H,top,trial,10.5,0,12.0,,,,2976998
+hold_02_I,top,trial,7.2,0,6.4,,,,2976998
+hold_02_J,top,trial,7.4,0,12.5,,,,2976998
+hold_02_K,top,trial,26.6,0,12.1,,,,2976998
+hold_02_L,top,trial,24.7,0,12.2,,,90628,b23e6a2
+hold_02_N,top,trial,19.4,0,12.0,,,,b23e6a2
+hold_02_O,top,trial,13.4,0,12.2,,,,b23e6a2
+hold_02_P,top,trial,5.5,0,14.2,,,,b23e6a2
+hold_02_Q,top,trial,21.0,0,14.2,,,,bf3879b
+hold_02_R,top,trial,23.1,0,14.2,,,,bf3879b
