@@ -62,6 +62,15 @@ measure_parts = $(MEASURE)/$(1)/layout.csv $(foreach corner,$(MEASURE_CORNERS),$
 measure-top: $(MEASURE)/asq_top.csv
 measure-lane: $(MEASURE)/asq_lane.csv
 
+# the goal on hold cells, apart from the measurement so that a miss still leaves its figures
+.PHONY: hold-goal
+hold-goal: $(MEASURE)/asq_top.csv $(MEASURE)/asq_lane.csv
+	@awk -F, -v asq_top=$(TOP_HOLD_CELLS_GOAL) -v asq_lane=$(LANE_HOLD_CELLS_GOAL) \
+	  '$$2 == "hold_cells" { found++; goal = ($$1 == "asq_top") ? asq_top : asq_lane; \
+	    if ($$3 > goal) { print "FAIL " $$1 ": " $$3 " hold cells, over the goal of " goal; missed++ } \
+	    else print $$1 ": " $$3 " hold cells, within the goal of " goal } \
+	  END { if (found != 2) { print "FAIL hold cells measured at " found + 0 " of 2 levels"; exit 1 } exit missed > 0 }' $^
+
 $(MEASURE)/asq_top.csv: $(call measure_parts,asq_top)
 	cat $^ > $@
 	@cut -d, -f2- $@ | tr , ' '
@@ -74,12 +83,12 @@ $(MEASURE)/asq_top/layout.csv: measure-always
 	python3 scripts/measure_layout.py --level asq_top --lef $(MEASURE_LEFS) --synth-netlist $(TOP)/synth.v \
 	  --floorplan-def $(TOP)/floorplan.def --floorplan-log $(TOP)/floorplan.log \
 	  --final-def $(TOP)/final.def --block asq_lane --channel-limit $(CHANNEL_LIMIT) \
-	  --spare-reach $(TOP_SPARE_PITCH) --hold-cells-max $(TOP_HOLD_CELLS_GOAL) --csv $@
+	  --spare-reach $(TOP_SPARE_PITCH) --csv $@
 
 $(MEASURE)/asq_lane/layout.csv: measure-always
 	python3 scripts/measure_layout.py --level asq_lane --lef $(MEASURE_LEFS) --synth-netlist $(LANE)/synth.v \
 	  --floorplan-def $(LANE)/floorplan.def --floorplan-log $(LANE)/floorplan.log \
-	  --final-def $(LANE)/final.def --spare-reach $(LANE_SPARE_PITCH) --hold-cells-max $(LANE_HOLD_CELLS_GOAL) --csv $@
+	  --final-def $(LANE)/final.def --spare-reach $(LANE_SPARE_PITCH) --csv $@
 
 # clock figures of the routed level at each corner, in its main mode
 $(MEASURE)/asq_top/clock_%.csv: export MEASURE_LEVEL = asq_top
