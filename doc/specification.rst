@@ -900,13 +900,16 @@ level, with its extracted parasitics and the activity of the ``workload``
 testbench run between its power marks. A level's figure holds its cells, the
 SRAMs' own Liberty power and the fixed SRAM figures of the requirements (5 mW
 a 256x128, 3 mW a 256x64 or 64x256), and the top counts each lane at the
-lane's own figure. The goal of release 1.3 is the standard cells' share of the
-top's figure, that is the figure less the 101 mW of fixed SRAM figures (23 mW
-in each lane and 9 mW at the top), at least 10% below release 1.2's 152.8 mW,
-so the top's ``power_mw`` must be at most 238.5 mW. ``make power-breakdown``
+lane's own figure. Two figures are derived from it. The cells and SRAM models'
+power is the figure less the 101 mW of fixed SRAM figures (23 mW in each lane
+and 9 mW at the top). The standard cells alone are that less the SRAM models'
+own Liberty power. Release 1.3's goal was the first, 10% below release 1.2's,
+and release 1.4's is the second, 5% below release 1.3's 82.7 mW, so at most
+78.5 mW, with the top's ``power_mw`` at most 202.7 mW. ``make power-breakdown``
 breaks each level's figure down by class, unit and threshold voltage from
-sign-off's own inputs and fails where its total is more than 2% from
-sign-off's.
+sign-off's own inputs, gives both derived figures, fails where its total is
+more than 2% from sign-off's and checks the standard cells alone against the
+goal.
 
 In release 1.2 the SRAMs' Liberty power was the largest share after the fixed
 figures at both levels, 15.0 mW of each lane's 26.7 mW and 8.9 mW of the
@@ -919,18 +922,24 @@ gain rests on the kit's views, so it is an estimate: a compiled memory that
 stops its own clock when its chip enable is low would save much less. The
 standard cells themselves draw about what they drew in release 1.2.
 
-==========================================  ===========  ===========
-figure                                      release 1.2  release 1.3
-==========================================  ===========  ===========
-lane ``power_mw``                           49.68 mW     40.12 mW
-lane SRAM Liberty power                     15.32 mW     5.76 mW
-top's own cells and SRAM Liberty power      46.06 mW     37.38 mW
-top ``power_mw``, four lanes included       253.78 mW    206.88 mW
-standard cells' share (less 101 mW)         152.78 mW    105.88 mW
-==========================================  ===========  ===========
+=============================================  ===========  ===========  ===========
+figure                                         release 1.2  release 1.3  release 1.4
+=============================================  ===========  ===========  ===========
+lane ``power_mw``                              49.68 mW     40.12 mW     40.12 mW
+lane SRAM Liberty power                        15.32 mW     5.76 mW      5.76 mW
+top's own cells and SRAM Liberty power         46.06 mW     37.38 mW     37.36 mW
+top ``power_mw``, four lanes included          253.78 mW    206.88 mW    206.84 mW
+cells and SRAM models' power (less 101 mW)     152.78 mW    105.88 mW    105.84 mW
+standard cells alone, four lanes included      83.98 mW     82.66 mW     82.63 mW
+=============================================  ===========  ===========  ===========
 
-Release 1.2 figures are from record ``make_signoff_03`` and release 1.3's
-from ``make_signoff_04``. The next shares at the top are the registers' clock
+Release 1.2 figures are from record ``make_signoff_03``, release 1.3's from
+``make_signoff_04`` and release 1.4's from ``make_signoff_05``; the standard
+cells alone are ``make power-breakdown``'s (record ``power_01`` for release
+1.2). Release 1.4 took 6,189 hold cells out of the top and 304 out of each
+lane, but they drew little, and the goal stays open (record ``power_04``).
+
+The next shares at the top are the registers' clock
 pins, the clock tree and the buffers that repair adds on the long nets of the
 neighbor bus and the read path. Nearly all of the buffers that repair adds
 for slew and capacitance at the top sharpen the edges of nets into and over

@@ -38,10 +38,13 @@ agree with ``power_mw``:
 The SRAMs' Liberty power fell from 14.96 to 5.56 mW in each lane and from 8.95 to 0.96 mW
 at the top, because each memory is now clocked only in the cycles that its chip enable is
 high (0.30 to 0.42 of the cycles for the lane's memories in this workload). The lane's
-other shares are within 0.1 mW of release 1.2's, and the top's within 0.4 mW. The standard
-cells' share of the top's figure (``power_mw`` less 101 mW) is 105.88 mW, 30.7% below
-release 1.2's 152.78 mW, so the goal of 10% is met. Nearly all of it rests on the kit's
-SRAM views (specification, section Power).
+other shares are within 0.1 mW of release 1.2's, and the top's within 0.4 mW. The cells and
+SRAM models' power of the top's figure (``power_mw`` less 101 mW, which this record first
+called the standard cells' share) is 105.88 mW, 30.7% below release 1.2's 152.78 mW, so the
+goal of 10% is met. Nearly all of it rests on the kit's SRAM views (specification, section
+Power). The standard cells alone, that less the SRAM models' own power, are 82.66 mW against
+83.98 mW in release 1.2 (release 1.4's ``make power-breakdown`` on this run, and record
+``power_01``'s SRAM figures for release 1.2).
 
 .. code-block:: text
 
@@ -70,7 +73,8 @@ figure                                   make_signoff_03                 make_si
 =======================================  ==============================  ==============================
 power of the workload, top with lanes    253.78 mW                       206.88 mW
 power of the workload, lane              49.68 mW                        40.12 mW
-standard cells' share (less 101 mW)      152.78 mW                       105.88 mW
+cells and SRAM models' (less 101 mW)     152.78 mW                       105.88 mW
+standard cells alone                     83.98 mW                        82.66 mW
 SRAM Liberty power, lane and top         14.96 and 8.95 mW               5.56 and 0.96 mW
 registers' clock pins, lane and top      2.68 and 8.39 mW                2.68 and 8.40 mW
 clock tree, lane and top                 2.23 and 7.37 mW                2.30 and 7.06 mW

@@ -67,11 +67,12 @@ lane hold buffers                           1,593        1,336
 top's own power (cells, SRAMs, fixed)       55.06 mW     46.34 mW
 top setup at SS, hold at FF                 +18.8, +13.6 +26.2, +11.9 ps
 top with four lanes                         253.78 mW    206.85 mW
-standard cells' share (less 101 mW)         152.78 mW    105.85 mW
+cells and SRAM models' (less 101 mW)        152.78 mW    105.85 mW
 ==========================================  ===========  ==============
 
 The top with four lanes adds the trial lane four times to the top's own
-figure, as sign-off does. The standard cells' share falls by 31%, against the
+figure, as sign-off does. The cells and SRAM models' power (first called the
+standard cells' share) falls by 31%, against the
 goal of 10%. Nearly all of it is the SRAM models' clock energy; the standard
 cells themselves draw about what they drew (the gates add 23 cells and well
 under 0.1 mW). The gain is therefore an estimate on the kit's SRAM views, and a
