@@ -77,7 +77,8 @@ the shift-path and lane-output classes moved by more. Q was chosen. Its sign-off
 What was not done
 -----------------
 
-The hold cells stay over the goal of 7,369 at the top; the inputs (about 3,400 cells) and the
-paths between the producer skid and the write distribution keep most of them. No trial of an
+The hold cells stay over the goal of 7,369 at the top; the inputs (about 4,700 cells in
+``make_signoff_05``) and the paths from the producer skid through the write distribution
+(about 1,850) keep most of them. No trial of an
 early port clock was kept, and none was timed by sign-off's clocks check. The trials' counts come
 from single layouts, not from several seeds.

@@ -91,9 +91,9 @@ router violations, both levels           0                               0
 Clock figures are the measurement's (``make measure-top``, ``make measure-lane``); the
 sign-off's own port offsets at SS are 23.0 ps at the top, within 47.2 ps, and its clock slew
 at TT is 44.0 ps, within 60 ps. The top's skew doubled because the write distribution's lane
-registers, whose branch spreads over the die, now share a leaf with the producer path; the
-hold cells that this costs on the paths from the head to the lane registers are among the top's
-8,549 (record ``hold_02``, trial R). The outline, floorplan, macro positions and every signal
+registers, whose branch spreads over the die, now share a leaf with the producer path; 971 of
+the top's 8,549 hold cells serve the paths from the head to those registers (trial R of record
+``hold_02`` left them out of the leaf and ended with 9,087 cells). The outline, floorplan, macro positions and every signal
 pin of both levels are release 1.3's: against ``make_signoff_04``'s final DEFs the die areas,
 all 2,838 and 461 pin statements and all 12 macro placements are the same, and the lane's LEF
 is the same byte for byte. The spare cells keep their share and pitch, and the 20 chains keep
@@ -118,8 +118,10 @@ Hold cells by class
    all                       14,738      8,549                    all                  1,336 1,032
 
 The shift paths and the lane outputs gave up 6,763 cells. The paths between registers gained
-355, most of them from the write distribution's head to its lane registers (median need
-39.6 ps, from the shared leaf), and the inputs 375, within the spread of record ``hold_02``.
+355: of their 2,002 cells, 971 serve paths from the write distribution's head to its lane
+registers, whose branch now shares the producer path's leaf, and 881 paths from the producer
+skid to the head, which the shared leaf was meant to relieve. The inputs gained 375, within the
+spread of record ``hold_02``.
 The lane clock pins now come 187 to 193 ps ahead of the top's mean arrival at FF (226 to
 246 ps in release 1.3).
 
