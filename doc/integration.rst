@@ -7,19 +7,21 @@ cluster, and the chip places sixteen copies of it, one in each cluster. It is
 handed over as a hard block in ASAP7 for a 0.943 ns ``clk`` (1.06 GHz). The
 block holds four hardened lane partitions (``u_lane0`` to ``u_lane3``) on a
 switchable rail, ``VDD_LANE``, and the always-on rest of the queue on
-``VDD``. Both levels are signed off by the sign-off command. What the queue
-does at its ports and registers is given in the interface reference, and this
-document covers only what the chip needs to place, power, clock, reset and
-test the block.
+``VDD``. Both levels are checked by the sign-off command, and in release 1.4
+the lane is signed off and the top passes every check but its power goal.
+What the queue does at its ports and registers is given in the interface
+reference, and this document covers only what the chip needs to place,
+power, clock, reset and test the block.
 
 Outline
 =======
 
 The figures below are read from the final DEF of each level in the run of
-record ``make_signoff_04``. Release 1.3 keeps the outline, the macro
-positions and every signal pin of release 1.2 at both levels, and the lane's
-LEF is release 1.2's byte for byte, so the block drops into a floorplan made
-for release 1.2.
+record ``make_signoff_05``. Release 1.4 keeps the outline, the rows, the
+macro positions and every signal pin of release 1.3 at both levels (the pin
+sections of both final DEFs are release 1.3's line for line), and the lane's
+LEF is release 1.3's byte for byte, which was release 1.2's, so the block
+drops into a floorplan made for release 1.2.
 
 .. list-table::
    :header-rows: 1
@@ -53,7 +55,7 @@ M4 and M6, and pins on the north and south edges on M5 and M7. The order of
 the bits along an edge is the pin placer's and not the bit index, so the
 chip takes each pin from the LEF abstract. The table below is printed by
 ``scripts/integration_tables.py`` from the final DEF of the top in
-``make_signoff_04``. A position is the pin's y coordinate on the west and
+``make_signoff_05``. A position is the pin's y coordinate on the west and
 east edges and its x coordinate on the north and south edges.
 
 =============================================================  =====  ======  ===============================  =====
@@ -123,25 +125,26 @@ three rails only through bumps on the M9 straps at the positions above.
 
 Sign-off computes static IR drop from ideal supplies at these feed points,
 and inside a lane from the lane's M6 supply pins. The drops below are given
-in percent of 0.7 V, at the workload's power of 206.9 mW with the lanes
-(40.1 mW in each lane), in the run of record ``make_signoff_04``. The
+in percent of 0.7 V, at the workload's power of 206.8 mW with the lanes
+(40.1 mW in each lane), in the run of record ``make_signoff_05``. The
 positions in the lane's rows are in the lane's own coordinates. The power is
-46.9 mW below release 1.2's because every SRAM's clock is now gated by its
-chip enable (the specification, section Power).
+within 0.1 mW of release 1.3's and 46.9 mW below release 1.2's, because
+every SRAM's clock is gated by its chip enable since release 1.3 (the
+specification, section Power).
 
-=============  ==========  ====  =====================================  =====
-net            drop        mV    worst point (um)                       limit
-=============  ==========  ====  =====================================  =====
-``VDD``        0.68%       4.77  ``output13473`` at (409.401, 392.310)  1.8%
-``VDD_LANE``   0.97%       6.81  ``u_lane3`` at (289.869, 127.257)      1.8%
-``VSS``        1.13%       7.92  ``u_lane0`` at (141.261, 278.613)      1.8%
-lane ``VDD``   0.44%       3.06  ``_20158_`` at (22.383, 83.430)        0.6%
-lane ``VSS``   0.54%       3.80  ``_20167_`` at (22.761, 83.160)        0.6%
-=============  ==========  ====  =====================================  =====
+=============  ==========  ====  =============================================  =====
+net            drop        mV    worst point (um)                               limit
+=============  ==========  ====  =============================================  =====
+``VDD``        0.69%       4.81  ``clkbuf_leaf_228_clk`` at (406.134, 391.230)  1.8%
+``VDD_LANE``   0.97%       6.81  ``u_lane3`` at (289.869, 127.257)              1.8%
+``VSS``        1.13%       7.92  ``u_lane0`` at (141.261, 278.613)              1.8%
+lane ``VDD``   0.42%       2.93  ``clkbuf_1_0__f_clk`` at (69.984, 66.690)      0.6%
+lane ``VSS``   0.46%       3.20  ``clkbuf_1_0__f_clk`` at (69.984, 66.960)      0.6%
+=============  ==========  ====  =============================================  =====
 
 The requirement of 3% at 1.25 times that power leaves 2.4% at the workload's
 power, and the two levels take all of it. The worst drops of the two levels
-add up to 1.67% on ``VSS``. Any drop in the package and the bumps comes on
+add up to 1.59% on ``VSS``. Any drop in the package and the bumps comes on
 top of the block's share.
 
 Power domains
@@ -239,17 +242,31 @@ passes a gate of its own beside the memory's clock pin, enabled by the
 memory's chip enable, so a memory is clocked only in the cycles that read or
 write it. These gates are internal and change nothing at the pins.
 
+In release 1.4 the lane's own tree is built of LVT buffers, and the four lane
+clock gates in the top are LVT as well, like the top's tree. The way from
+``clk`` to a lane's registers therefore shrinks from SS to FF more nearly as
+the top's tree does, where release 1.3's RVT lane tree shrank further and
+launched the lane outputs early at FF. The lane's Liberty views hold its
+insertion from its ``clk`` pin as clock tree paths. For a rising edge with no
+transition at the pin they give 216.9 to 274.2 ps at SS and 128.8 to 160.1 ps
+at FF, against 269.9 to 349.3 ps and 149.5 to 185.6 ps in the views of
+release 1.3. The latest arrival at FF is thus 0.58 of that at SS, against
+0.53 in release 1.3 and 0.63 for the top's own tree (636.1 and 399.3 ps in
+its views). The chip meets the lanes' trees only through the top's insertion
+below, and a chip flow that times the lanes from their own views must use
+release 1.4's views.
+
 The port budgets count from a reference register near the mean clock arrival
 at the block's registers, which the constraints choose, and sign-off holds
 every register on a port path within 5% of the period (47 ps) of the port
 registers' mean. The figures below come from the final top of the run of
-record ``make_signoff_04``, the reference (its late arrival) from the
-reference table of the views at ``6cfac06`` and the rest from ``make
-measure-top``. Insertion is counted from the clock pin, skew is the spread
-from the earliest to the latest port register, and the offset is the
-largest distance of a port register from their mean. Sign-off's own check
-of that run put the furthest port register of ``clk`` 19.6 ps from the mean
-at SS.
+record ``make_signoff_05``, the reference (its late arrival) from the
+reference table of the views that ``make views`` built from that run and
+the rest from the clock measurement of ``make measure-top``. Insertion is
+counted from the clock pin, skew is the spread from the earliest to the
+latest port register, and the offset is the largest distance of a port
+register from their mean. Sign-off's own check of that run put the furthest
+port register of ``clk`` 23.0 ps from the mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -264,44 +281,47 @@ at SS.
      - offset from the mean (ps)
    * - ``clk``
      - SS
-     - 668.5
+     - 581.3
      - 4,550
-     - 612.5
-     - 31.1
-     - 17.6
+     - 529.9
+     - 37.7
+     - 21.1
    * - ``clk``
      - FF
-     - 413.3
+     - 357.9
      - 4,550
-     - 377.5
-     - 24.2
-     - 12.7
+     - 325.1
+     - 31.1
+     - 16.3
    * - ``ring_clk``
      - SS
-     - 376.7
+     - 358.8
      - 46
-     - 340.8
-     - 1.5
-     - 0.9
+     - 326.2
+     - 0.8
+     - 0.5
    * - ``ring_clk``
      - FF
-     - 256.0
+     - 244.5
      - 46
-     - 229.5
-     - 2.0
+     - 221.1
      - 1.0
+     - 0.6
 
-The budgets hold when the registers at the other end of each port are
-clocked at the reference in the table. The clock tree of the chip must
-therefore reach the ``clk`` pin of every copy earlier than those registers by
-that delay, at the slow and the fast corner alike. The Liberty view of
-the top holds this delay with a source latency of 0. A register outside that is
+The budgets hold when the registers at the other end of each port are clocked
+at the reference in the table. The clock tree of the chip must therefore reach
+the ``clk`` pin of every copy earlier than those registers by that delay, at
+the slow and the fast corner alike. Release 1.4's reference of ``clk`` lies
+87.2 ps earlier at SS and 55.4 ps earlier at FF than release 1.3's, so a chip
+tree balanced for release 1.3 must be balanced again. The Liberty view of the
+top holds this delay with a source latency of 0. A register outside that is
 clocked later than the reference takes that skew from the budget of the paths
 into the block, and one clocked earlier takes it from the paths out of the
 block. Hold was checked with an external delay of 0, so the minimum delay
-outside the block must cover any skew that runs the other way. The block was signed off with 30 ps of setup and 8 ps of hold uncertainty
-on both clocks, which must cover the jitter of the clocks at the pins.
-``ring_clk`` needs no balancing against ``clk``.
+outside the block must cover any skew that runs the other way. The block was
+timed by sign-off with 30 ps of setup and 8 ps of hold uncertainty on both
+clocks, which must cover the jitter of the clocks at the pins. ``ring_clk``
+needs no balancing against ``clk``.
 
 Where the chip joins one block's ``nbr_out`` straight to another block's
 ``nbr_in``, each block may use 943 - 470 - 30 = 443 ps of the period for its
@@ -402,9 +422,12 @@ at 10 ns, ``lane_iso_en`` is held at 0 (the lane chains leave through the
 clamps) and ``VDD_LANE`` is on. ``test_mode`` bypasses the two reset
 synchronizers, whose four flops have no scan twin and are on no chain. The
 lane clock gates and the SRAM clock gates pass the clock while ``scan_en``
-is 1. The tables are printed by ``scripts/integration_tables.py`` from the
-final netlists of ``make_signoff_04``, and the scan shift check of the final
-netlists in that run (``make checks-top``) agrees with them.
+is 1. The top's four chains are stitched again once its clock tree is built,
+leaf by leaf, each keeping its registers, ports and inversion. The tables are
+printed by ``scripts/integration_tables.py`` from the final DEF and netlists
+of ``make_signoff_05``, and the scan shift check of the final netlists in that
+run (``make checks-top``) traced and shifted the same 20 chains with the same
+lengths and inversions.
 
 =====  =================================  =======  ============  =====  =======
 chain  ports                              block    clock         flops  inverts
@@ -439,15 +462,17 @@ The first stages of four synchronizers are scan flops on chains 16, 17 and
 signal of the other clock, and their capture is not timed for hold, so a
 pattern generator must take what they capture as unknown. Loading and
 unloading them by shift is timed as usual. A position counts the flops from
-the chain's end, 1 being the flop next to the port.
+the chain's end, 1 being the flop next to the port. The positions changed
+with the new order of release 1.4, so patterns made for release 1.3 must be
+generated again.
 
 =====  =================================  ================  =================
 chain  first stage                        from ``scan_in``  from ``scan_out``
 =====  =================================  ================  =================
-16     ``u_lane_rst_sync.meta``           4,143             522
-17     ``u_iso_sync.meta``                2,753             1,912
-17     ``u_config_regs.u_req_sync.meta``  4,373             292
-19     ``u_ring_node.u_ack_sync.meta``    30                60
+16     ``u_lane_rst_sync.meta``           4,039             626
+17     ``u_iso_sync.meta``                2,822             1,843
+17     ``u_config_regs.u_req_sync.meta``  4,112             553
+19     ``u_ring_node.u_ack_sync.meta``    37                53
 =====  =================================  ================  =================
 
 Spare cells
@@ -460,7 +485,11 @@ and each lane 22 groups (330 cells, 1,320 in the four lanes), all inputs tied
 low and all outputs open. The spare flops are scan flops on no chain and no
 clock tree, with their clock pins tied low, so a pattern generator finds them
 unclocked and a timer lists them among the unclocked register pins. The
-counts are those of the run of record ``make_signoff_04``.
+counts, which are release 1.3's, were measured by the layout measurement of
+``make measure-lane`` and ``make measure-top`` on the final DEFs of the run
+of record ``make_signoff_05``. The top's measurement was run again on the
+same DEF after the run, whose own had stopped at the top's hold cell goal
+(8,549 hold cells against 7,369) before it wrote the layout figures.
 
 System cache
 ============
@@ -507,8 +536,9 @@ Bring-up
 --------
 
 Release 1.2 changed the reset value of ``CONTROL.enable`` from 1 to 0, and
-release 1.3 keeps it. Software written for releases 1.0 and 1.1 must now
-write it, or the block takes no row and no request after a core reset.
+releases 1.3 and 1.4 keep it. Software written for releases 1.0 and 1.1
+must now write it, or the block takes no row and no request after a core
+reset.
 
 Chip software opens each copy after power-up and after every core reset with
 the writes below, addressed to the copy's ``ring_node_id``, each waiting for
@@ -630,13 +660,13 @@ no layout step to repair what it moves. The hand-off's lane views are
 written into ``build/lane/handoff`` after the lane's sign-off, and the top
 does not read them. The two sets differ by the extraction alone.
 
-Release 1.3 hands over lane views written from sign-off's parasitics, like
-the top's. Releases 1.1 and 1.2 handed over those of the lane's own
-extraction. On that lane the two extractions gave views that differed by up
-to 12 ps in a port group, and they moved the release 1.2 top's paths through
-the lane pins by up to 5.8 ps but left its worst slack as it was, because its
-worst paths do not pass the lanes' pins. The difference between the two sets
-was not measured again on release 1.3's lane.
+Since release 1.3 the hand-off holds lane views written from sign-off's
+parasitics, like the top's. Releases 1.1 and 1.2 handed over those of the
+lane's own extraction. On the release 1.2 lane the two extractions gave views
+that differed by up to 12 ps in a port group, and they moved the top's paths
+through the lane pins by up to 5.8 ps but left its worst slack as it was,
+because its worst paths do not pass the lanes' pins. The difference between
+the two sets was not measured on the lanes of releases 1.3 and 1.4.
 
 As the check of the views times them, their setup and hold checks already hold
 the block's derates of 5%, while their delays from ``clk`` to the outputs are
@@ -674,30 +704,31 @@ between the two as the script computes it. The mode does not change the
 choice. The func rows are below.
 
 The table below is printed by ``scripts/integration_tables.py`` from the
-views of release 1.3, which ``make views`` built at ``6cfac06``.
+views of release 1.4, which ``make views`` built from the run of record
+``make_signoff_05`` at its commit, ``8454654``.
 
 ============  ============  ======  ==========  =========  ===========
 level         clock         corner  early (ps)  late (ps)  midway (ps)
 ============  ============  ======  ==========  =========  ===========
-``asq_top``   ``clk``       SS      576.9       668.5      622.7
-``asq_top``   ``clk``       TT      439.0       504.9      472.0
-``asq_top``   ``clk``       FF      359.4       413.3      386.3
-``asq_top``   ``ring_clk``  SS      328.2       376.7      352.4
-``asq_top``   ``ring_clk``  TT      262.0       300.0      281.0
-``asq_top``   ``ring_clk``  FF      224.2       256.0      240.1
-``asq_lane``  ``clk``       SS      298.1       357.2      327.6
-``asq_lane``  ``clk``       TT      211.4       252.0      231.7
-``asq_lane``  ``clk``       FF      162.5       193.4      178.0
+``asq_top``   ``clk``       SS      506.7       581.3      544.0
+``asq_top``   ``clk``       TT      381.2       439.1      410.2
+``asq_top``   ``clk``       FF      311.3       357.9      334.6
+``asq_top``   ``ring_clk``  SS      312.0       358.8      335.4
+``asq_top``   ``ring_clk``  TT      249.5       286.3      267.9
+``asq_top``   ``ring_clk``  FF      213.9       244.5      229.2
+``asq_lane``  ``clk``       SS      247.2       298.3      272.8
+``asq_lane``  ``clk``       TT      182.9       215.1      199.0
+``asq_lane``  ``clk``       FF      145.8       170.5      158.2
 ============  ============  ======  ==========  =========  ===========
 
-The script takes the register nearest the mean arrival, and several lie
-within a fraction of a picosecond of it, so the choice depends on the timer.
-The sessions run in OpenROAD, where sign-off's own timing runs, and on the
-layouts of releases 1.1, 1.2 and 1.3 they named sign-off's reference pin for
-every level, mode, corner and clock, on the same number of port delays (24
-of 24, compared with sign-off's constraints as read). In the router the
-script takes another branch, and on the release 1.0 layouts it picked other
-``clk`` registers, up to 2.8 ps apart in late arrival.
+The script takes the register nearest the mean arrival, and several lie within
+a fraction of a picosecond of it, so the choice depends on the timer. The
+sessions run in OpenROAD, where sign-off's own timing runs, and on the layouts
+of releases 1.1 to 1.4 they named sign-off's reference pin for every level,
+mode, corner and clock, on the same number of port delays (24 of 24, compared
+with sign-off's constraints as read). In the router the script takes another
+branch, and on the release 1.0 layouts it picked other ``clk`` registers, up
+to 2.8 ps apart in late arrival.
 
 Sign-off's timer counts each budget from the reference's late arrival in
 setup checks and from its early arrival in hold checks, on inputs and
@@ -793,18 +824,17 @@ hold, the lane chains' false setup) are not compared, because the model holds
 no such exception, and the report lists each of them with its reason. It also
 lists the ports that no session times, such as the constant AXI fields.
 
-The model's slack of a port may differ from the netlist's by the bound of 6
-ps either way (``VIEW_SLACK_BOUND`` in ``flow/views.mk``). The model is
-written with the parasitics that the netlist is timed with, and the router
-that writes it makes no reduction for inputs that switch together, as
-sign-off's timer makes none, so the bound covers what the model approximates,
-as below. The first three rows act on every port and were measured together,
-as the largest difference of any port and check of either level on the views
-of release 1.3, which these scripts wrote from the layouts and sign-off
-parasitics of ``make_signoff_04``. That spread, rounded up, and a margin for
-the next layout give the bound. A port can differ by more than its group's
-worst slack does, because the worst port of a group need not be the one that
-the model approximates least well.
+The model's slack of a port may differ from the netlist's by the bound of 6 ps
+either way (``VIEW_SLACK_BOUND`` in ``flow/views.mk``). The model is written
+with the parasitics that the netlist is timed with, and the router that writes
+it makes no reduction for inputs that switch together, as sign-off's timer
+makes none, so the bound covers what the model approximates, as below. The
+first three rows act on every port and are measured together, as the largest
+difference of any port and check of either level. The bound is that spread on
+the views of release 1.3 (4.9 ps, on the layouts and sign-off parasitics of
+``make_signoff_04``) rounded up, with a margin for the next layout. A port can
+differ by more than its group's worst slack does, because the worst port of a
+group need not be the one that the model approximates least well.
 
 .. list-table::
    :header-rows: 1
@@ -826,22 +856,14 @@ the model approximates least well.
    * - table interpolation
      - The tables have 5 to 8 points an index, linear between them.
      - in the spread
-   * - spread on ``make_signoff_04``
-     - largest difference of the 12,752 port checks of both levels, 4.9 ps
-       (``axi_arready`` in setup at SS, higher in the model), with
-       ``rd_cmd_valid`` in setup at FF next at 4.8 ps. Both netlist paths run
-       from the input through a full adder's carry output into its sum
-       (``FAx1``, ``CON`` to ``SN`` of the same cell) into a count register
-       (``u_axi_master.rq_count`` and the lane's command FIFO). The router
-       times the second within 0.2 ps of sign-off's timer, so the difference
-       lies in the model's setup table for that input, not in the delays. A
-       check of each group's worst slack saw only the second, because
-       ``axi_wready`` sets the AXI inputs' setup slack and agrees within 0.2
-       ps. The top's ``scan_in[2]`` and ``scan_in[3]``,
-       whose hold paths end at a lane's scan pins, follow at 2.6 to 2.8 ps,
-       higher in the model. Seven checks differ by more than 2 ps and 94 by
-       more than 1 ps. On ``make_signoff_03`` every group agreed within 1.1
-       ps, and its ports were not compared one by one.
+   * - spread on ``make_signoff_05``
+     - largest difference of the 12,752 port checks of both levels, 3.7 ps
+       (``axi_arready`` in setup at SS and again at FF, higher in the
+       model), with ``ring_in_valid`` in setup at FF next at 2.5 ps, lower
+       in the model. ``axi_wready`` sets the AXI inputs' setup slack and
+       agrees within 0.1 ps. Three checks differ by more than 2 ps and 53 by
+       more than 1 ps, two of them in the lane, whose largest is 1.5 ps
+       (``xfer_cmd_words[0]`` in setup at SS).
      - 5 ps in the bound
    * - margin
      - for the next layout
@@ -873,11 +895,11 @@ paths of ``cons_ready`` pass through cells whose inputs the router found
 switching together, such as the ``AO32x1`` cell ``_054870_`` on the path to
 ``u_consumer_port.behind_data[205]``, whose falling delay it took as 15.0 ps
 at SS where sign-off's timer takes 26.3 ps. With the reduction off, the
-group reads 0.2 ps lower at SS and 0.3 ps lower at FF. On release 1.3's
+group reads 0.2 ps lower at SS and 0.3 ps lower at FF. On release 1.4's
 views no port group of either level has a negative slack in its model. The
-lowest at the top is the hold of the neighbor bus inputs at FF, +12.4 ps in
-the model and in the netlist, and in the lane the hold of the write row and
-scan inputs at FF, +7.4 ps in the model against +8.0 ps in the netlist. On
+lowest at the top is the setup of the AXI inputs at SS, +16.8 ps in the
+model and in the netlist, and in the lane the hold of the spill and fill
+inputs at FF, +6.4 ps in the model against +6.7 ps in the netlist. On
 the views of release 1.1, written from the top's own extraction, the
 top's groups differed by up to 17 ps and its ring inputs by 30 ps.
 
@@ -939,25 +961,18 @@ at FF to stop on the top's ``FF.spef``.
 What was run on the views
 -------------------------
 
-The views of release 1.3 come from the layouts and sign-off of the run of
-record ``make_signoff_04`` (commit ``ef2a3b3``). The first ``make views`` at
-that commit failed only in the lane's port timing check, whose bound was
-then 3 ps, because the lane's read command inputs read 4.8 ps higher in the
-model than in the netlist in setup at FF. The bound was set to 6 ps (see
-Check of the views), and ``make -j 4 views`` at commit ``6cfac06`` then ran
-to its end on the same layouts and sign-off in 626 s. It passed every part
-of its check, wrote the report to ``view_check.txt`` and wrote the manifest.
-The lane's LEF is release 1.2's byte for byte (same sha256), and its
-Liberty views, GDS and netlists are new.
+The views of release 1.4 come from the layouts and sign-off of the run of
+record ``make_signoff_05`` (commit ``8454654``). ``make -j 4 views`` ran at
+the same commit, in the run's own clone and on its layouts and sign-off
+outputs, in 660 s. It passed every part of its check, wrote the report to
+``view_check.txt`` and wrote the manifest of 40 files, which notes one path
+changed from the commit (``runs/signoff.csv``, as the sign-off run's record
+left it). Both LEF abstracts are release 1.3's byte for byte (same sha256),
+and the Liberty views, GDS, netlists, SPEF and resolved SDC are new.
 
-``make views-check-bad`` at ``6cfac06`` stopped at the lane's slow view with
-``wr_done_valid`` 10 ps later, which passed the port timing check. In
-release 1.3 ``wr_credit`` sets the worst setup of the lane's write row
-outputs, and the check compares each group's worst port. The case shifts
-``wr_credit`` since commit ``75909d1``, and the target then failed each
-part on each of its ten cases as it must, the write row outputs 11.6 ps low
-in setup at SS among them. ``make views-spef-bad`` stopped both of its
-sessions. The checks below were run on the layouts of ``make_signoff_04``.
+The checks below were run on the layouts of ``make_signoff_05``. ``make
+views-check-bad`` and ``make views-spef-bad`` were not run on these views,
+and neither were the release bars of the sign-off command.
 
 .. list-table::
    :header-rows: 1
@@ -968,36 +983,42 @@ sessions. The checks below were run on the layouts of ``make_signoff_04``.
      - figures
    * - sign-off of ``asq_lane``
      - SIGNOFF PASS
-     - 28 checks; setup +72.9 ps at SS, hold +8.0 ps at FF
+     - 28 checks; setup +117.9 ps at SS, hold +6.7 ps at FF
    * - sign-off of ``asq_top``
-     - SIGNOFF PASS
-     - 29 checks; setup +16.4 ps at SS, hold +12.3 ps at FF
+     - SIGNOFF OPEN
+     - 28 of 29 checks pass; setup +16.8 ps at SS, hold +13.9 ps at FF.
+       The goals check is open on ``power_mw``, 206.84 mW against a goal of
+       202.7 mW
    * - release bars of both levels (``signoff run --release``)
-     - SIGNOFF PASS
-     - 29 checks in the lane and 30 at the top, record ``release_1_3``
+     - not run
+     -
    * - flat timing of the top with the lanes (``make flat-timing``)
      - pass
-     - every path in func, lanes_off and shift at SS and FF; setup +16.2 ps,
-       hold +10.6 ps
-   * - own scripts: scan shift, reset and lanes-off simulations, layout and
-       clock figures
+     - every path in func, lanes_off and shift at SS and FF; setup +14.4 ps,
+       hold +12.1 ps
+   * - own scripts: scan shift, reset and lanes-off simulations, equivalence
+       of the placed top with its RTL
      - pass
-     - 20 chains shifted; spare figures and the rest in ``runs/measured.csv``
+     - 20 chains shifted
+   * - own scripts: layout and clock figures (``make measure-lane``,
+       ``make measure-top``)
+     - fail
+     - the top's 8,549 hold cells are over its goal of 7,369; the lane's
+       1,032 are within 1,336
    * - resolved SDC against sign-off's constraints as read, by hand
      - pass
      - the same reference pin, on the same number of port delays, for all 24
        levels, modes, corners and clocks
    * - check of the views: constraints, pins, supplies
      - pass
-     - 15 SDC files; 2,835 and 459 signal pins; 77,697 and 23,081 cells
+     - 15 SDC files; 2,835 and 459 signal pins; 71,830 and 22,800 cells
    * - check of the views: port timing of both levels
      - pass
-     - 56 groups and checks at the top, 36 in the lane; largest difference
-       4.8 ps
+     - 10,928 port checks in 56 groups at the top, 1,824 in 36 groups in the
+       lane; largest difference 3.7 ps
    * - damaged views (``make views-check-bad``, ``make views-spef-bad``)
-     - pass
-     - every case failed or stopped as it must, with ``wr_credit`` as the
-       shifted port
+     - not run
+     -
    * - chip-level timing of the views in a chip's netlist
      - not run
      -
@@ -1006,33 +1027,29 @@ sessions. The checks below were run on the layouts of ``make_signoff_04``.
      -
 
 The top's port groups at the binding corner of each check are below, in ps,
-from the check of the views at ``6cfac06``. Setup of the scan ports covers
-ports 16 to 19 only, because the lane chains' setup is false in the func
-mode. The report holds both checks at both corners.
+as the report of the check of these views gives them (the worst slack of
+each group in each session). Setup of the scan ports covers ports 16 to 19
+only, because the lane chains' setup is false in the func mode. The report
+holds both checks at both corners.
 
 ==========================  ==================  ====================  =================  ===================
 ports                       setup at SS, model  setup at SS, netlist  hold at FF, model  hold at FF, netlist
 ==========================  ==================  ====================  =================  ===================
-AXI, inputs                 +16.2               +16.4                 +14.0              +13.9
-AXI, outputs                +111.2              +111.5                +53.8              +54.2
-consumer requests, inputs   +62.9               +62.9                 +41.1              +40.2
-consumer requests, outputs  +175.5              +175.9                +145.5             +146.0
-consumer rows, inputs       +25.2               +25.1                 +29.4              +29.5
-consumer rows, outputs      +105.7              +105.9                +57.2              +57.2
-neighbor bus in, inputs     +30.0               +30.1                 +12.4              +12.4
-neighbor bus out, outputs   +206.9              +207.7                +58.8              +58.8
-producer, inputs            +80.4               +80.5                 +26.0              +26.2
-producer, outputs           +273.7              +274.4                +101.8             +101.9
-ring, inputs                +3524.6             +3524.5               +171.8             +170.3
-ring, outputs               +3821.4             +3821.6               +223.0             +223.1
-scan, inputs                +24.7               +24.7                 +31.3              +31.1
-scan, outputs               +82.1               +82.8                 +58.7              +58.7
+AXI, inputs                 +16.8               +16.8                 +27.8              +27.9
+AXI, outputs                +128.2              +128.7                +47.1              +47.1
+consumer requests, inputs   +84.7               +84.7                 +64.8              +64.4
+consumer requests, outputs  +150.5              +150.8                +150.2             +150.6
+consumer rows, inputs       +24.0               +23.9                 +38.5              +38.6
+consumer rows, outputs      +121.8              +122.3                +58.9              +58.9
+neighbor bus in, inputs     +29.4               +29.6                 +27.3              +27.5
+neighbor bus out, outputs   +225.7              +226.6                +51.4              +51.4
+producer, inputs            +71.6               +71.5                 +30.8              +31.0
+producer, outputs           +289.1              +289.9                +90.1              +90.1
+ring, inputs                +3624.2             +3624.1               +181.8             +180.4
+ring, outputs               +3803.6             +3803.6               +219.5             +219.6
+scan, inputs                +68.1               +68.0                 +37.2              +37.3
+scan, outputs               +141.4              +142.2                +84.0              +84.0
 ==========================  ==================  ====================  =================  ===================
-
-The same scripts, with the bound then at 3 ps, were also run on copies of
-the layouts and sign-off outputs of ``make_signoff_03``. Every group of both
-levels agreed within 1.1 ps, and every case of ``make views-check-bad`` and
-``make views-spef-bad`` failed or stopped as it must.
 
 Known limitations
 =================
@@ -1067,7 +1084,7 @@ below concern the chip.
        this by waiting for ``STATUS.axi_idle``.
    * - verification gaps
      - Six mutants survive at the top and four in the lane in the
-       sign-off's mutant check of ``make_signoff_04``, within its bars, and
+       sign-off's mutant check of ``make_signoff_05``, within its bars, and
        the lane pin check catches two of the top's (the specification,
        section Mutants and coverage). The lane clock and ``xfer_done`` are
        checked only at the lane instances' pins, by that check, not by the

@@ -170,7 +170,8 @@ def port_timing(views):
         group = " ".join(words[1:check_at - 1])
         direction, check = words[check_at - 1], words[check_at]
         if (words[0], check) in (("SS", "setup"), ("FF", "hold")):
-            found[(group, direction, check)] = (words[check_at + 1], words[check_at + 2])
+            # the check's table gives the number of ports compared before the two worst slacks
+            found[(group, direction, check)] = (words[check_at + 2], words[check_at + 3])
     rows = []
     for group, direction in sorted({(group, direction) for group, direction, _ in found}):
         setup = found.get((group, direction, "setup"), ("", ""))
