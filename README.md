@@ -11,49 +11,56 @@ lanes on their own switchable rail.
 ![routed top](doc/images/asq_top_routed.png)
 ![routed lane](doc/images/asq_lane_routed.png)
 
-The routed top and lane of the clean `make signoff` run of release 1.3 (record
-`make_signoff_04`), drawn by `make top-readme-picture` and `make lane-readme-picture`: the
+The routed top and lane of the clean `make signoff` run of release 1.4 (record
+`make_signoff_05`), drawn by `make top-readme-picture` and `make lane-readme-picture`: the
 lanes in a 2x2 array, the top's M7 wires over them and the bands around them.
 
-**This is release 1.3, and its figures come from commit `ef2a3b3`.** Release 1.3 takes
-out power that the function does not need: every SRAM's clock is now gated by the
-memory's own chip enable, so the workload's power of the top with its four lanes falls
-from 253.8 mW to 206.9 mW, and the standard cells' share of it (the figure less the
-SRAMs' fixed 101 mW) from 152.8 mW to 105.9 mW (30.7% lower, against a goal of
-10%). The gain is the SRAM models' clock energy, which the kit's views charge on every
-edge whatever the chip enable holds, so it is an estimate; the standard cells draw about
-what they drew. The function, outline, pins and floorplan are release 1.2's, and every timing margin stays above its bar.
-Both levels give SIGNOFF PASS in one `make signoff` from a clean checkout of that commit
-(record `make_signoff_04`), with every own check passing. The same layouts pass the
-release bars at both levels (`signoff run --release`, record `release_1_3`), and
-`make views` builds the hand-off views from them and passes their check, in full and with
-no hand step, at commit `6cfac06`, whose changes after `ef2a3b3` touch only the landing checks' equivalence job, the views' check
-and the documents. Each figure below names the record or check that gave it.
+**This is release 1.4, and its figures come from commit `8454654`** (the measurement of hold
+cells from `d46ec86`, on the same layouts). Release 1.4 goes after the cells that the function
+does not need, at their cause. A census of release 1.3's hold cells (record `hold_01`) found
+5,750 of the top's 14,738 on shift paths between neighbors on other leaves of the clock tree,
+and 2,678 on lane outputs that an RVT lane tree launched early at FF. The top's chains are now
+stitched again after its tree, leaf by leaf; the lane's tree and the lane clock gates are LVT;
+and the four clock gates of the producer path share one leaf. The top's hold cells fell to 8,549
+and the lane's to 1,032, with the function, outline, pins, floorplan and margins of release 1.3.
+**Two goals of this release are open:** the top's hold cells are over the goal of 7,369 after
+three attempts on the inputs' clocks and on over-fixed cells (record `hold_02`), and the standard
+cells alone drew 82.63 mW against the goal of 78.5 mW, so the top's `power_mw` of 206.84 mW is
+over its goal of 202.7 mW (record `power_04`). The lane gives SIGNOFF PASS and the top SIGNOFF
+OPEN on the power goal alone, in one `make signoff` from a clean checkout of that commit (record
+`make_signoff_05`); every other own check passes. The flat timing reads 0.6 ps under the setup
+bar on the W data path, which sign-off itself reads at +16.8 ps. Each figure below names the
+record or check that gave it.
 
 ## Targets and results
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make_signoff_04` |
-| top sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks, the power goal among them | `make_signoff_04` |
-| release bars, both levels | SIGNOFF PASS under `--release` | SIGNOFF PASS, 29 and 30 checks, the record check among them | `release_1_3` |
-| power of the workload, top with its four lanes | at most 238.5 mW (standard cells' share 10% below release 1.2's 152.8 mW) | 206.9 mW, standard cells' share 105.9 mW (30.7% lower), an estimate on the kit's SRAM views | `make_signoff_04` |
-| power of the workload, lane | | 40.1 mW (49.7 mW in release 1.2) | `make_signoff_04` |
+| lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make_signoff_05` |
+| top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the power goal open | `make_signoff_05` |
+| release bars, both levels | `--release` | RELEASE_RESULT | `release_1_4` |
+| hold cells, top | at most 7,369 (half of release 1.3's 14,738) | 8,549, **open** | `make measure-top`, `make hold-goal` |
+| hold cells, lane | at most 1,336 | 1,032 | `make measure-lane`, `make hold-goal` |
+| standard cells alone, top with its four lanes | at most 78.5 mW (5% below release 1.3's 82.66 mW) | 82.63 mW, **open** | `make power-breakdown` |
+| power of the workload, top with its four lanes | at most 202.7 mW | 206.84 mW, **open**; cells and SRAM models' power (less the fixed 101 mW) 105.84 mW; estimates on the kit's SRAM views | `make_signoff_05` |
+| power of the workload, lane | | 40.12 mW | `make_signoff_05` |
 | power breakdown against sign-off | within 2% | lane -0.56%, top -0.09% | `make power-breakdown` |
-| lane setup at SS, hold at FF | at least +15 ps and +5 ps | +72.9 ps, +8.0 ps | `make_signoff_04` |
-| top setup at SS, hold at FF | at least +15 ps and +5 ps in every mode | +16.4 ps, +12.3 ps (+27.9 ps at SS) | `make_signoff_04` |
-| flat timing, every path and mode, SS and FF | at least +15 ps and +5 ps | +16.2 ps setup (+44.1 ps between registers), +10.6 ps hold | `make_signoff_04` |
-| router violations | 0 | 0 at both levels | `make_signoff_04` |
-| lane IR drop | 0.6% | VDD 0.44%, VSS 0.54%, estimates on the SRAM power figures | `make_signoff_04` |
-| top IR drop, from the bumps | 1.8% | 1.13% on the worst net, an estimate on the SRAM power figures | `make_signoff_04` |
-| die area, outline and pins | lane 18,800 to 19,200 um2, top 168,000 to 171,400 um2, as release 1.2 | 19,006 and 169,671 um2; outline, macros and every signal pin as release 1.2, the lane's LEF byte for byte | `make_signoff_04` |
+| lane setup at SS, hold at FF | at least +15 ps and +5 ps | +117.9 ps, +6.7 ps | `make_signoff_05` |
+| top setup at SS, hold at FF | at least +15 ps and +5 ps in every mode | +16.8 ps, +13.9 ps (+34.3 ps at SS) | `make_signoff_05` |
+| flat timing, every path and mode, SS and FF | at least +15 ps and +5 ps | +14.4 ps setup, **0.6 ps under**, on the W data path (+28.2 ps between registers), +12.1 ps hold | `make_signoff_05` |
+| router violations | 0 | 0 at both levels | `make_signoff_05` |
+| lane IR drop | 0.6% | VDD 0.42%, VSS 0.46%, estimates on the SRAM power figures | `make_signoff_05` |
+| top IR drop, from the bumps | 1.8% | 1.13% on the worst net, an estimate on the SRAM power figures | `make_signoff_05` |
+| die area, outline and pins | lane 18,800 to 19,200 um2, top 168,000 to 171,400 um2, as release 1.3 | 19,006 and 169,671 um2; every pin statement and macro placement as release 1.3, the lane's LEF byte for byte | `make_signoff_05` |
 | starting utilization | 53% lane, 52% top | 52.9%, 52.1% | `make measure-lane`, `make measure-top` |
-| final utilization | | 58.6% lane, 54.7% top | `make measure-lane`, `make measure-top` |
+| final utilization | | 58.6% lane, 54.5% top | `make measure-lane`, `make measure-top` |
 | channels between lanes | at most 12 um | 10.854 and 11.070 um | `make measure-top` |
-| SLVT share | at most 28% of cells | placed 1.3% lane, 3.1% top; final 1.6% and 9.3% | placed and final netlists |
-| port register clock at SS, offset from the mean | at most 47.2 ps (sign-off) | lane 31.9 ps, top 17.6 ps; insertion 330 ps and 611 ps | `make_signoff_04`, `make measure-top` |
-| spare cells | 1 to 3% of placed cells, groups 30 to 40 um apart | lane 330 (1.45%, 30 um), top 1,515 (1.99%, 35 um); every cell within 21.3 and 24.9 um of a group | `make measure-lane`, `make measure-top` |
-| hand-off views read back | pins, model timing and supplies agree | pass at both levels in full `make views` at commit `6cfac06`; every port group of the models within 1.5 ps of the netlist at the top and within 1.2 ps in the lane but one (4.8 ps), bound 6 ps | `make views` |
+| SLVT share | at most 28% of cells | placed 1.3% lane, 2.4% top; final 1.0% and 8.0% | placed and final netlists |
+| port register clock at SS, offset from the mean | at most 47.2 ps (sign-off) | lane 12.4 ps, top 21.1 ps (sign-off's 23.0 ps); insertion 274 ps and 535 ps | `make_signoff_05`, `make measure-top` |
+| clock slew at TT | at most 60 ps (sign-off) | 44.0 ps at the top | `make_signoff_05` |
+| spare cells | 1 to 3% of placed cells, groups 30 to 40 um apart | lane 330 (1.47%, 30 um), top 1,515 (2.15%, 35 um); every cell within 21.3 and 24.9 um of a group | `make measure-lane`, `make measure-top` |
+| hand-off views read back | pins, model timing and supplies agree | pass at both levels in full `make views` at commit `8454654` (11 minutes, -j 4); every port of the models within 3.7 ps of the netlist at the top and 1.5 ps in the lane, bound 6 ps | `make views` |
+| equivalence of the top's placed netlist | a verdict | EQUIVALENT in 18 s | `make top-equiv` in `make signoff` |
 | scan shift through all 20 chains | passes | passes on the final netlists, spare flops off the chains | `make checks-top` |
 | four-state reset simulation | no control output unknown | passes at both levels | `make checks-lane`, `make checks-top` |
 | lanes-off simulation of the final netlist | passes | passes | `make checks-top` |
@@ -61,40 +68,60 @@ and the documents. Each figure below names the record or check that gave it.
 | sparse throughput | 1.0 rows per cycle | 1.0 | bench run `workload` |
 | dense throughput | 0.5 rows per cycle | 0.985 | bench run `workload` |
 | spill W and fill R beats per cycle | 0.8 (specification) | 0.849 and 0.825 | bench run `spill` |
-| mutants caught | 85% of 30, 70% of 20 | top 93% and 80%, lane 90% and 95% | `make_signoff_04` |
-| coverage of lines and branches | 90% | top 99.9% and 99.9%, lane 100% | `make_signoff_04` |
+| mutants caught | 85% of 30, 70% of 20 | top 93% and 80%, lane 90% and 95% | `make_signoff_05` |
+| coverage of lines and branches | 90% | top 99.9% and 99.9%, lane 100% | `make_signoff_05` |
 | look-ahead depth | 4 to 12 | 12 | specification, Levels |
 | cells | about 120,000 | 4 x 19,063 + 41,317 = 117,569 synthesized, and 4 x 330 + 1,515 = 2,835 spares | synthesis, `make measure-top` |
 
 The lane's cells are 34% under the plan's estimate of 26,000 and the top's are more than
 twice its 16,000; the specification (section Levels) says why.
 
-## Changed in this release (since release 1.2)
+## Changed in this release (since release 1.3)
 
-- Power (specification, section Power). `make power-breakdown` breaks the workload's
-  power of each level down by class, unit and threshold voltage from sign-off's own
-  activity, parasitics and port loads, counts the placed cells by kind and gives each
-  clock gate's enable duty (records `power_01` on release 1.2 and `make_signoff_04`). The
-  SRAMs' Liberty clock energy was the largest share at both levels after the fixed
-  figures, so each SRAM wrapper now gates its memory's clock with the chip enable
-  (record `power_02`, design review PR-1 to PR-5). The gate is a strong one beside the
-  SRAM's clock pin, fed where the pin was fed before, so the SRAM's clock comes as early
-  as it did and hold repair puts 1,336 buffers into the lane, against 1,593 before. Leaving out the router's
-  crosstalk cures on the nets over the lanes was tried and not taken (record `power_03`).
-- Release 1.3 is built as a whole from `rtl/`: the metal-only stage of release 1.2, its
-  base RTL and base layout checks and `eco/` have left the flow. The outline and the
-  signal pins of both levels are held at release 1.2's, the lane's core by a fixed count
-  of sites and rows and every pin by a table written from release 1.2's final DEFs
-  (`make pin-tables`), so the LEF pins that the chip reads stay put.
-- Hand-off views (release review RR-6 and RR-7). The lane's Liberty views are written
-  from the sign-off's parasitics, as the top's are. The view check's timing bound is 6 ps,
-  set from the measured spread of releases 1.2 and 1.3, after the one larger group of 1.2 (the hold of `cons_ready`) was
-  traced to the router's reduction of early delays for inputs that switch together, which
-  the views are now written without. Every view session stops on a parasitic annotation
-  warning or a loaded net without parasitics. `make views` ran in full.
+- Census (record `hold_01`, design review RR-11). `make hold-census` classes every hold
+  cell of both levels by the path it serves, estimates what each class needed before repair,
+  splits representative hold checks into clock arrivals, derates and delays, and measures both
+  clock trees at SS and FF; `make hold-census-bad` shows it failing.
+- Clock and scan structure (specification, sections Clocking and Scan; design review CR-1 to
+  CR-9). The top's chains are stitched again after its clock tree, leaf by leaf in a snake over
+  the centres of the leaves, keeping their registers and ports: the hold cells on shift paths
+  fell from 5,750 to about 450. The lane's tree and the lane clock gates in the top are LVT, so
+  that a lane shrinks from SS to FF as the top's tree does: the hold cells on lane outputs fell
+  from 2,678 to about 1,200 and the lane's own from 1,336 to 1,032. The four clock gates of the
+  producer path share one leaf. A step on the routed layout takes out hold cells that its
+  paths do not need (27 in the trial), and the last repair aims at 22 ps of setup. Attempts
+  that were not kept, on the inputs' clocks and on over-fixed cells, are in record `hold_02`.
+- Power (record `power_04`, release review RR-10). `make power-breakdown` gives the standard
+  cells alone and the cells and SRAM models' power, which release 1.3's documents called the
+  standard cells' share, and checks the first against its goal; an instance in no class fails
+  it. Three attempts moved the standard cells by under 1 mW.
+- Goals of the release are checked by the project: `make hold-goal` on the measured hold
+  cells, `make power-breakdown` on the standard cells alone, and sign-off's goals on
+  `power_mw` (at most 202.7 mW).
+- Hand-off views (release review RR-12). The view check compares every port in setup and
+  hold at SS and FF, not only each group's worst, with the bound of 6 ps.
+- The top's equivalence (release review RR-13) runs in `make signoff`, waits for the placed
+  top, and failed without a verdict on a damaged netlist within its 10-minute budget.
 
 ## Open items
 
+- The top's hold cells, 8,549 against the goal of 7,369. The inputs, whose budgets count from
+  the mean arrival with the whole tree derated on one side, keep about 4,700, and the paths
+  from the producer skid through the write distribution about 1,850. Three attempts on the
+  inputs' clocks and on over-fixed cells did not get under the goal, and single layouts that
+  differ by a few cells ended 1,000 cells apart (record `hold_02`; pending row `hold_cells_top`).
+- The standard cells alone, 82.63 mW against the goal of 78.5 mW, and with them the top's
+  `power_mw` of 206.84 mW against 202.7 mW. What is left is in the clock pins of registers that
+  the function keeps ungated, the clock trees and the neighbor bus (record `power_04`; pending
+  rows `asq_top:goals:power_mw` and `standard_cells_mw`).
+- The flat timing reads +14.4 ps of setup at SS on the W data path, 0.6 ps under the bar of
+  +15 ps, where sign-off reads +16.8 ps. The flow's last repair reached 21.0 ps against its aim
+  of 22 ps; a higher aim was not tried on this layout.
+- The top's skew at SS is 139 ps (66 ps in release 1.3), from the write distribution's lane
+  registers on the shared leaf of the producer path, and 971 hold cells serve the paths from
+  the head to those registers; sign-off's port offsets and slews pass.
+- The top's equivalence ends without a verdict on a faulty netlist, so it cannot tell a fault
+  from a search that does not end; both fail.
 - Power and IR drop rest on the SRAMs' typical-only views, fixed SRAM power figures and one
   power figure for each lane, so they are estimates, and the paths through the SRAMs are
   timed on typical views with a larger derate. Release 1.3's power gain rests on those views.
@@ -118,13 +145,14 @@ twice its 16,000; the specification (section Levels) says why.
 
 ## Earlier releases
 
-Release 1.2 is commit `b18849b` (figures from `910b61a`), release 1.1 is commit `d0d142b`
-(figures from `20fee7f`), and release 1.0 is commit `f465877` (figures from `53a427a`).
+Release 1.3 is commit `2976998` (figures from `ef2a3b3`), release 1.2 is commit `b18849b`
+(figures from `910b61a`), release 1.1 is commit `d0d142b` (figures from `20fee7f`), and
+release 1.0 is commit `f465877` (figures from `53a427a`).
 Each builds as it did: check out the commit, link `build/` to an empty folder, then
 `make signoff` and `make views`. Release 1.2's `make signoff` rebuilds release 1.1's
 layouts as its base and makes its metal-only change on them. Their records stay in
-`runs/` (`make_signoff_03` and `release_1_2`, `make_signoff_02` and `release_1_1`,
-`make_signoff_01` and `release_1_0`).
+`runs/` (`make_signoff_04` and `release_1_3`, `make_signoff_03` and `release_1_2`,
+`make_signoff_02` and `release_1_1`, `make_signoff_01` and `release_1_0`).
 
 ## Using the repository
 
@@ -137,17 +165,20 @@ which tool runs each step). The build folder is `build/`. The chip team's refere
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, which CI runs through `.ci/run` (19.1 minutes here on a fresh clone of commit `8a7728b` with an empty HOME; the commits after it change the README and a record only) |
-| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project's own checks (68 minutes here on twelve jobs, with a landing check beside it) |
+| `make ci` | the landing checks, which CI runs through `.ci/run` (22.7 minutes here on a fresh clone of commit `cff9db7` with an empty HOME, beside a sign-off run; the commits after it change documents, pictures, records and the script that writes the integration notes' tables) |
+| `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project's own checks, the hold cell goal and the top's equivalence (72 minutes here on twelve jobs, with a landing check beside it) |
 | `make views` | the hand-off views of both levels from the layouts and sign-off of `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC resolved for every mode and corner, UPF, the check of the views and a manifest (10 minutes here with `-j 4`) |
 | `make views-check-bad`, `make views-spef-bad` | the check of the views and the view sessions on damaged copies, each of which must fail |
-| `make power-breakdown` | the workload's power of both levels by class, unit and threshold voltage, the census of placed cells and the clock gating, from the sign-off of `make signoff`; `make power-breakdown-bad` shows it failing |
+| `make power-breakdown` | the workload's power of both levels by class, unit and threshold voltage, the standard cells alone against their goal, the census of placed cells and the clock gating, from the sign-off of `make signoff`; `make power-breakdown-bad` shows it failing |
+| `make hold-census` | the hold cells of both levels by the path they serve, what those paths needed, and both clock trees at SS and FF; `make hold-census-bad` shows it failing |
 | `make lane-route`, `make lane-abstract` | the lane to GDS and its LEF and timing views |
 | `make top-route` | the top to GDS, on the lane's views |
 | `make pin-tables` | the tables of pin positions of both levels, from a release's final DEFs (`PIN_RELEASE_BUILD`) |
 | `make checks-lane`, `make checks-top` | scan shift, four-state reset and lanes-off simulations of the final netlists |
 | `make lane-pins` | every testbench run with a monitor on the lanes' clock and transfer pins |
 | `make flat-timing`, `make measure-top`, `make measure-lane` | flat timing and the layout and clock figures that sign-off leaves out |
+| `make hold-goal` | each level's hold cells against its goal, from the measurement |
+| `make top-equiv` | the top's placed netlist proved equal to its RTL, with the lanes and SRAMs compared at their pins |
 | `make model` | the two protocol models (needs the Debian package rumur; not in CI) |
 
 `make ci` runs `signoff run --only lock,design,bench,coverage,mutants` at both levels,
