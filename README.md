@@ -22,13 +22,14 @@ does not need, at their cause. A census of release 1.3's hold cells (record `hol
 and 2,678 on lane outputs that an RVT lane tree launched early at FF. The top's chains are now
 stitched again after its tree, leaf by leaf; the lane's tree and the lane clock gates are LVT;
 and the four clock gates of the producer path share one leaf. The top's hold cells fell to 8,549
-and the lane's to 1,032, with the function, outline, pins, floorplan and margins of release 1.3.
+and the lane's to 1,032, with the function, outline, pins and floorplan of release 1.3 and every
+sign-off margin above its bar.
 **Two goals of this release are open:** the top's hold cells are over the goal of 7,369 after
 three attempts on the inputs' clocks and on over-fixed cells (record `hold_02`), and the standard
 cells alone drew 82.63 mW against the goal of 78.5 mW, so the top's `power_mw` of 206.84 mW is
 over its goal of 202.7 mW (record `power_04`). The lane gives SIGNOFF PASS and the top SIGNOFF
 OPEN on the power goal alone, in one `make signoff` from a clean checkout of that commit (record
-`make_signoff_05`); every other own check passes. The flat timing reads 0.6 ps under the setup
+`make_signoff_05`); every own check but the hold cell goal passes. The flat timing reads 0.6 ps under the setup
 bar on the W data path, which sign-off itself reads at +16.8 ps. Each figure below names the
 record or check that gave it.
 
