@@ -62,3 +62,5 @@ hold_02_O,top,trial,13.4,0,12.2,,,,b23e6a2
 hold_02_P,top,trial,5.5,0,14.2,,,,b23e6a2
 hold_02_Q,top,trial,21.0,0,14.2,,,,bf3879b
 hold_02_R,top,trial,23.1,0,14.2,,,,bf3879b
+make_signoff_05,lane,signoff,117.9,0,6.7,0,0,4380,8454654
+make_signoff_05,top,signoff,16.8,0,13.9,0,0,10350,8454654
