@@ -7,8 +7,10 @@ side, lane outputs launched early at FF, and skew between gated branches. Each t
 rebuilt the top from its clock tree step, or from its floorplan where a setting of the floorplan
 stamp changed, on release 1.3's lane unless the table says otherwise, with four threads on
 cores 0 to 3. Counts are the flow's own, the setup slack the flow's at SS on its final
-extraction (sign-off reads the W data path 4 to 6 ps lower). Trials I and L and the chosen
-layout Q were also timed by ``signoff run --only slack,clocks``.
+extraction (sign-off reads the W data path 4 to 6 ps lower). Trial L was also timed by
+``signoff run --only slack,clocks,electrical`` and the chosen layout Q by ``--only slack``
+(its clocks check was stopped, since the clean run of record ``make_signoff_05`` rebuilt the
+same layout and ran it).
 
 Shift paths
 -----------
