@@ -519,8 +519,8 @@ gates in the top are LVT, and the four clock gates of the producer path share
 one leaf. The plan of the first two changes was reviewed before its layout by
 a review that had no part in it and read only the requirements and the
 changed plan. Its findings and what answered them are below. The third change
-came from the census of a trial layout and was not reviewed before that
-layout. The review found the offset allowance, the chains' keeping of their
+came from the census of a trial layout and was reviewed only after the
+release run, in the same way (CR-10 to CR-17). The review found the offset allowance, the chains' keeping of their
 registers, ports, clock domains and inversion, the synchronizer rule, LVT
 outside the SLVT limit and the shorter non-common clock paths sound.
 
@@ -616,3 +616,68 @@ outside the SLVT limit and the shorter non-common clock paths sound.
      - The views are written again from release 1.4's layouts, and the
        integration notes give their clock figures.
      - ``make views`` of release 1.4
+   * - CR-10
+     - The four gates' branches were built for their own leaves, so on the
+       shared leaf the groups are still skewed against each other: in
+       release 1.4, 971 hold cells serve the 556 paths from the head to
+       the lane registers and 881 the 521 paths from the skid to the head,
+       about as many as before, and the top's skew at SS rose from 66 to
+       139 ps.
+     - serious
+     - Open. The branches are not balanced again from the shared leaf; the
+       census figures stand in the specification and the records.
+     - census of ``make_signoff_05``
+   * - CR-11
+     - The shared leaf drives three more gate clock pins over a longer wire,
+       and only the clock slew at TT was quoted.
+     - serious
+     - Sign-off's electrical check reads the slew of every pin at SS, TT
+       and FF in every mode against the Liberty and SDC limits, and its
+       clocks check holds the clock pins at TT to 60 ps; both pass (44.0 ps
+       at TT).
+     - sign-off of ``make_signoff_05`` (electrical, clocks)
+   * - CR-12
+     - The leaves that lost a gate and the shared leaf are not balanced
+       again, and hold at SS was not quoted.
+     - serious
+     - Sign-off times hold at SS and FF in every mode: +34.3 ps at SS and
+       +13.9 ps at FF at the top. No leaf buffer is left without a load,
+       since each leaf also drives registers.
+     - sign-off of ``make_signoff_05`` (slack)
+   * - CR-13
+     - Shift-path hold into registers whose clock moved was not quoted.
+     - serious
+     - Sign-off times the shift mode's hold: +13.9 ps at FF and +34.3 ps at
+       SS; the census counts 448 hold cells on shift paths.
+     - sign-off and census of ``make_signoff_05``
+   * - CR-14
+     - The lane registers feed the lanes' write inputs, whose budgets the
+       lane's own sign-off assumes, and their clock moved.
+     - serious
+     - The flat timing times these paths with the lanes as their netlists:
+       +34.1 ps of setup between registers at SS and +12.1 ps of hold at FF
+       in the func mode.
+     - flat timing of ``make_signoff_05``
+   * - CR-15
+     - The port offset was quoted at SS only, and the skid entries capture
+       inputs.
+     - minor
+     - Sign-off's clocks check reads every corner: 23.0 ps at SS, 19.8 ps
+       at TT and 18.3 ps at FF, within 47.2 ps.
+     - sign-off of ``make_signoff_05`` (clocks)
+   * - CR-16
+     - The saving is taken from different layouts (9,534 without, 8,549
+       with, 9,087 with the lane gate left out), and the paths it aimed at
+       fell by only about 150 cells, so most of the difference may be the
+       spread between layouts.
+     - minor
+     - Agreed. Record ``hold_02`` gives the spread, and no comparison on
+       one database was run.
+     - none
+   * - CR-17
+     - If the hold repair of the clock tree step ran before the new
+       connection, it was sized for the old tree.
+     - minor
+     - The connection is made right after the tree is built, before the
+       lane and SRAM feeds and before any repair.
+     - ``flow/top/cts.tcl``
