@@ -964,7 +964,10 @@ register arrival of the routed lane at SS, 263.5 ps, plus 12 ps) ahead of the
 mean arrival at the top's registers. The four clock gates of the producer
 path (the two producer skid entries and the write distribution's head and
 lane registers, about 520 registers each) exchange a row every cycle, so they
-are fed from one leaf of the tree and share all of it above them. Every SRAM's
+are fed from one leaf of the tree and share all of it above them. Their
+branches below the gates are not built again for the shared leaf, so the
+lane registers, whose branch spreads over the die, come later than the head
+(design review CR-10). Every SRAM's
 clock passes a clock gate of its own in its wrapper, enabled by the memory's
 chip enable, so the memory is clocked only in the cycles that read or write
 it. The gate stands beside the memory's clock pin and drives it alone. The
