@@ -64,3 +64,5 @@ hold_02_Q,top,trial,21.0,0,14.2,,,,bf3879b
 hold_02_R,top,trial,23.1,0,14.2,,,,bf3879b
 make_signoff_05,lane,signoff,117.9,0,6.7,0,0,4380,8454654
 make_signoff_05,top,signoff,16.8,0,13.9,0,0,10350,8454654
+release_1_4,lane,signoff,117.9,0,6.7,0,0,4380,8454654
+release_1_4,top,signoff,16.8,0,13.9,0,0,10350,8454654

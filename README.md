@@ -29,7 +29,9 @@ three attempts on the inputs' clocks and on over-fixed cells (record `hold_02`),
 cells alone drew 82.63 mW against the goal of 78.5 mW, so the top's `power_mw` of 206.84 mW is
 over its goal of 202.7 mW (record `power_04`). The lane gives SIGNOFF PASS and the top SIGNOFF
 OPEN on the power goal alone, in one `make signoff` from a clean checkout of that commit (record
-`make_signoff_05`); every own check but the hold cell goal passes. The flat timing reads 0.6 ps under the setup
+`make_signoff_05`); every own check but the hold cell goal passes. Under the release bars, where
+nothing may stay open, the lane passes and the top fails on that goal alone (record `release_1_4`),
+so the top is not signed off. The flat timing reads 0.6 ps under the setup
 bar on the W data path, which sign-off itself reads at +16.8 ps. Each figure below names the
 record or check that gave it.
 
@@ -39,7 +41,7 @@ record or check that gave it.
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make_signoff_05` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the power goal open | `make_signoff_05` |
-| release bars, both levels | `--release` | RELEASE_RESULT | `release_1_4` |
+| release bars, both levels | SIGNOFF PASS under `--release` | lane SIGNOFF PASS, 29 checks; top SIGNOFF FAIL on the power goal alone, 29 checks pass, the record check among them | `release_1_4` |
 | hold cells, top | at most 7,369 (half of release 1.3's 14,738) | 8,549, **open** | `make measure-top`, `make hold-goal` |
 | hold cells, lane | at most 1,336 | 1,032 | `make measure-lane`, `make hold-goal` |
 | standard cells alone, top with its four lanes | at most 78.5 mW (5% below release 1.3's 82.66 mW) | 82.63 mW, **open** | `make power-breakdown` |
