@@ -66,3 +66,10 @@ make_signoff_05,lane,signoff,117.9,0,6.7,0,0,4380,8454654
 make_signoff_05,top,signoff,16.8,0,13.9,0,0,10350,8454654
 release_1_4,lane,signoff,117.9,0,6.7,0,0,4380,8454654
 release_1_4,top,signoff,16.8,0,13.9,0,0,10350,8454654
+hold_03_A,top,trial,21.8,0,14.2,,,,78866ee
+hold_03_C,top,trial,23.0,0,14.2,,,,78866ee
+hold_03_D,top,trial,24.4,0,14.2,,,,78866ee
+hold_03_F,top,trial,21.7,0,12.1,,,,78866ee
+hold_03_E,top,trial,23.3,0,12.1,,,,78866ee
+hold_03_G,top,trial,26.8,0,12.1,,,,78866ee
+hold_03_H,top,trial,30.6,0,12.1,,,,78866ee
