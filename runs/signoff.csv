@@ -27,16 +27,16 @@ asq_top,bench_power_to_ns,14213.4
 asq_top,bench_sparse_rows_per_cycle,1
 asq_top,bench_spill_producer_rows_per_cycle,0.401
 asq_top,bench_spill_w_beats_per_cycle,0.849
-asq_top,cell_area_um2,10349.9
+asq_top,cell_area_um2,10203.5
 asq_top,core_area_um2,166131
 asq_top,die_area_um2,169671
 asq_top,excepted_endpoints,5432
 asq_top,exceptions,22
-asq_top,hold_slack_ns,0.013875
+asq_top,hold_slack_ns,0.009146
 asq_top,max_delays_ns,18.943
 asq_top,period_ns,0.943
-asq_top,power_mw,206.844
-asq_top,setup_slack_ns,0.016821
+asq_top,power_mw,206.617
+asq_top,setup_slack_ns,0.023624
 asq_top,synth_cells,41317
 asq_top,timed_endpoints,107516
-asq_top,wire_length_um,1.04595e+06
+asq_top,wire_length_um,1.04425e+06
