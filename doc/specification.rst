@@ -987,6 +987,16 @@ the cycle (their port budgets), while a clock gate's clock pin sits about
 enable would be due before these inputs settle, and with gates the routed
 top missed setup there by 44 to 56 ps.
 
+Hold is repaired three times at the top: after the tree on placement
+estimates with a margin of 10 ps, on the global routes at the ends that miss,
+and on the extracted routes with a margin of 12 ps, again only at the ends
+that miss. Before that last repair, a hold cell of the earlier steps is taken
+out where its paths keep 17 ps of hold at both corners without it. Each
+corner's slack is judged against that corner's delay of the cell, and of two
+hold cells on one path only one goes. The last repair aims at 30 ps of setup,
+because sign-off counts the port budgets from a register about 17 ps later at
+SS than the one that the layout's session picks (record ``hold_03``).
+
 Lane port budgets
 -----------------
 
