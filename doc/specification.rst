@@ -927,17 +927,18 @@ figure                                         release 1.2  release 1.3  release
 =============================================  ===========  ===========  ===========
 lane ``power_mw``                              49.68 mW     40.12 mW     40.12 mW
 lane SRAM Liberty power                        15.32 mW     5.76 mW      5.76 mW
-top's own cells and SRAM Liberty power         46.06 mW     37.38 mW     37.36 mW
-top ``power_mw``, four lanes included          253.78 mW    206.88 mW    206.84 mW
-cells and SRAM models' power (less 101 mW)     152.78 mW    105.88 mW    105.84 mW
-standard cells alone, four lanes included      83.98 mW     82.66 mW     82.63 mW
+top's own cells and SRAM Liberty power         46.06 mW     37.38 mW     37.14 mW
+top ``power_mw``, four lanes included          253.78 mW    206.88 mW    206.62 mW
+cells and SRAM models' power (less 101 mW)     152.78 mW    105.88 mW    105.62 mW
+standard cells alone, four lanes included      83.98 mW     82.66 mW     82.40 mW
 =============================================  ===========  ===========  ===========
 
 Release 1.2 figures are from record ``make_signoff_03``, release 1.3's from
-``make_signoff_04`` and release 1.4's from ``make_signoff_05``; the standard
+``make_signoff_04`` and release 1.4's from ``make_signoff_06``; the standard
 cells alone are ``make power-breakdown``'s (record ``power_01`` for release
-1.2). Release 1.4 took 6,189 hold cells out of the top and 304 out of each
-lane, but they drew little, and the goal stays open (record ``power_04``).
+1.2). Release 1.4 took 8,627 hold cells out of the top and 304 out of each
+lane, but they drew little, and the goal stays open (records ``power_04``
+and ``make_signoff_06``).
 
 The next shares at the top are the registers' clock
 pins, the clock tree and the buffers that repair adds on the long nets of the
@@ -1055,7 +1056,8 @@ snake over the centres of its registers' leaf clock nets, so that the
 registers of one leaf follow each other and a shift path rarely crosses from
 one branch of the tree to another. The lane has done so from its first
 release. At the top it took the hold cells on shift paths from 5,750 in
-release 1.3 to a few hundred (records ``hold_01`` and ``hold_02``). The first stages of
+release 1.3 to 136 in release 1.4 (records ``hold_01``, ``hold_02`` and
+``make_signoff_06``). The first stages of
 four synchronizers are scan flops inside chains 16, 17 and 19
 (``u_lane_rst_sync.meta``, ``u_iso_sync.meta``,
 ``u_config_regs.u_req_sync.meta`` and ``u_ring_node.u_ack_sync.meta``). They
