@@ -32,7 +32,7 @@ verdict is SIGNOFF OPEN. Every own check passed, the hold cell goal of both leve
 Timing margins
 --------------
 
-Sign-off's setup at SS is +23.6 ps at the top (``cons_ready`` into the consumer port) and
+Sign-off's setup at SS is +23.6 ps at the top (``axi_wready`` into the W data FIFO) and
 +117.9 ps in the lane. Hold at FF is +9.1 ps at the top (+10.3 ps in the lanes_off mode) and
 +6.7 ps in the lane, and hold at SS +30.5 ps and +23.1 ps, all above the bars of +15 ps and
 +5 ps. The flat timing reads +27.3 ps of setup at SS (W data FIFO) and +12.1 ps of hold at FF in
