@@ -625,8 +625,11 @@ outside the SLVT limit and the shorter non-common clock paths sound.
        139 ps.
      - serious
      - Open. The branches are not balanced again from the shared leaf; the
-       census figures stand in the specification and the records.
-     - census of ``make_signoff_05``
+       census figures stand in the specification and the records. Once the
+       last repair stopped padding ends that met its margin (record
+       ``hold_03``), 756 cells served the head to lane register paths and
+       262 the skid to head paths, and the skew at SS was 140 ps.
+     - census of ``make_signoff_05`` and ``make_signoff_06``
    * - CR-11
      - The shared leaf drives three more gate clock pins over a longer wire,
        and only the clock slew at TT was quoted.
