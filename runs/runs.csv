@@ -75,3 +75,5 @@ hold_03_G,top,trial,26.8,0,12.1,,,,78866ee
 hold_03_H,top,trial,30.6,0,12.1,,,,78866ee
 make_signoff_06,lane,signoff,117.9,0,6.7,0,0,4380,e8df238
 make_signoff_06,top,signoff,23.6,0,9.1,0,0,10204,e8df238
+release_1_4,lane,signoff,117.9,0,6.7,0,0,4380,e8df238
+release_1_4,top,signoff,23.6,0,9.1,0,0,10204,e8df238
