@@ -17,7 +17,7 @@ Outline
 =======
 
 The figures below are read from the final DEF of each level in the run of
-record ``make_signoff_05``. Release 1.4 keeps the outline, the rows, the
+record ``make_signoff_06``. Release 1.4 keeps the outline, the rows, the
 macro positions and every signal pin of release 1.3 at both levels (the pin
 sections of both final DEFs are release 1.3's line for line), and the lane's
 LEF is release 1.3's byte for byte, which was release 1.2's, so the block
@@ -55,7 +55,7 @@ M4 and M6, and pins on the north and south edges on M5 and M7. The order of
 the bits along an edge is the pin placer's and not the bit index, so the
 chip takes each pin from the LEF abstract. The table below is printed by
 ``scripts/integration_tables.py`` from the final DEF of the top in
-``make_signoff_05``. A position is the pin's y coordinate on the west and
+``make_signoff_06``. A position is the pin's y coordinate on the west and
 east edges and its x coordinate on the north and south edges.
 
 =============================================================  =====  ======  ===============================  =====
@@ -125,10 +125,10 @@ three rails only through bumps on the M9 straps at the positions above.
 
 Sign-off computes static IR drop from ideal supplies at these feed points,
 and inside a lane from the lane's M6 supply pins. The drops below are given
-in percent of 0.7 V, at the workload's power of 206.8 mW with the lanes
-(40.1 mW in each lane), in the run of record ``make_signoff_05``. The
+in percent of 0.7 V, at the workload's power of 206.6 mW with the lanes
+(40.1 mW in each lane), in the run of record ``make_signoff_06``. The
 positions in the lane's rows are in the lane's own coordinates. The power is
-within 0.1 mW of release 1.3's and 46.9 mW below release 1.2's, because
+0.3 mW below release 1.3's and 47.2 mW below release 1.2's, because
 every SRAM's clock is gated by its chip enable since release 1.3 (the
 specification, section Power).
 
@@ -137,7 +137,7 @@ net            drop        mV    worst point (um)                               
 =============  ==========  ====  =============================================  =====
 ``VDD``        0.69%       4.81  ``clkbuf_leaf_228_clk`` at (406.134, 391.230)  1.8%
 ``VDD_LANE``   0.97%       6.81  ``u_lane3`` at (289.869, 127.257)              1.8%
-``VSS``        1.13%       7.92  ``u_lane0`` at (141.261, 278.613)              1.8%
+``VSS``        1.13%       7.91  ``u_lane0`` at (141.261, 278.613)              1.8%
 lane ``VDD``   0.42%       2.93  ``clkbuf_1_0__f_clk`` at (69.984, 66.690)      0.6%
 lane ``VSS``   0.46%       3.20  ``clkbuf_1_0__f_clk`` at (69.984, 66.960)      0.6%
 =============  ==========  ====  =============================================  =====
@@ -260,13 +260,13 @@ The port budgets count from a reference register near the mean clock arrival
 at the block's registers, which the constraints choose, and sign-off holds
 every register on a port path within 5% of the period (47 ps) of the port
 registers' mean. The figures below come from the final top of the run of
-record ``make_signoff_05``, the reference (its late arrival) from the
+record ``make_signoff_06``, the reference (its late arrival) from the
 reference table of the views that ``make views`` built from that run and
 the rest from the clock measurement of ``make measure-top``. Insertion is
 counted from the clock pin, skew is the spread from the earliest to the
 latest port register, and the offset is the largest distance of a port
 register from their mean. Sign-off's own check of that run put the furthest
-port register of ``clk`` 23.0 ps from the mean at SS.
+port register of ``clk`` 23.2 ps from the mean at SS.
 
 .. list-table::
    :header-rows: 1
@@ -281,18 +281,18 @@ port register of ``clk`` 23.0 ps from the mean at SS.
      - offset from the mean (ps)
    * - ``clk``
      - SS
-     - 581.3
+     - 584.5
      - 4,550
-     - 529.9
-     - 37.7
-     - 21.1
+     - 530.2
+     - 37.1
+     - 20.8
    * - ``clk``
      - FF
-     - 357.9
+     - 357.6
      - 4,550
-     - 325.1
+     - 325.2
      - 31.1
-     - 16.3
+     - 16.1
    * - ``ring_clk``
      - SS
      - 358.8
@@ -312,7 +312,7 @@ The budgets hold when the registers at the other end of each port are clocked
 at the reference in the table. The clock tree of the chip must therefore reach
 the ``clk`` pin of every copy earlier than those registers by that delay, at
 the slow and the fast corner alike. Release 1.4's reference of ``clk`` lies
-87.2 ps earlier at SS and 55.4 ps earlier at FF than release 1.3's, so a chip
+84.0 ps earlier at SS and 55.7 ps earlier at FF than release 1.3's, so a chip
 tree balanced for release 1.3 must be balanced again. The Liberty view of the
 top holds this delay with a source latency of 0. A register outside that is
 clocked later than the reference takes that skew from the budget of the paths
@@ -425,7 +425,7 @@ lane clock gates and the SRAM clock gates pass the clock while ``scan_en``
 is 1. The top's four chains are stitched again once its clock tree is built,
 leaf by leaf, each keeping its registers, ports and inversion. The tables are
 printed by ``scripts/integration_tables.py`` from the final DEF and netlists
-of ``make_signoff_05``, and the scan shift check of the final netlists in that
+of ``make_signoff_06``, and the scan shift check of the final netlists in that
 run (``make checks-top``) traced and shifted the same 20 chains with the same
 lengths and inversions.
 
@@ -487,9 +487,7 @@ clock tree, with their clock pins tied low, so a pattern generator finds them
 unclocked and a timer lists them among the unclocked register pins. The
 counts, which are release 1.3's, were measured by the layout measurement of
 ``make measure-lane`` and ``make measure-top`` on the final DEFs of the run
-of record ``make_signoff_05``. The top's measurement was run again on the
-same DEF after the run, whose own had stopped at the top's hold cell goal
-(8,549 hold cells against 7,369) before it wrote the layout figures.
+of record ``make_signoff_06``.
 
 System cache
 ============
@@ -705,14 +703,14 @@ choice. The func rows are below.
 
 The table below is printed by ``scripts/integration_tables.py`` from the
 views of release 1.4, which ``make views`` built from the run of record
-``make_signoff_05`` at its commit, ``8454654``.
+``make_signoff_06`` at its commit, ``e8df238``.
 
 ============  ============  ======  ==========  =========  ===========
 level         clock         corner  early (ps)  late (ps)  midway (ps)
 ============  ============  ======  ==========  =========  ===========
-``asq_top``   ``clk``       SS      506.7       581.3      544.0
-``asq_top``   ``clk``       TT      381.2       439.1      410.2
-``asq_top``   ``clk``       FF      311.3       357.9      334.6
+``asq_top``   ``clk``       SS      504.0       584.5      544.2
+``asq_top``   ``clk``       TT      381.1       439.6      410.3
+``asq_top``   ``clk``       FF      311.8       357.6      334.7
 ``asq_top``   ``ring_clk``  SS      312.0       358.8      335.4
 ``asq_top``   ``ring_clk``  TT      249.5       286.3      267.9
 ``asq_top``   ``ring_clk``  FF      213.9       244.5      229.2
@@ -856,14 +854,13 @@ group need not be the one that the model approximates least well.
    * - table interpolation
      - The tables have 5 to 8 points an index, linear between them.
      - in the spread
-   * - spread on ``make_signoff_05``
-     - largest difference of the 12,752 port checks of both levels, 3.7 ps
-       (``axi_arready`` in setup at SS and again at FF, higher in the
-       model), with ``ring_in_valid`` in setup at FF next at 2.5 ps, lower
-       in the model. ``axi_wready`` sets the AXI inputs' setup slack and
-       agrees within 0.1 ps. Three checks differ by more than 2 ps and 53 by
-       more than 1 ps, two of them in the lane, whose largest is 1.5 ps
-       (``xfer_cmd_words[0]`` in setup at SS).
+   * - spread on ``make_signoff_06``
+     - largest difference of the 12,752 port checks of both levels, 3.2 ps
+       (``axi_arready`` in setup at SS, higher in the model).
+       ``axi_wready`` sets the AXI inputs' setup slack and agrees within
+       0.1 ps. The lane's largest is 1.5 ps (``xfer_cmd_words[0]`` in setup
+       at SS). On ``make_signoff_05`` the largest was 3.7 ps, at the same
+       port.
      - 5 ps in the bound
    * - margin
      - for the next layout
@@ -897,7 +894,7 @@ switching together, such as the ``AO32x1`` cell ``_054870_`` on the path to
 at SS where sign-off's timer takes 26.3 ps. With the reduction off, the
 group reads 0.2 ps lower at SS and 0.3 ps lower at FF. On release 1.4's
 views no port group of either level has a negative slack in its model. The
-lowest at the top is the setup of the AXI inputs at SS, +16.8 ps in the
+lowest at the top is the setup of the AXI inputs at SS, +23.6 ps in the
 model and in the netlist, and in the lane the hold of the spill and fill
 inputs at FF, +6.4 ps in the model against +6.7 ps in the netlist. On
 the views of release 1.1, written from the top's own extraction, the
@@ -962,17 +959,16 @@ What was run on the views
 -------------------------
 
 The views of release 1.4 come from the layouts and sign-off of the run of
-record ``make_signoff_05`` (commit ``8454654``). ``make -j 4 views`` ran at
+record ``make_signoff_06`` (commit ``e8df238``). ``make -j 4 views`` ran at
 the same commit, in the run's own clone and on its layouts and sign-off
-outputs, in 660 s. It passed every part of its check, wrote the report to
+outputs, in 659 s. It passed every part of its check, wrote the report to
 ``view_check.txt`` and wrote the manifest of 40 files, which notes one path
 changed from the commit (``runs/signoff.csv``, as the sign-off run's record
-left it). Both LEF abstracts are release 1.3's byte for byte (same sha256),
-and the Liberty views, GDS, netlists, SPEF and resolved SDC are new.
+left it). Both LEF abstracts are release 1.3's byte for byte, and the
+Liberty views, GDS, netlists, SPEF and resolved SDC are new.
 
-The checks below were run on the layouts of ``make_signoff_05``. ``make
-views-check-bad`` and ``make views-spef-bad`` were not run on these views,
-and neither were the release bars of the sign-off command.
+The checks below were run on the layouts of ``make_signoff_06`` (record
+``release_1_4`` for the release bars and the damaged views).
 
 .. list-table::
    :header-rows: 1
@@ -986,39 +982,42 @@ and neither were the release bars of the sign-off command.
      - 28 checks; setup +117.9 ps at SS, hold +6.7 ps at FF
    * - sign-off of ``asq_top``
      - SIGNOFF OPEN
-     - 28 of 29 checks pass; setup +16.8 ps at SS, hold +13.9 ps at FF.
-       The goals check is open on ``power_mw``, 206.84 mW against a goal of
+     - 28 of 29 checks pass; setup +23.6 ps at SS, hold +9.1 ps at FF.
+       The goals check is open on ``power_mw``, 206.62 mW against a goal of
        202.7 mW
    * - release bars of both levels (``signoff run --release``)
-     - not run
-     -
+     - lane PASS, top FAIL
+     - lane 29 checks; the top fails on the open power goal alone, 29 checks
+       pass
    * - flat timing of the top with the lanes (``make flat-timing``)
      - pass
-     - every path in func, lanes_off and shift at SS and FF; setup +14.4 ps,
+     - every path in func, lanes_off and shift at SS and FF; setup +27.3 ps,
        hold +12.1 ps
    * - own scripts: scan shift, reset and lanes-off simulations, equivalence
        of the placed top with its RTL
      - pass
      - 20 chains shifted
-   * - own scripts: layout and clock figures (``make measure-lane``,
-       ``make measure-top``)
-     - fail
-     - the top's 8,549 hold cells are over its goal of 7,369; the lane's
-       1,032 are within 1,336
-   * - resolved SDC against sign-off's constraints as read, by hand
+   * - own scripts: layout and clock figures and the hold cell goal
+       (``make measure-lane``, ``make measure-top``, ``make hold-goal``)
      - pass
-     - the same reference pin, on the same number of port delays, for all 24
-       levels, modes, corners and clocks
+     - the top's 6,111 hold cells are within its goal of 7,369, the lane's
+       1,032 within 1,336
+   * - resolved SDC against sign-off's constraints as read, by hand
+     - not repeated
+     - done on the views of ``make_signoff_05``: the same reference pin, on
+       the same number of port delays, for all 24 levels, modes, corners and
+       clocks
    * - check of the views: constraints, pins, supplies
      - pass
-     - 15 SDC files; 2,835 and 459 signal pins; 71,830 and 22,800 cells
+     - 15 SDC files; 2,835 and 459 signal pins; 69,391 and 22,800 cells
    * - check of the views: port timing of both levels
      - pass
      - 10,928 port checks in 56 groups at the top, 1,824 in 36 groups in the
-       lane; largest difference 3.7 ps
+       lane; largest difference 3.2 ps
    * - damaged views (``make views-check-bad``, ``make views-spef-bad``)
-     - not run
-     -
+     - pass
+     - every part failed on each of the eleven damaged copies with its own
+       message, and both view sessions stopped on the damaged parasitics
    * - chip-level timing of the views in a chip's netlist
      - not run
      -
@@ -1035,20 +1034,20 @@ holds both checks at both corners.
 ==========================  ==================  ====================  =================  ===================
 ports                       setup at SS, model  setup at SS, netlist  hold at FF, model  hold at FF, netlist
 ==========================  ==================  ====================  =================  ===================
-AXI, inputs                 +16.8               +16.8                 +27.8              +27.9
-AXI, outputs                +128.2              +128.7                +47.1              +47.1
-consumer requests, inputs   +84.7               +84.7                 +64.8              +64.4
-consumer requests, outputs  +150.5              +150.8                +150.2             +150.6
-consumer rows, inputs       +24.0               +23.9                 +38.5              +38.6
-consumer rows, outputs      +121.8              +122.3                +58.9              +58.9
-neighbor bus in, inputs     +29.4               +29.6                 +27.3              +27.5
-neighbor bus out, outputs   +225.7              +226.6                +51.4              +51.4
-producer, inputs            +71.6               +71.5                 +30.8              +31.0
-producer, outputs           +289.1              +289.9                +90.1              +90.1
-ring, inputs                +3624.2             +3624.1               +181.8             +180.4
-ring, outputs               +3803.6             +3803.6               +219.5             +219.6
-scan, inputs                +68.1               +68.0                 +37.2              +37.3
-scan, outputs               +141.4              +142.2                +84.0              +84.0
+AXI, inputs                 +23.6               +23.6                 +20.6              +20.5
+AXI, outputs                +131.4              +131.9                +46.5              +46.6
+consumer requests, inputs   +81.6               +81.6                 +65.3              +64.9
+consumer requests, outputs  +153.7              +154.1                +149.7             +150.1
+consumer rows, inputs       +32.2               +32.2                 +30.0              +30.1
+consumer rows, outputs      +125.2              +125.6                +58.6              +58.7
+neighbor bus in, inputs     +65.1               +65.1                 +26.3              +26.4
+neighbor bus out, outputs   +228.4              +229.2                +51.1              +51.2
+producer, inputs            +68.8               +68.7                 +21.5              +21.7
+producer, outputs           +292.4              +293.1                +89.6              +89.6
+ring, inputs                +3624.2             +3624.2               +181.9             +180.4
+ring, outputs               +3803.8             +3803.8               +219.5             +219.5
+scan, inputs                +65.4               +65.4                 +27.6              +27.8
+scan, outputs               +144.6              +145.4                +83.6              +83.6
 ==========================  ==================  ====================  =================  ===================
 
 Known limitations
@@ -1084,7 +1083,7 @@ below concern the chip.
        this by waiting for ``STATUS.axi_idle``.
    * - verification gaps
      - Six mutants survive at the top and four in the lane in the
-       sign-off's mutant check of ``make_signoff_05``, within its bars, and
+       sign-off's mutant check of ``make_signoff_06``, within its bars, and
        the lane pin check catches two of the top's (the specification,
        section Mutants and coverage). The lane clock and ``xfer_done`` are
        checked only at the lane instances' pins, by that check, not by the
