@@ -174,7 +174,7 @@ which tool runs each step). The build folder is `build/`. The chip team's refere
 
 | command | what it does |
 |---|---|
-| `make ci` | the landing checks, which CI runs through `.ci/run` (26.7 minutes here on a fresh clone of commit `02b553a` with an empty HOME, pinned to four cores beside the release runs; the commits after it change documents and records only) |
+| `make ci` | the landing checks, which CI runs through `.ci/run` (22.7 minutes here on a fresh clone of commit `ed1d9af` with an empty HOME on a quiet machine; the commit after it changes this line only) |
 | `make signoff` | both levels from a clean checkout to GDS, sign-off of each, then the project's own checks, the hold cell goal and the top's equivalence (70 minutes here on twelve jobs) |
 | `make views` | the hand-off views of both levels from the layouts and sign-off of `make signoff`: GDS, LEF, Liberty, netlists, SPEF, SDC resolved for every mode and corner, UPF, the check of the views and a manifest (10 minutes here with `-j 4`) |
 | `make views-check-bad`, `make views-spef-bad` | the check of the views and the view sessions on damaged copies, each of which must fail |
