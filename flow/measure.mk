@@ -170,3 +170,36 @@ hold-census-bad:
 	@grep 'no path can classify it' $(CENSUS)/bad/run.log || { tail -10 $(CENSUS)/bad/run.log; \
 	  echo "the hold census failed without 'no path can classify it'"; exit 1; }
 	@echo "the hold census fails on a hold cell without nets, as it must"
+
+# the core clock's tree cell by cell at SS and FF, from sign-off's parasitics, and where its delay goes
+SPLIT ?= $(MEASURE)/clock_split
+SPLIT_SIGNOFF ?= $(BUILD)/signoff
+SPLIT_CORNERS = SS FF
+# the producer path's clock gates, on one leaf in release 1.4
+SPLIT_SHARED_GATES = u_producer_skid.*u_icg* u_write_dist.*u_icg*
+.PHONY: clock-split
+
+$(SPLIT)/%.tsv: measure-always
+	@level=$(word 1,$(subst _at_, ,$*)); corner=$(word 2,$(subst _at_, ,$*)); \
+	  test -f $(SPLIT_SIGNOFF)/$$level/parasitics/$$corner.spef || \
+	  { echo "$$level: sign-off's $$corner parasitics are missing, so its clock can't be split"; exit 1; }
+	@mkdir -p $(@D)
+	SPLIT_OUT=$@ SPLIT_CORNER=$(word 2,$(subst _at_, ,$*)) SPLIT_DEF=$(census_def_$(word 1,$(subst _at_, ,$*))) \
+	SPLIT_SPEF=$(SPLIT_SIGNOFF)/$(word 1,$(subst _at_, ,$*))/parasitics/$(word 2,$(subst _at_, ,$*)).spef \
+	SPLIT_SDC=constraints/$(word 1,$(subst _at_, ,$*))_func.sdc \
+	SPLIT_LAYOUT_LOG=$(split_layout_log_$(word 1,$(subst _at_, ,$*))) \
+	SPLIT_FLAT_REFERENCE=$(split_flat_reference_$(word 1,$(subst _at_, ,$*)))$(word 2,$(subst _at_, ,$*))/reference.tcl \
+	SPLIT_LIBS="$(census_libs_$(subst _at_,_,$*))" SPLIT_LEFS="$(census_lefs_$(word 1,$(subst _at_, ,$*)))" \
+	$(call timer,scripts/clock_split.tcl,$(basename $@).log)
+
+# the reference registers of the layout's last step and of the flat timing, the top's only
+split_layout_log_asq_top = $(TOP)/eco.log
+split_flat_reference_asq_top = $(FLAT)/func/
+split_layout_log_asq_lane =
+split_flat_reference_asq_lane =
+
+SPLIT_TABLES = $(foreach level,asq_top asq_lane,$(foreach corner,$(SPLIT_CORNERS),$(SPLIT)/$(level)_at_$(corner).tsv))
+
+clock-split: $(SPLIT_TABLES)
+	python3 scripts/clock_split.py --folder $(SPLIT) --corners $(SPLIT_CORNERS) \
+	  --shared-gates $(SPLIT_SHARED_GATES) --power $(BUILD)/power --summary $(SPLIT)/summary.txt

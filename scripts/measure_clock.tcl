@@ -19,6 +19,8 @@ proc sinks {clock} {
     set found {}
     foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
         set cell [get_cells -of_objects $pin]
+        # the SRAM views do not mark their cells as macros, so the layout's own masters tell
+        if {[[[[ord::get_db_block] findInst [get_full_name $cell]] getMaster] isBlock]} continue
         if {[get_property $cell is_macro] || [get_property $cell is_clock_gate]} continue
         dict set found [get_full_name $cell] $pin
     }
@@ -60,6 +62,10 @@ foreach clock [get_clocks *] {
     figure ${name}_tree_insertion_${corner}_ps $mean
     figure ${name}_tree_insertion_max_${corner}_ps [tcl::mathfunc::max {*}$all]
     figure ${name}_tree_skew_${corner}_ps [expr {[tcl::mathfunc::max {*}$all] - [tcl::mathfunc::min {*}$all]}]
+    set order [lsort -real -indices $all]
+    foreach {label index} [list earliest [lindex $order 0] latest [lindex $order end]] {
+        puts [format "%s %s register: %s at %.1f ps" $name $label [lindex [dict keys $tree] $index] [lindex $all $index]]
+    }
 
     set at_ports [lmap cell [dict keys $tree] { if {![dict exists $ports $cell]} continue; latency [dict get $tree $cell] }]
     if {![llength $at_ports]} { error "no port register on $name" }
