@@ -54,7 +54,7 @@ signoff: lane-route lane-abstract top-route
 	status=0; \
 	signoff run signoff/asq_lane.toml -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT)/asq_lane || status=1; \
 	signoff run signoff/asq_top.toml -j $(JOBS) $(RECORD) --out $(SIGNOFF_OUT)/asq_top || status=1; \
-	$(MAKE) --no-print-directory -k checks-lane checks-top flat-timing measure-lane measure-top hold-goal top-equiv || status=1; \
+	$(MAKE) --no-print-directory -k checks-lane checks-top flat-timing measure-lane measure-top hold-goal clock-goal top-equiv || status=1; \
 	python3 scripts/record_figures.py --measure $(MEASURE)/asq_lane.csv --measure $(MEASURE)/asq_top.csv \
 	  --flat $(FLAT)/summary.txt --out runs/measured.csv || status=1; \
 	exit $$status

@@ -62,14 +62,32 @@ measure_parts = $(MEASURE)/$(1)/layout.csv $(foreach corner,$(MEASURE_CORNERS),$
 measure-top: $(MEASURE)/asq_top.csv
 measure-lane: $(MEASURE)/asq_lane.csv
 
-# the goal on hold cells, apart from the measurement so that a miss still leaves its figures
+# the goals on hold cells, apart from the measurement so that a miss still leaves its figures; the top with its
+# four lanes at most release 1.4's 10,239, so that a lane may trade a few hold cells for a shallower tree
+ALL_HOLD_CELLS_GOAL ?= 10239
 .PHONY: hold-goal
 hold-goal: $(MEASURE)/asq_top.csv $(MEASURE)/asq_lane.csv
-	@awk -F, -v asq_top=$(TOP_HOLD_CELLS_GOAL) -v asq_lane=$(LANE_HOLD_CELLS_GOAL) \
+	@awk -F, -v asq_top=$(TOP_HOLD_CELLS_GOAL) -v asq_lane=$(LANE_HOLD_CELLS_GOAL) -v all=$(ALL_HOLD_CELLS_GOAL) \
 	  '$$2 == "hold_cells" { found++; goal = ($$1 == "asq_top") ? asq_top : asq_lane; \
-	    if ($$3 > goal) { print "FAIL " $$1 ": " $$3 " hold cells, over the goal of " goal; missed++ } \
+	    total += ($$1 == "asq_top") ? $$3 : 4 * $$3; \
+	    if ($$3 + 0 > goal + 0) { print "FAIL " $$1 ": " $$3 " hold cells, over the goal of " goal; missed++ } \
 	    else print $$1 ": " $$3 " hold cells, within the goal of " goal } \
-	  END { if (found != 2) { print "FAIL hold cells measured at " found + 0 " of 2 levels"; exit 1 } exit missed > 0 }' $^
+	  END { if (found != 2) { print "FAIL hold cells measured at " found + 0 " of 2 levels"; exit 1 } \
+	    if (total > all + 0) { print "FAIL the top and four lanes: " total " hold cells, over the goal of " all; missed++ } \
+	    else print "the top and four lanes: " total " hold cells, within the goal of " all; exit missed > 0 }' $^
+
+# goals on the top's register clock at SS: skew at most release 1.3's 66 ps, mean insertion at most 455 ps,
+# 15% below release 1.4's 535 ps
+TOP_CLOCK_SKEW_GOAL ?= 66
+TOP_CLOCK_INSERTION_GOAL ?= 455
+.PHONY: clock-goal
+clock-goal: $(MEASURE)/asq_top.csv
+	@awk -F, -v skew=$(TOP_CLOCK_SKEW_GOAL) -v insertion=$(TOP_CLOCK_INSERTION_GOAL) \
+	  '$$2 == "clk_tree_skew_SS_ps" { found++; if ($$3 + 0 > skew + 0) { print "FAIL top clock skew at SS: " $$3 " ps, over the goal of " skew; missed++ } \
+	    else print "top clock skew at SS: " $$3 " ps, within the goal of " skew } \
+	   $$2 == "clk_tree_insertion_SS_ps" { found++; if ($$3 + 0 > insertion + 0) { print "FAIL top clock insertion at SS: " $$3 " ps, over the goal of " insertion; missed++ } \
+	    else print "top clock insertion at SS: " $$3 " ps, within the goal of " insertion } \
+	  END { if (found != 2) { print "FAIL clock figures found: " found + 0 " of 2"; exit 1 } exit missed > 0 }' $<
 
 $(MEASURE)/asq_top.csv: $(call measure_parts,asq_top)
 	cat $^ > $@
