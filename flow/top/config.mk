@@ -73,16 +73,20 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 # the lane clock gates in LVT as well, so that the whole way to a lane's registers scales with the corner as
 # the top's tree does
 export LANE_CLOCK_GATE = ICGx1_ASAP7_75t_L
-# insertion delay of the lane's slow view at its clock pin, in ps: the mean register arrival of the routed
-# lane at SS (263.5 ps with the LVT tree) and the 12 ps by which release 1.3 set it above the mean
-export LANE_CLOCK_INSERTION = 276
-# buffers ahead of the top's register tree, which the extracted layout showed 79 ps ahead of the lanes' registers
-export TOP_TREE_DELAY = 3
+export TREE_CLOCK_GATE = ICGx2_ASAP7_75t_L
+# insertion delay of the lane behind its clock pin at SS, in ps, with the late derate: the routed lane's mean
+# register arrival, 213.4 ps with its LVT clock gates, times 1.05
+export LANE_CLOCK_INSERTION = 224
+# the most by which a lane's registers may come from the mean of the top's, in ps, on placement estimates
+export LANE_CLOCK_TOLERANCE = 30
 export CLOCK_MAX_SLEW = 70
 export CLOCK_MAX_SKEW = 30
-export CLOCK_BUFFER_DISTANCE = 80
-# clock gates of the producer path, which pass a row every cycle, fed from one leaf
-export SHARED_CLOCK_GATES = u_producer_skid.*u_icg u_write_dist.*u_icg
+export CLOCK_BUFFER_DISTANCE = 150
+export CLOCK_NDR = half
+# a clock gate whose registers feed all four lanes, copied for each lane
+export PER_LANE_CLOCK_GATES = u_write_dist.u_lane_gate.u_icg
+# the most that the registers of one clock gate may span, half the perimeter of their box, in um
+export GATE_SPAN = 160
 export MIN_CLOCK_LAYER = M4
 
 # hold repair after the tree, at both corners, in ps

@@ -60,53 +60,141 @@ foreach inst [$block getInsts] {
     lassign [[$inst findITerm clk] getAvgXY] found pin_x pin_y
     $gate setLocation [expr {$pin_x - [dbu 2.0]}] $pin_y
 }
+
+# the register tree's own clock gates, LVT as the tree is, and strong enough to drive their branches
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates || $inst in $lane_gates} continue
+    $inst swapMaster [[ord::get_db] findMaster $env(TREE_CLOCK_GATE)]
+}
+
+# The write distribution's lane registers stand at the four lanes' write pins, over the die, so one gate
+# for all of them gave the deepest branch of the tree, 85 ps after the rest of the producer path's leaf.
+# The gate is copied for each lane that its registers feed and stands beside that lane's registers.
+proc lane_fed {net depth} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master getName] eq "asq_lane"} { return $inst }
+        if {$depth > 0 && [regexp {^(BUF|INV)} [$master getName]]} {
+            set found [lane_fed [[$inst findITerm Y] getNet] [expr {$depth - 1}]]
+            if {$found ne ""} { return $found }
+        }
+    }
+    return ""
+}
+foreach name $env(PER_LANE_CLOCK_GATES) {
+    set gate [$block findInst $name]
+    if {$gate eq "NULL"} { error "clock gate $name is not in the design" }
+    set groups [dict create]
+    foreach iterm [[[$gate findITerm GCLK] getNet] getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set register [$iterm getInst]
+        set lane ""
+        foreach output [$register getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { set lane [lane_fed [$output getNet] 4] }
+        }
+        if {$lane eq ""} { error "[$register getName] behind $name feeds no lane" }
+        dict lappend groups [$lane getName] $iterm
+    }
+    lassign [$gate getLocation] gate_x gate_y
+    set nearest {}
+    set best inf
+    dict for {lane pins} $groups {
+        set sum_x 0
+        set sum_y 0
+        foreach pin $pins {
+            lassign [[$pin getInst] getLocation] x y
+            incr sum_x $x
+            incr sum_y $y
+        }
+        dict set centres $lane [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+        lassign [dict get $centres $lane] x y
+        set distance [expr {abs($x - $gate_x) + abs($y - $gate_y)}]
+        if {$distance < $best} {
+            set nearest $lane
+            set best $distance
+        }
+    }
+    dict for {lane pins} $groups {
+        lassign [dict get $centres $lane] x y
+        if {$lane eq $nearest} {
+            $gate setLocation $x $y
+            continue
+        }
+        set copy [odb::dbInst_create $block [$gate getMaster] ${name}_$lane]
+        foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+        set net [odb::dbNet_create $block ${name}_${lane}_net]
+        [$copy findITerm GCLK] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        $copy setLocation $x $y
+        $copy setPlacementStatus PLACED
+    }
+    puts "$name copied for [dict size $groups] lanes: [join [lmap {lane pins} $groups { format {%s %d} $lane [llength $pins] }] {, }]"
+}
+
+# The builder balances every branch against the deepest, and the deepest hung from gates whose registers
+# lie far apart: the producer path's rows over 290 um of the north band, the fill data over 156 by 157 um,
+# and groups of six control registers spread over the die 160 ps below their gates. Such a gate is copied
+# until the registers of each copy span at most GATE_SPAN (half the perimeter of their box), cutting each
+# group across its longer side, and each copy stands at the middle of its registers.
+proc register_box {pins} {
+    set xs [lmap pin $pins { lindex [[$pin getInst] getLocation] 0 }]
+    set ys [lmap pin $pins { lindex [[$pin getInst] getLocation] 1 }]
+    list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]
+}
+proc split_by_span {pins span} {
+    lassign [register_box $pins] x0 y0 x1 y1
+    if {[llength $pins] < 2 || ($x1 - $x0) + ($y1 - $y0) <= $span} { return [list $pins] }
+    set axis [expr {($x1 - $x0) >= ($y1 - $y0) ? 0 : 1}]
+    set sorted [lsort -integer -command [list apply {{axis a b} {
+        expr {[lindex [[$a getInst] getLocation] $axis] - [lindex [[$b getInst] getLocation] $axis]}
+    }} $axis] $pins]
+    set half [expr {[llength $sorted] / 2}]
+    concat [split_by_span [lrange $sorted 0 [expr {$half - 1}]] $span] [split_by_span [lrange $sorted $half end] $span]
+}
+set span [dbu $env(GATE_SPAN)]
+set copies 0
+foreach gate [$block getInsts] {
+    if {![string match ICG* [[$gate getMaster] getName]] || $gate in $sram_gates || $gate in $lane_gates} continue
+    set pins [lmap iterm [[[$gate findITerm GCLK] getNet] getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+    set parts [split_by_span $pins $span]
+    if {[llength $parts] < 2} continue
+    set name [$gate getName]
+    set index 0
+    foreach part $parts {
+        lassign [register_box $part] x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        if {$index == 0} {
+            $gate setLocation $x $y
+        } else {
+            set copy [odb::dbInst_create $block [$gate getMaster] ${name}_part$index]
+            foreach pin {CLK ENA SE} { [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet] }
+            set net [odb::dbNet_create $block ${name}_part${index}_net]
+            [$copy findITerm GCLK] connect $net
+            foreach pin $part {
+                $pin disconnect
+                $pin connect $net
+            }
+            $copy setLocation $x $y
+            $copy setPlacementStatus PLACED
+            incr copies
+        }
+        incr index
+    }
+}
+puts "clock gates copied for spread registers: $copies copies"
 detailed_placement
 
 # a buffer at least every CLOCK_BUFFER_DISTANCE keeps the trunks that go round the lanes as fast as the
-# builder expects them, and trunks without a wider rule leave room in the crossing of the channels
+# builder expects them, and the upper half of the levels get the wider rule, which took 13 ps off the tree at SS
 clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUFFER) \
     -max_slew $env(CLOCK_MAX_SLEW) -max_skew $env(CLOCK_MAX_SKEW) \
-    -distance_between_buffers $env(CLOCK_BUFFER_DISTANCE) -apply_ndr none
-
-# The producer skid entries and the write distribution exchange a row every cycle across four clock gates
-# of 521 to 556 registers each, which the builder hangs on four leaves. On the extracted routes their
-# branches came apart by up to 40 ps, and the last repair put about 2,000 hold cells on those paths, so
-# the gates are fed from one leaf, the one nearest their middle, and share all of the tree above them.
-set gates {}
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} continue
-    foreach pattern $env(SHARED_CLOCK_GATES) {
-        if {[string match $pattern [$inst getName]]} { lappend gates $inst }
-    }
-}
-if {[llength $gates] < 2} { error "clock gates $env(SHARED_CLOCK_GATES): [llength $gates] found, expected two or more" }
-set sum_x 0
-set sum_y 0
-foreach gate $gates {
-    lassign [$gate getLocation] x y
-    incr sum_x $x
-    incr sum_y $y
-}
-set middle_x [expr {$sum_x / [llength $gates]}]
-set middle_y [expr {$sum_y / [llength $gates]}]
-set nearest {}
-set best inf
-foreach gate $gates {
-    lassign [$gate getLocation] x y
-    set distance [expr {abs($x - $middle_x) + abs($y - $middle_y)}]
-    if {$distance < $best} {
-        set nearest $gate
-        set best $distance
-    }
-}
-set feed [[$nearest findITerm CLK] getNet]
-foreach gate $gates {
-    set pin [$gate findITerm CLK]
-    if {[$pin getNet] eq $feed} continue
-    $pin disconnect
-    $pin connect $feed
-}
-puts "[llength $gates] clock gates fed from [$feed getName]: [join [lmap gate $gates { $gate getName }] {, }]"
+    -distance_between_buffers $env(CLOCK_BUFFER_DISTANCE) -apply_ndr $env(CLOCK_NDR)
 
 # leaf buffers of the ungated tree, those that drive registers without a clock gate between
 set leaves {}
@@ -157,24 +245,14 @@ foreach sram $srams gate $sram_gates {
         [expr {$best / double([$block getDefUnits])}]]
 }
 
-# each lane clock gate is fed from the tree's first branch by two buffers of its own, one beside the
-# branch's driver and one halfway to the gate, so that the long wires to the lanes load neither the root
-# nor the tree
+# each lane clock gate is fed by two buffers of its own, one beside the buffer that it taps and one halfway
+# to the gate, so that the long wires to the lanes load neither the root nor the tree
 set root [[lindex [$clock_net getITerms] 0] getInst]
 if {[llength [$clock_net getITerms]] != 1 || ![string match BUF* [[$root getMaster] getName]]} {
     error "the clock port does not drive a single root buffer"
 }
-set feed_driver $root
-while 1 {
-    set loads {}
-    foreach iterm [[[$feed_driver findITerm Y] getNet] getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} break
-    set feed_driver [[lindex $loads 0] getInst]
-}
-set feed_net [[$feed_driver findITerm Y] getNet]
-lassign [$feed_driver getLocation] feed_x feed_y
+set feed_net [[$root findITerm Y] getNet]
+lassign [$root getLocation] feed_x feed_y
 # the new cells and nets are named after the lane, since the gate's escaped name breaks the SPEF reader,
 # and a net named like a cell has its SPEF nodes read as that cell's pins
 set lane_feeds {}
@@ -194,11 +272,11 @@ foreach gate $lane_gates lane $lane_blocks {
     lappend lane_feeds [list $gate $near $far]
 }
 
-# from there a lane's clock comes too early, and the placement estimate of the tree is too short, so
-# each lane's feed moves down the tree to the level whose arrival on a trial global route leaves the
-# lane's own insertion delay to reach the mean arrival at the registers
-global_route -allow_congestion
-estimate_parasitics -global_routing
+# From the root a lane's clock comes too early, so each lane's feed taps the tree at the level where the
+# lane's registers, its own insertion delay behind its pin, come nearest the mean arrival at the top's
+# registers. Each candidate is tried in place on placement estimates, which came within 3% of the
+# extracted tree, where a trial global route read 11% over it (record clock_02).
+estimate_parasitics -placement
 set sum 0.0
 set count 0
 foreach inst [$block getInsts] {
@@ -209,50 +287,45 @@ foreach inst [$block getInsts] {
     incr count
 }
 set mean [expr {$sum / $count}]
-set feed_arrival [get_property [get_pins [$feed_driver getName]/Y] arrival_max_rise]
+proc feed_lane {near far tap gate} {
+    [$near findITerm A] disconnect
+    [$near findITerm A] connect [[$tap findITerm Y] getNet]
+    lassign [$tap getLocation] tap_x tap_y
+    lassign [$gate getLocation] gate_x gate_y
+    $near setLocation $tap_x $tap_y
+    $far setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+}
 foreach lane $lane_blocks feed $lane_feeds {
     lassign $feed gate near far
-    set extra [expr {$mean - $env(LANE_CLOCK_INSERTION) - [get_property [get_pins [$lane getName]/clk] arrival_max_rise]}]
     lassign [$gate getLocation] gate_x gate_y
+    set candidates {}
     set inst [lindex [nearest_leaf $leaves $gate_x $gate_y] 0]
-    set tap $feed_driver
-    set mismatch [expr {abs($extra)}]
-    while {$inst ne $feed_driver && $inst ne $root} {
-        set later [expr {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] - $feed_arrival}]
-        if {abs($extra - $later) < $mismatch} {
-            set tap $inst
-            set mismatch [expr {abs($extra - $later)}]
+    while 1 {
+        if {[get_property [get_pins [$inst getName]/Y] arrival_max_rise] < $mean - $env(LANE_CLOCK_INSERTION)} {
+            lappend candidates $inst
         }
+        if {$inst eq $root} break
         set inst [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
     }
-    if {$tap ne $feed_driver} {
-        [$near findITerm A] disconnect
-        [$near findITerm A] connect [[$tap findITerm Y] getNet]
-        lassign [$tap getLocation] tap_x tap_y
-        $near setLocation $tap_x $tap_y
-        $far setLocation [expr {($tap_x + $gate_x) / 2}] [expr {($tap_y + $gate_y) / 2}]
+    set tap $root
+    set best inf
+    foreach candidate $candidates {
+        feed_lane $near $far $candidate $gate
+        estimate_parasitics -placement
+        set error [expr {[get_property [get_pins [$lane getName]/clk] arrival_max_rise] + $env(LANE_CLOCK_INSERTION) - $mean}]
+        if {abs($error) < abs($best)} {
+            set tap $candidate
+            set best $error
+        }
     }
-    puts [format "%s clock fed from %s, %.1f ps later wanted" [$lane getName] [[[$tap findITerm Y] getNet] getName] $extra]
+    feed_lane $near $far $tap $gate
+    puts [format "%s clock fed from %s, its registers %+.1f ps from the mean" [$lane getName] [[[$tap findITerm Y] getNet] getName] $best]
+    if {abs($best) > $env(LANE_CLOCK_TOLERANCE)} {
+        error "[$lane getName]: no tap brings its registers within $env(LANE_CLOCK_TOLERANCE) ps of the mean"
+    }
 }
-puts [format "mean register clock arrival %.1f ps on the trial route" $mean]
-
-# even from the tree's first branch the lanes' registers came after the top's on the extracted routes,
-# because a lane's own tree is nearly as deep as the top's, so the top's register tree starts a chain of
-# TOP_TREE_DELAY buffers later than the lane feeds
-set feeds [lmap feed $lane_feeds { lindex $feed 1 }]
-set tree_loads {}
-foreach iterm [$feed_net getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getInst] ni $feeds} { lappend tree_loads $iterm }
-}
-set loads [lmap iterm $tree_loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
-set follower [lindex $tree_loads 0]
-for {set stage 0} {$stage < $env(TOP_TREE_DELAY)} {incr stage} {
-    insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins $loads \
-        -buffer_name top_tree_delay_$stage -net_name top_tree_delay_net_$stage
-    set buffer [[[$follower getNet] getFirstOutput] getInst]
-    set follower [$buffer findITerm A]
-    set loads [get_pins [$buffer getName]/A]
-}
+estimate_parasitics -placement
+puts [format "mean register clock arrival %.1f ps on placement estimates" $mean]
 
 # the top's own chains again, leaf by leaf of the tree
 order_chains_by_tree $block {16 17 18 19} 5.0

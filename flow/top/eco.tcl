@@ -10,6 +10,13 @@ set_routing_layers -signal $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) -cloc
 set block [ord::get_db_block]
 foreach corner {slow fast} { read_spef -corner $corner $top/routed.spef }
 
+# The port budgets count from the register nearest the mean clock arrival, picked when the constraints
+# are read. Read before the parasitics, they took one 17 ps earlier at SS than sign-off's, so they are
+# read again on the extracted routes, and the parasitics after them, as sign-off does.
+read_constraints
+foreach corner {slow fast} { read_spef -corner $corner $top/routed.spef }
+puts "port budgets count from [get_full_name [lindex $::core [expr {[lsearch -exact $::core -reference_pin] + 1}]]]"
+
 # hold cells of the tree step that the extracted routes show to be more than needed
 trim_routed_hold_cells $env(HOLD_TRIM_SLACK) \
     [list -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER)] \

@@ -14,6 +14,11 @@ file mkdir $reports
 set_global_routing_layer_adjustment $env(MIN_ROUTING_LAYER)-$env(MAX_ROUTING_LAYER) $env(ROUTING_ADJUSTMENT)
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+
+# the port budgets' reference register is picked when the constraints are read, so they are read again on
+# the routes' parasitics, as sign-off reads them on its own
+read_constraints
+estimate_parasitics -global_routing
 report_stage global_route
 
 # repair on the global routes, then the moved cells routed again
