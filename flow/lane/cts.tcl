@@ -38,12 +38,6 @@ foreach inst [$block getInsts] {
         $gate setLocation [expr {[$box xMax] + $step / 2}] $pin_y
     }
 }
-
-# the tree's own clock gates, LVT as the tree is, and strong enough to drive their branches
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || $inst in $sram_gates} continue
-    $inst swapMaster [[ord::get_db] findMaster $env(TREE_CLOCK_GATE)]
-}
 detailed_placement
 
 clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUFFER) \
