@@ -272,6 +272,23 @@ foreach gate $lane_gates lane $lane_blocks {
     lappend lane_feeds [list $gate $near $far]
 }
 
+# where a lane's own tree is deeper than the top's register tree can wait for, that tree starts a chain of
+# TOP_TREE_DELAY buffers after the root
+set feeds [lmap feed $lane_feeds { lindex $feed 1 }]
+set tree_loads {}
+foreach iterm [$feed_net getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getInst] ni $feeds} { lappend tree_loads $iterm }
+}
+set loads [lmap iterm $tree_loads { get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName] }]
+set follower [lindex $tree_loads 0]
+for {set stage 0} {$stage < $env(TOP_TREE_DELAY)} {incr stage} {
+    insert_buffer -buffer_cell $env(CLOCK_ROOT_BUFFER) -load_pins $loads \
+        -buffer_name top_tree_delay_$stage -net_name top_tree_delay_net_$stage
+    set buffer [[[$follower getNet] getFirstOutput] getInst]
+    set follower [$buffer findITerm A]
+    set loads [get_pins [$buffer getName]/A]
+}
+
 # From the root a lane's clock comes too early, so each lane's feed taps the tree at the level where the
 # lane's registers, its own insertion delay behind its pin, come nearest the mean arrival at the top's
 # registers. Each candidate is tried in place on placement estimates, which came within 3% of the
