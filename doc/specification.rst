@@ -950,25 +950,51 @@ of hold at FF in a trial (record ``power_03``), so they stay.
 Clocking
 --------
 
-``clk`` enters at the middle of the west edge. The top's tree drives the
-top's registers and the four lane clock gates, which stand beside each lane's
-west clock pin. Each gate is fed from the tree's first branch by two buffers of
-its own, one beside the branch and one half way to the gate. Each lane builds
-its own tree, nearly as deep as the top's, so the top's register tree starts
-three buffers after the lane feeds. Both trees and the lane clock gates are
-LVT, because a tree shrinks from SS to FF by its share of cell delay: with an
-RVT lane tree (release 1.3, 0.55 against the top's 0.62) a lane balanced at
-SS launched its outputs 50 to 70 ps early at FF, and the top spent 2,678 hold
-cells on them (record ``hold_01``). The tap for each lane is chosen on a trial
-global route so that the lane pin arrives ``LANE_CLOCK_INSERTION`` (the mean
-register arrival of the routed lane at SS, 263.5 ps, plus 12 ps) ahead of the
-mean arrival at the top's registers. The four clock gates of the producer
-path (the two producer skid entries and the write distribution's head and
-lane registers, about 520 registers each) exchange a row every cycle, so they
-are fed from one leaf of the tree and share all of it above them. Their
-branches below the gates are not built again for the shared leaf, so the
-lane registers, whose branch spreads over the die, come later than the head
-(design review CR-10). Every SRAM's
+``clk`` enters at the middle of the west edge and drives one root buffer. The
+top's tree drives the top's registers and the four lane clock gates, which
+stand beside each lane's west clock pin. Each lane gate is fed by two buffers
+of its own, one beside the tree buffer that it taps and one halfway to the
+gate. The lane's own tree is about 274 ps deep at SS and the top's register
+tree about 400 ps, so the register tree starts two buffers after the root
+(``TOP_TREE_DELAY``). The tap is chosen once the tree is built. Each buffer on
+the way from the root to the leaf nearest the gate that comes early enough is
+tried in place on placement estimates, and the one that brings the lane's
+registers nearest the mean arrival of the top's registers is kept. The lane's
+registers are taken at ``LANE_CLOCK_INSERTION`` behind its pin, the routed
+lane's mean register arrival at SS times the late derate (288 ps). A lane that
+no tap brings within ``LANE_CLOCK_TOLERANCE`` (30 ps) of the mean stops the
+flow. A trial global route, on which release 1.4 chose the taps, read the tree
+11% late and fed two lanes 60 ps late, and placement estimates came within 5%
+(record ``clock_02``).
+
+The tree builder balances every branch against the deepest one, so the depth
+of the whole tree follows the branch below the worst clock gate. A gate whose
+registers lie far apart is therefore copied before the tree is built. The
+write distribution's lane registers feed all four lanes, so their gate is
+copied once for each lane, and each copy clocks the 139 registers beside that
+lane's write pins. Any other gate whose registers span more than
+``GATE_SPAN`` (160 um, half the perimeter of their box) is cut in two halves
+across the longer side of the box until each part fits. A copy shares the
+original's clock, enable and test enable, and is placed at the middle of its
+own registers, where the legalizer then finds it a row. The builder places a
+buffer at least every ``CLOCK_BUFFER_DISTANCE`` (150 um) and gives the upper
+half of the tree's levels its non-default routing rule. Release 1.4 fed the
+producer path's four gates from one leaf, but the lane registers' branch then
+came 85 ps after the others and set the top's skew (design review CR-10), and
+one leaf for the copies spread its gates over the north band, so every gate
+now takes the leaf that the builder gives it.
+
+Both trees and the lane clock gates are LVT, because a tree shrinks from SS to
+FF by its share of cell delay: with an RVT lane tree (release 1.3, 0.55
+against the top's 0.62) a lane balanced at SS launched its outputs 50 to 70 ps
+early at FF, and the top spent 2,678 hold cells on them (record ``hold_01``).
+The clock gates inside the top's tree are LVT ``ICGx2``. The lane keeps the
+gates that synthesis maps (RVT ``ICGx1``): with LVT ``ICGx2`` its tree came
+to 213 ps, but its leaf buffers then stood in the column beside the value
+banks (x = 22.4 um), and the static IR drop there reached 0.67% of VDD and
+0.72% of VSS, over the lane's 0.6% (record ``clock_02``).
+
+Every SRAM's
 clock passes a clock gate of its own in its wrapper, enabled by the memory's
 chip enable, so the memory is clocked only in the cycles that read or write
 it. The gate stands beside the memory's clock pin and drives it alone. The
@@ -983,10 +1009,12 @@ synthesis, except two groups at the top. The consumer port's two entries
 W data FIFO (``asq_top_fifo`` with ``GATED`` at 0) load through enables, and
 the synthesis settings keep them from being gated again. Their load enables
 follow ``cons_ready`` and ``axi_wready``, which arrive 420 ps and 500 ps into
-the cycle (their port budgets), while a clock gate's clock pin sits about
+the cycle (their port budgets), while a clock gate's clock pin sat about
 350 ps ahead of the registers' mean clock arrival in the top's tree. A gate's
 enable would be due before these inputs settle, and with gates the routed
-top missed setup there by 44 to 56 ps.
+top missed setup there by 44 to 56 ps. Release 1.5's tree brings the gates to
+about 70 ps ahead of their registers, and these groups were not tried gated
+again, since this release keeps the synthesis settings.
 
 Hold is repaired three times at the top: after the tree on placement
 estimates with a margin of 10 ps, on the global routes at the ends that miss,
@@ -994,9 +1022,15 @@ and on the extracted routes with a margin of 12 ps, again only at the ends
 that miss. Before that last repair, a hold cell of the earlier steps is taken
 out where its paths keep 17 ps of hold at both corners without it. Each
 corner's slack is judged against that corner's delay of the cell, and of two
-hold cells on one path only one goes. The last repair aims at 30 ps of setup,
-because sign-off counts the port budgets from a register about 17 ps later at
-SS than the one that the layout's session picks (record ``hold_03``).
+hold cells on one path only one goes. The lane's hold is repaired twice, after
+its tree and on its global routes, with a margin of 10 ps, and the second repair
+also mends only the ends that miss, as the top's repairs do. The last repair
+of the top aims at 30 ps of setup.
+Sign-off counts the port budgets from the register nearest its mean clock
+arrival, which its constraints pick when they are read. Release 1.4's last
+layout step read them before the extracted parasitics and took a register
+17 ps earlier at SS than sign-off's (record ``hold_03``), so the layout steps
+now read the constraints again on their own parasitics.
 
 Lane port budgets
 -----------------
