@@ -1,4 +1,0 @@
-# Tool settings of the lane level.
-
-# the router's hold repair on global routes, sourced by the lane's routing step
-export ROUTE_HOLD_HOOK := tools/hold_repair.tcl
