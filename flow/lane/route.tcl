@@ -20,12 +20,7 @@ report_stage global_route
 # repair on the global routes, then the moved cells routed again
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-# hold at the ends that miss the margin alone, as at the top, since padding the rest took 436 cells
-if {[info exists env(ROUTE_HOLD_HOOK)]} {
-    source $env(ROUTE_HOLD_HOOK)
-} else {
-    repair_timing -hold -hold_margin $env(HOLD_MARGIN)
-}
+repair_timing -hold -hold_margin $env(HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
