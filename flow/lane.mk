@@ -1,5 +1,6 @@
 include flow/platform.mk
 include flow/lane/config.mk
+include tools/lane.mk
 
 LANE := $(BUILD)/lane
 
@@ -87,7 +88,7 @@ $(LANE_CTS_DEF): $(LANE)/cts.stamp
 
 # routing, fill and the final layout
 $(LANE)/route.stamp: lane-always | $(LANE_CTS_DEF)
-	$(call lane_stamp,$(LANE_CTS_DEF) $(LANE_SDC) flow/lane/route.tcl $(LANE_LAYOUT_SCRIPTS),)
+	$(call lane_stamp,$(LANE_CTS_DEF) $(LANE_SDC) flow/lane/route.tcl $(ROUTE_HOLD_HOOK) $(ROUTED_REPAIR_HOOK) $(LANE_LAYOUT_SCRIPTS),)
 
 $(LANE_FINAL_DEF): $(LANE)/route.stamp
 	$(call layout,flow/lane/route.tcl,$(LANE)/route.log)

@@ -44,6 +44,9 @@ export MIN_CLOCK_LAYER = M4
 # timing repair, in ps
 export SETUP_MARGIN = 10
 export HOLD_MARGIN = 10
+# repair on the extracted routes, its hold margin the top's, in rounds of repair, routing and extraction
+export ECO_ROUNDS = 3
+export ECO_HOLD_MARGIN = 12
 
 # routing
 export MIN_ROUTING_LAYER = M2

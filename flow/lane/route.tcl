@@ -20,7 +20,12 @@ report_stage global_route
 # repair on the global routes, then the moved cells routed again
 repair_design
 repair_timing -setup -setup_margin $env(SETUP_MARGIN)
-repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+# hold at the ends that miss the margin alone, as at the top, since padding the rest took 436 cells
+if {[info exists env(ROUTE_HOLD_HOOK)]} {
+    source $env(ROUTE_HOLD_HOOK)
+} else {
+    repair_timing -hold -hold_margin $env(HOLD_MARGIN)
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental
@@ -36,6 +41,15 @@ check_placement
 detailed_route -bottom_routing_layer $env(MIN_ROUTING_LAYER) -top_routing_layer $env(MAX_ROUTING_LAYER) \
     -output_drc $reports/drc.rpt -verbose 1
 check_antennas -report_file $reports/antenna.rpt
+
+# hold on the extracted routes, again only at the ends that miss, by the router's own repair where the tools
+# give one, since an end mended on the global routes can lose its margin in detailed routing
+if {[info exists env(ROUTED_REPAIR_HOOK)]} {
+    source $env(ROUTED_REPAIR_HOOK)
+    filler_placement $env(FILL_CELLS)
+    global_connect
+    check_placement
+}
 check_scan_chains $block $env(SCAN_CHAINS)
 
 # the database and DEF are written before extraction, which drops the router's patches
