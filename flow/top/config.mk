@@ -86,6 +86,7 @@ export CLOCK_MAX_SLEW = 70
 export CLOCK_MAX_SKEW = 30
 export CLOCK_BUFFER_DISTANCE = 150
 export CLOCK_NDR = half
+export RING_WIRE_REACH = 100
 # a clock gate whose registers feed all four lanes, copied for each lane
 export PER_LANE_CLOCK_GATES = u_write_dist.u_lane_gate.u_icg
 # the most that the registers of one clock gate may span, half the perimeter of their box, in um

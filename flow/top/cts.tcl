@@ -196,6 +196,37 @@ clock_tree_synthesis -buf_list $env(CLOCK_BUFFERS) -root_buf $env(CLOCK_ROOT_BUF
     -max_slew $env(CLOCK_MAX_SLEW) -max_skew $env(CLOCK_MAX_SKEW) \
     -distance_between_buffers $env(CLOCK_BUFFER_DISTANCE) -apply_ndr $env(CLOCK_NDR)
 
+# The ring node's registers stand on the far side of the die from the ring_clk pin, and with 150 um between
+# buffers the slew at one of its trunk's buffers reached 334 ps against the cells' 320 ps. A wire of the
+# ring's tree longer than RING_WIRE_REACH gets a buffer halfway.
+set ring_pending [list [[$block findBTerm ring_clk] getNet]]
+set repeaters 0
+while {[llength $ring_pending]} {
+    set ring_pending [lassign $ring_pending net]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+        set box [[lindex [[$block findBTerm ring_clk] getBPins] 0] getBBox]
+        set from [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+    } else {
+        set from [[$driver getInst] getLocation]
+    }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} continue
+        lappend ring_pending [[$inst findITerm Y] getNet]
+        lassign [$inst getLocation] x y
+        lassign $from from_x from_y
+        if {abs($x - $from_x) + abs($y - $from_y) <= [dbu $env(RING_WIRE_REACH)]} continue
+        set name ring_clock_repeater_[incr repeaters]
+        insert_buffer -buffer_cell $env(LANE_CLOCK_BUFFER) -load_pins [get_pins [$inst getName]/A] \
+            -buffer_name $name -net_name ${name}_net
+        set repeater [[[[$inst findITerm A] getNet] getFirstOutput] getInst]
+        $repeater setLocation [expr {($x + $from_x) / 2}] [expr {($y + $from_y) / 2}]
+    }
+}
+puts "ring clock repeaters: $repeaters"
+
 # leaf buffers of the ungated tree, those that drive registers without a clock gate between
 set leaves {}
 set pending [list $clock_net]
