@@ -922,23 +922,26 @@ gain rests on the kit's views, so it is an estimate: a compiled memory that
 stops its own clock when its chip enable is low would save much less. The
 standard cells themselves draw about what they drew in release 1.2.
 
-=============================================  ===========  ===========  ===========
-figure                                         release 1.2  release 1.3  release 1.4
-=============================================  ===========  ===========  ===========
-lane ``power_mw``                              49.68 mW     40.12 mW     40.12 mW
-lane SRAM Liberty power                        15.32 mW     5.76 mW      5.76 mW
-top's own cells and SRAM Liberty power         46.06 mW     37.38 mW     37.14 mW
-top ``power_mw``, four lanes included          253.78 mW    206.88 mW    206.62 mW
-cells and SRAM models' power (less 101 mW)     152.78 mW    105.88 mW    105.62 mW
-standard cells alone, four lanes included      83.98 mW     82.66 mW     82.40 mW
-=============================================  ===========  ===========  ===========
+=============================================  ===========  ===========  ===========  ===========
+figure                                         release 1.2  release 1.3  release 1.4  release 1.5
+=============================================  ===========  ===========  ===========  ===========
+lane ``power_mw``                              49.68 mW     40.12 mW     40.12 mW     40.03 mW
+lane SRAM Liberty power                        15.32 mW     5.76 mW      5.76 mW      5.76 mW
+top's own cells and SRAM Liberty power         46.06 mW     37.38 mW     37.14 mW     35.57 mW
+top ``power_mw``, four lanes included          253.78 mW    206.88 mW    206.62 mW    204.69 mW
+cells and SRAM models' power (less 101 mW)     152.78 mW    105.88 mW    105.62 mW    103.69 mW
+standard cells alone, four lanes included      83.98 mW     82.66 mW     82.40 mW     80.48 mW
+=============================================  ===========  ===========  ===========  ===========
 
 Release 1.2 figures are from record ``make_signoff_03``, release 1.3's from
-``make_signoff_04`` and release 1.4's from ``make_signoff_06``; the standard
+``make_signoff_04``, release 1.4's from ``make_signoff_06`` and release 1.5's
+from ``make_signoff_07``; the standard
 cells alone are ``make power-breakdown``'s (record ``power_01`` for release
 1.2). Release 1.4 took 8,627 hold cells out of the top and 304 out of each
 lane, but they drew little, and the goal stays open (records ``power_04``
-and ``make_signoff_06``).
+and ``make_signoff_06``). Release 1.5's shallower tree at the top took
+0.43 mW off its buffers and 1.08 mW off the slew and capacitance fixes, and
+the goal still stays open (record ``make_signoff_07``).
 
 The next shares at the top are the registers' clock
 pins, the clock tree and the buffers that repair adds on the long nets of the
