@@ -15,7 +15,7 @@ Causes
 ------
 
 The tree builder balances every branch against the deepest, and its own report names the gap
-between the clock gates and their last registers: 275 ps at 1.4 (``CTS-0927``). The deepest
+between the clock gates and their last registers: 275 ps at 1.4. The deepest
 branches hung from gates whose registers lie far apart: the producer skid entries over 289 um of
 the north band, the head over 315 by 47 um, the fill data over 156 by 157 um, and four groups of
 six control registers each over about 150 by 110 um, 133 to 163 ps below their gates. Every
