@@ -249,7 +249,9 @@ Release 1.2 was read in the same way before release 1.3 (its records, the
 patch stage, the testbench changes and the record of its views, with no flow
 run), which gave RR-6 to RR-9, and release 1.3 before release 1.4 (records,
 scripts, the SRAM gates and the record of its views), which gave RR-10 to
-RR-13. RR-8 and RR-9 stay open for the next functional release.
+RR-13, and release 1.4 before release 1.5 (records, the pending list, the
+review table and the README, with no flow run), which gave RR-14 to RR-16.
+RR-8 and RR-9 stay open for the next functional release.
 
 .. list-table::
    :header-rows: 1
@@ -430,6 +432,36 @@ RR-13. RR-8 and RR-9 stay open for the next functional release.
        end.
      - ``make signoff`` of ``make_signoff_05``; the damaged copy by hand
        (``tests/cases/damage_gate.py``)
+   * - RR-14
+     - The pending rows say that three attempts missed the power goal, but
+       two changed the lane's tree (about 2.3 mW a lane) and the third took
+       out hold cells, while the top's own tree (7.1 mW) was not tried.
+     - minor for the claim
+     - Release 1.5 changes the top's tree (records ``clock_01`` and
+       ``clock_02``): the top's tree went from 949 buffers and 493 gates drawing 6.85 mW to
+       566 buffers and 525 gates drawing 6.54 mW (the breakdown: 6.61 to 6.18 mW in the buffers), and the standard cells alone from 82.40 to 80.48 mW. The pending rows and the README now name each attempt
+       and the share that it changed.
+     - ``make power-breakdown`` of ``make_signoff_07``
+   * - RR-15
+     - The lane's last repair pads ends that meet its margin (436 of 1,032
+       cells), where the top's mends only the ends that miss.
+     - minor for the flow
+     - Both levels now mend only the ends that miss, with their margins
+       unchanged: the lane's hold cells fell from 1,032 to 635
+       (design review CR-23).
+     - ``make measure-lane`` of ``make_signoff_07``
+   * - RR-16
+     - The layout, the flat timing and sign-off each took a different
+       reference register for the port budgets, 7 to 8 ps apart, and the
+       last repair aimed at 30 ps of setup to cover it.
+     - minor for the figures
+     - The layout's last step read the constraints, which pick the
+       register nearest the mean arrival, before its parasitics. Its steps
+       now read them again on their own parasitics, as sign-off and the
+       flat timing do. Timed on sign-off's parasitics, the layout's reference
+       comes 2.2 ps after sign-off's at SS and 1.4 ps at FF, and the flat
+       timing's 2.7 and 0.4 ps (17 ps in release 1.4). The aim stays 30 ps.
+     - the clock split of ``make_signoff_07``
 
 Power review
 ============
@@ -624,12 +656,15 @@ outside the SLVT limit and the shorter non-common clock paths sound.
        about as many as before, and the top's skew at SS rose from 66 to
        139 ps.
      - serious
-     - Open. The branches are not balanced again from the shared leaf; the
-       census figures stand in the specification and the records. Once the
-       last repair stopped padding ends that met its margin (record
-       ``hold_03``), 756 cells served the head to lane register paths and
-       262 the skid to head paths, and the skew at SS was 140 ps.
-     - census of ``make_signoff_05`` and ``make_signoff_06``
+     - Closed in release 1.5. The lane registers' gate is copied for each
+       lane, spread gates are copied until their registers fit in 160 um,
+       and no gate is held on a shared leaf (record ``clock_02``). The lane
+       registers now come with the rest of the top, and 90 hold cells serve
+       the head to lane register paths (756). The top's skew at SS over its
+       registers is 67.8 ps (109.4 ps in release 1.4, without the SRAM pins
+       that the measurement then counted), 1.8 ps over the release's goal,
+       from a group of the read assembly (pending row ``top_clock_skew_ps``).
+     - ``make clock-goal`` and the census of ``make_signoff_07``
    * - CR-11
      - The shared leaf drives three more gate clock pins over a longer wire,
        and only the clock slew at TT was quoted.
@@ -684,3 +719,98 @@ outside the SLVT limit and the shorter non-common clock paths sound.
      - The connection is made right after the tree is built, before the
        lane and SRAM feeds and before any repair.
      - ``flow/top/cts.tcl``
+
+Release 1.5 changes the clock structure at its cause (specification, section
+Clocking; records ``clock_01`` and ``clock_02``). The change was reviewed
+after its trials and before the release run by a review that had no part in
+it and read only the requirements, the specification and the change. Its
+findings and what answered them are below (CR-18 to CR-24). The review found
+the copies' enables, test enables and scan chains, the modes, the lane gates
+and isolation, the enable timing of the copies, the IR-drop split and the
+second reading of the constraints sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CR-18
+     - A lane can come out late with nothing to notice: without the delay
+       buffers and fed from the root, a lane lands after the top's mean,
+       and the tap search keeps the root and goes on.
+     - serious
+     - The layout stops when no tap brings a lane within 30 ps of the
+       top's mean on placement estimates, which stopped a trial with one
+       delay buffer (lane 2 at +39.5 ps). The release keeps two delay
+       buffers, since the lane's tree stays 274 ps deep. On the extracted
+       layout the lanes' registers came 1.4 to 18.2 ps after the top's mean
+       at SS and 8.8 to 20.5 ps before it at FF.
+     - ``flow/top/cts.tcl``; the clock split of ``make_signoff_07``
+   * - CR-19
+     - Buffers 150 um apart on the kit's wire values give about 90 ps of
+       slew against the aim of 70 ps, and the builder's rule on the upper
+       levels is a spacing rule, not a wider wire.
+     - serious
+     - Agreed for the ring clock: its registers stand on the far side of
+       the die from the ``ring_clk`` pin, and a trial's sign-off read
+       334 ps at one of its trunk's buffers against the cells' 320 ps in
+       the shift mode. The ring's tree is now built on its own with buffers
+       at most 80 um apart. Sign-off reads the slew of every pin at SS, TT
+       and FF in every mode against the Liberty and constraint limits, and
+       the clock pins at TT against 60 ps; both pass on the release run,
+       with 45.3 ps at TT. The specification calls the rule the builder's
+       non-default rule.
+     - sign-off of ``make_signoff_07`` (electrical, clocks)
+   * - CR-20
+     - The copies take the original gates' names with escaped brackets,
+       which the flow's own note says break the SPEF reader, so their
+       branches could be timed without wires.
+     - serious
+     - The copies' nets are in the extracted parasitics, and sign-off's
+       check that every loaded net is annotated passes. Plain names were
+       tried (trials S2 and S3): the builder then built a tree 44 to 109 ps
+       deeper and fed lane 0 about 50 ps late, so the names stay.
+     - sign-off of ``make_signoff_07`` (parasitics); record ``clock_02``
+   * - CR-21
+     - A copy placed at the middle of its registers' box can fall inside a
+       lane or a channel crossing when its registers stand on both sides.
+     - minor
+     - The legalizer moves a cell off a lane or macro to the nearest free
+       row, and the placement checks of the flow and sign-off pass. Placing
+       each copy on one of its registers changed the tree as in CR-20.
+     - sign-off of ``make_signoff_07`` (placement)
+   * - CR-22
+     - Without the shared leaf the producer path's gates can drift apart
+       again, which release 1.4 paid about 2,000 hold cells for.
+     - minor
+     - Partly agreed. The census of the release run counts 589 cells on
+       the paths from the skid to the head (263 in release 1.4), but 90 from
+       the head to the lane registers (756), 1,281 on producer inputs
+       (1,868) and 934 between registers (1,024), and the top's hold cells
+       fell from 6,111 to 4,861.
+     - census of ``make_signoff_07``
+   * - CR-23
+     - The lane's repair on global routes now mends only the ends that miss
+       its 10 ps margin, and the lane has no later repair on extracted
+       routes, so an end can lose its margin in detailed routing.
+     - minor
+     - Agreed. A trial's sign-off found ``scan_in[2]`` to a register's scan
+       input 2.9 ps short of hold at FF. The lane now ends with the router's
+       repair on its extracted routes, at the top's margin of 12 ps and only
+       at the ends that miss, as the top's last repair. Its hold at FF in
+       sign-off is +6.4 ps.
+     - sign-off of ``make_signoff_07`` (slack)
+   * - CR-24
+     - The specification's figures and wording did not match the change:
+       the lane's mean arrival, the filter on the taps, the rule's name and
+       the estimate's accuracy.
+     - minor
+     - The specification gives the lane's mean (273.8 ps routed, 288 ps
+       with the late derate), the filter (taps that come early enough),
+       the builder's non-default rule and the estimate's accuracy from
+       record ``clock_02``.
+     - specification, section Clocking

@@ -1033,7 +1033,10 @@ Sign-off counts the port budgets from the register nearest its mean clock
 arrival, which its constraints pick when they are read. Release 1.4's last
 layout step read them before the extracted parasitics and took a register
 17 ps earlier at SS than sign-off's (record ``hold_03``), so the layout steps
-now read the constraints again on their own parasitics.
+now read the constraints again on their own parasitics. Timed on sign-off's
+parasitics of release 1.5, the layout's reference came 2.2 ps after sign-off's
+at SS and 1.4 ps at FF, and the flat timing's 2.7 and 0.4 ps (``make
+clock-split``, record ``make_signoff_07``).
 
 Lane port budgets
 -----------------
