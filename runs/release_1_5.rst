@@ -29,14 +29,14 @@ Release bars
 
 .. code-block:: text
 
-   signoff run signoff/asq_lane.toml --release: 24 checks passed and none failed when the
-       release was landed; the run had not ended
+   SIGNOFF PASS asq_lane: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
    signoff run signoff/asq_top.toml --release: 20 checks passed and none failed when the
        release was landed; the run had not ended
 
-Both release runs were still running when release 1.5 landed, at about 40 and 45 minutes of
-runs that took 35 and 52 minutes on a quiet machine for release 1.4, because they shared the
-machine with the views, the census and the clock split. Their verdicts are not recorded here. Under
+The lane's release run passed in 51 minutes. The top's was still running when release 1.5 landed,
+at about 55 minutes of a run that took 52 minutes on a quiet machine for release 1.4, because it
+shared the machine with the views, the census and the clock split; its verdict is not recorded
+here. Under
 the release bars nothing may stay open, so the top's run will fail at least on its open power
 goal, as release 1.4's did.
 

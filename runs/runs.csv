@@ -80,3 +80,4 @@ release_1_4,top,signoff,23.6,0,9.1,0,0,10204,e8df238
 clock_02,top,route,15.5,0,12.1,0,0,,b9bc770
 make_signoff_07,lane,signoff,117.2,0,6.4,0,0,4345,b9bc770
 make_signoff_07,top,signoff,19.1,0,8.0,0,0,9935,b9bc770
+release_1_5,lane,signoff,117.2,0,6.4,0,0,4345,b9bc770

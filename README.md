@@ -33,7 +33,7 @@ register. **Two goals of this release are open:** the top's skew at SS is 1.8 ps
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 28 checks | `make_signoff_07` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 28 checks pass, the power goal open | `make_signoff_07` |
-| release bars, both levels | SIGNOFF PASS under `--release` | not finished at landing: lane 24 and top 20 checks passed and none failed so far; the top must fail on its open power goal under these bars | `release_1_5` |
+| release bars, both levels | SIGNOFF PASS under `--release` | lane SIGNOFF PASS, 29 checks; the top's run had not ended at landing (no check failed so far), and must fail on its open power goal under these bars | `release_1_5` |
 | top clock insertion at SS, mean over its registers | at most 455 ps (15% below release 1.4's 535 ps) | 439.2 ps (283.3 ps at FF) | `make clock-goal` |
 | top clock skew at SS over its registers | at most 66 ps (release 1.3's) | 67.8 ps, **open** (109.4 ps in release 1.4 without the SRAM pins; 70.7 ps at FF) | `make clock-goal` |
 | hold cells, top with its four lanes | at most 10,239 (release 1.4's) | 4,861 + 4 x 635 = 7,401 | `make hold-goal` |
