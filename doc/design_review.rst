@@ -79,7 +79,9 @@ check that covers it.
        cycles by different flops, and no mode timed the pin.
      - serious
      - ``lane_iso_en`` is synchronized into ``clk`` for every clocked use,
-       only the clamps see the raw pin, and it has a crossing entry.
+       the raw pin drives only the clamps, and it has a crossing entry. The
+       read row goes from the clamps into always-on flops without a
+       register, which the lane reset holds while the pin may change.
      - iso_phase, sign-off crossings check
    * - DR-8
      - Isolation with a write burst issued and 6 of 16 beats staged left W

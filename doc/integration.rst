@@ -189,7 +189,8 @@ interface reference gives with its outcomes (section Power-down and power-up).
      - minimum time
    * - 1
      - set ``CONTROL.drain`` over the ring, or accept the loss of the
-       resident tiles
+       resident tiles. Requested tiles in slots, filled ones included, are
+       lost.
      -
    * - 2
      - wait for ``STATUS.axi_idle``
@@ -386,9 +387,11 @@ Resets and static inputs
 ========================
 
 Every reset is asserted asynchronously and released through a synchronizer,
-and the resets may be asserted together in any order. The lengths below hold
-with the named clock running (the interface reference, section Resets, gives
-what each reset clears).
+and the resets may be asserted together in any order, except that
+``lane_iso_en`` may rise only at least 4 ``clk`` cycles after ``lane_rst_n``
+is asserted and fall only while ``lane_rst_n`` is still asserted. The lengths
+below hold with the named clock running (the interface reference, section
+Resets, gives what each reset clears).
 
 ==================  ============================  ==============================
 reset               active                        minimum length
@@ -503,9 +506,11 @@ following:
 - Every burst starts on a 512-byte boundary (address bits 8 to 0 are 0), so
   none crosses a 4 KB boundary. Tile t has its own 8 KB region at
   ``SPILL_BASE`` x 2 MiB + t x 8192.
-- Every write beat is whole (``axi_wstrb`` all ones), and the W beats of a
-  burst follow its AW without a gap. An AW is issued only when the whole
-  burst is staged.
+- Every write beat is whole (``axi_wstrb`` all ones). An AW is issued only
+  when the whole burst is staged. Once the beats of the burst ahead have
+  gone, ``axi_wvalid`` of the first beat rises 2 cycles after the AW
+  handshake (3 when R takes the same staging SRAM), and there is no gap
+  between the beats of a burst.
 - ``axi_rready`` is high whenever a read beat can arrive, so R is never held
   back.
 - At most four write bursts and four read bursts are outstanding, and at most

@@ -368,7 +368,8 @@ Producer port
 - the lanes' write buffers are full
 
 Because ``prod_ready`` comes from a flop, a stall can begin after up to two
-rows of the new tile have been accepted. They are held in the port register
+rows of the new tile have been accepted, or three when a fill takes the last
+free slot as the first row arrives. They are held in the port's registers
 and stored in order once the stall ends, so no row is lost or reordered.
 Rows that are being dropped (after an overflow or a loss) are accepted at
 full rate.
@@ -504,19 +505,26 @@ Where requests meet
    * - error responses of one tile
      - the tile becomes error once, at the end of its spill or fill, whatever
        the number of error responses, and ``AXI_ERRORS`` counts every one
-   * - ``SPILL_BASE`` written while tiles are spilled or spilling
-     - Their fills read the new region, so it must be written only while no
-       tile is spilled or spilling.
+   * - ``SPILL_BASE`` written while tiles are spilled, spilling or filling
+     - Their fills, and the remaining bursts of a running fill, read the new
+       region, so it must be written only while no tile is spilled, spilling
+       or filling.
 
 Lost marking
 ------------
 
 On a lane reset (from ``lane_rst_n``, ``lane_iso_en`` or ``rst_n``) every
 tile that is writing, resident, reading or filling, and every tile that is
-spilling, is marked lost within 16 ``clk`` cycles. A spilling tile is lost
-even when every beat is already staged and its slot is free. A tile whose
-spill has ended (spilled) stays valid. ``LOST_TILES`` counts one for each
-lost tile. The producer's receive state (tile in progress, index, row count,
+spilling, is marked lost within 16 ``clk`` cycles. These states are taken at
+the edge at which the lane reset acts, 2 to 3 ``clk`` edges after its pin
+(two synchronizer stages and the lane reset flop). A tile whose first row is
+taken in that window is stored whole or lost, as a tile waiting at the port
+is. A spilling tile is lost even when every beat is already staged and its
+slot is free. A tile whose spill has ended (spilled) stays valid.
+``LOST_TILES`` counts one for each lost tile. A tile whose last row is
+already in the consumer port register at the lane reset is delivered whole,
+gets no error row and is not counted, although it was reading. The
+producer's receive state (tile in progress, index, row count,
 dropping) is always on and is cleared only by ``rst_n``.
 
 While the lanes are in reset or isolated, no row and no request is accepted.
@@ -565,9 +573,12 @@ the same bursts in the same order. No burst crosses a 4 KB boundary.
 Up to four write bursts and four read bursts are outstanding, and an address
 that waits for its ready counts as outstanding. At most one AW and one AR are
 issued every other cycle. An AW is issued only when every beat of its burst
-is in the staging buffer, so W beats never precede their AW, and once the AW
-is issued the W beats of the burst follow in order with no idle cycle between
-them. An AR is issued only when staging space for its beats is reserved, so
+is in the staging buffer, so W beats never precede their AW. Once the beats
+of the burst ahead have gone, ``axi_wvalid`` of the first W beat rises 2
+cycles after the edge of the AW handshake (3 when R takes the same staging
+SRAM), so the beat can be taken on the third edge at the earliest. The beats
+of the burst follow in order with no idle cycle between them. An AR is
+issued only when staging space for its beats is reserved, so
 ``axi_rready`` is high whenever a read beat can arrive and R is never held
 back. Verification relies on both rules.
 
@@ -631,15 +642,19 @@ The ring carries one packet at a time, so the controller must wait for a
 response before it sends the next request. The node does not check this, and
 a breach has these outcomes:
 
-- A request for this node that arrives while the previous one is still open
-  is dropped, with no forwarding and no response.
+- A request is open until its first response byte is on ``ring_out``. A
+  request for this node that arrives while the previous one is still open
+  is dropped, with no forwarding and no response, and one whose first byte
+  comes later is performed and answered.
 - Response bytes take the output ahead of forwarding, so a byte of another
   packet that arrives while a response is sent is lost.
 
 ``ring_out_valid`` is low while the ring side is in reset. After
 ``ring_rst_n`` is released the controller must wait 4 ``ring_clk`` cycles
 before the first byte, because bytes that arrive while the release is
-synchronized are ignored.
+synchronized are ignored. This holds with ``test_mode`` at 0. With
+``test_mode`` at 1 the release is not synchronized, and a byte may come on
+the first ``ring_clk`` edge after it.
 
 Registers
 ---------
@@ -666,7 +681,7 @@ reset or a lane reset alone clears no register, so ``CONTROL``,
      - read, write
      - 0
      - enable: at 0 ``prod_ready`` and ``cons_req_ready`` are low, and queued
-       work completes
+       work completes. Spills, fills and the drain go on.
    * -
      -
      - 1
@@ -757,8 +772,8 @@ nothing would spill to free one. The register therefore never holds 0.
 Bring-up
 --------
 
-After a core reset the queue holds no tile and ``CONTROL.enable`` is 0, so the
-producer and request ports stay closed and no spill or fill can start.
+After a core reset the queue holds no tile, so no spill or fill can start,
+and ``CONTROL.enable`` is 0, so the producer and request ports stay closed.
 Software opens the queue over the ring after power-up and after every core
 reset, in this order, each write waiting for its response:
 
@@ -813,7 +828,10 @@ synchronous reset. The minimum lengths hold with the named clock running.
        values, and outstanding AXI bursts are abandoned. ``CONTROL.enable``
        is 0, so the producer and request ports stay closed until software
        sets it (see Bring-up). A ring access in flight is either performed
-       after the reset or not, and is answered in either case.
+       after the reset or not, and is answered in either case. The answer
+       carries the register value of the access's last performance, which
+       may be from before the reset, and an access performed before the
+       reset may be performed again after it.
        ``LOST_TILES`` is cleared, so it does not count these tiles.
    * - ``ring_rst_n``
      - 8 ``ring_clk`` cycles
@@ -831,7 +849,9 @@ synchronous reset. The minimum lengths hold with the named clock running.
    * - ``lane_iso_en``
      - 4 ``clk`` cycles high
      - Clamps every lane output to 0 at once, and after synchronization
-       acts as a lane reset, which leaves ``CONTROL`` as it was. With
+       acts as a lane reset, which leaves ``CONTROL`` as it was. It may rise
+       only at least 4 ``clk`` cycles after ``lane_rst_n`` is asserted, and
+       fall only while ``lane_rst_n`` is still asserted. With
        ``lane_rst_n`` also asserted the lane clock stops (see below).
 
 The clock of the four lanes (their ``clk`` pin) stops at most 3 ``clk``
@@ -841,7 +861,8 @@ other case, and always while ``scan_en`` is 1.
 
 With ``test_mode`` at 1 the reset synchronizers of ``rst_n`` and
 ``ring_rst_n`` are bypassed, and these resets act straight from their pins.
-Resets may be asserted together in any order. After a core reset the
+Resets may be asserted together in any order, except ``lane_iso_en``, which
+follows the rule of its row above. After a core reset the
 testbench follows Bring-up and then waits for the ready outputs. After a lane
 reset alone it waits for the ready outputs, and after a ring reset it waits
 the 4 ``ring_clk`` cycles of Configuration ring before the first byte.
@@ -867,14 +888,15 @@ Power-up:
    ``lane_iso_en`` falls, then release it.
 4. Clear ``CONTROL.drain`` if it was set.
 
-Queued requests for spilled tiles are served after power-up. Requests for
-tiles lost at the power-down are answered with error rows.
+Fills for queued requests go on during the drain of step 1, so a spilled
+tile whose request is queued is normally filled and then lost at step 3,
+like any requested tile in a slot. Only a tile whose fill has not started
+when ``lane_rst_n`` is asserted is served after power-up. Requests for tiles
+lost at the power-down are answered with error rows.
 
 ``lane_iso_en`` must change only while ``lane_rst_n`` is asserted, as in these
-sequences, because the clamps act on the raw pin before the top's lane-facing
-state is in reset. If it rises while ``lane_rst_n`` is high, the rows that
-cross the clamps in the 4 cycles after the edge are undefined, and the tile in
-delivery then ends with an error row as in any loss.
+sequences. A change of ``lane_iso_en`` while ``lane_rst_n`` is high is
+forbidden, and its outcome is undefined.
 
 Throughput
 ==========
@@ -904,11 +926,10 @@ counted over 4,096 consecutive rows at each port after the first 1,024.
      -
 
 A request for a resident tile, made with the queue empty and ``cons_ready``
-high, has its first row at ``cons_valid`` at most 16 ``clk`` cycles after the
-request's transfer. With nothing else in flight (no row arriving at the
-producer port, no other tile being read, no spill or fill, and the queue
-empty), the first row is at ``cons_valid`` exactly 15 cycles after the
-request's transfer.
+high, has its first row taken at most on the 16th rising edge of ``clk``
+after the edge of the request's transfer. With nothing else in flight (no row
+arriving at the producer port, no other tile being read, no spill or fill,
+and the queue empty), it is taken on exactly the 15th.
 
 While every new tile forces a spill, the producer can move at most R / B rows
 per cycle for tiles of R rows and B beats. With ``axi_awready``,

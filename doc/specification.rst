@@ -149,7 +149,9 @@ its active-high output at once when the pin is asserted and releases it
 through two stages. ``rst_n`` gives ``rst`` in ``clk`` and ``ring_rst_n`` the
 ring side's reset in ``ring_clk``. ``lane_rst_n`` and ``lane_iso_en`` are
 brought into ``clk`` by two-flop ``asq_sync`` instances (``lane_rst_sync``
-and ``iso_sync``). Only the clamps see the raw ``lane_iso_en``.
+and ``iso_sync``). The raw ``lane_iso_en`` drives only the clamps. The read
+row goes from them into always-on flops without a register, so the lane reset
+must hold those flops while the pin may change.
 
 The top forms one lane reset, ``lane_reset_q <= rst | lane_rst_sync |
 iso_sync``. Its flop clears the top's lane-facing state: write credit
