@@ -83,7 +83,8 @@
       "+test=axi_errors",
       "+test=ring",
       "+test=iso_phase",
-      "+test=order"
+      "+test=order",
+      "+test=half_zero"
     ]
   },
   "spec": "doc/specification.rst",
