@@ -518,6 +518,8 @@ module asq_top (
   logic [3:0]   done_slot;
   logic         done_has_slot;
   logic         delivery_cut;
+  logic [1:0]   ending_valid;
+  logic [15:0]  ending_tile;
   logic         xfer_start;
   logic         xfer_fill;
   logic [3:0]   xfer_slot;
@@ -583,6 +585,8 @@ module asq_top (
     .done_slot         (done_slot),
     .done_has_slot     (done_has_slot),
     .delivery_cut      (delivery_cut),
+    .ending_valid      (ending_valid),
+    .ending_tile       (ending_tile),
     .xfer_start        (xfer_start),
     .xfer_fill         (xfer_fill),
     .xfer_slot         (xfer_slot),
@@ -837,7 +841,9 @@ module asq_top (
     .done_tile     (done_tile),
     .done_slot     (done_slot),
     .done_has_slot (done_has_slot),
-    .cut_event     (delivery_cut)
+    .cut_event     (delivery_cut),
+    .ending_valid  (ending_valid),
+    .ending_tile   (ending_tile)
   );
 
 endmodule

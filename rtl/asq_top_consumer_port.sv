@@ -23,7 +23,9 @@ module asq_top_consumer_port (
   output logic [7:0]   done_tile,
   output logic [3:0]   done_slot,
   output logic         done_has_slot,
-  output logic         cut_event
+  output logic         cut_event,
+  output logic [1:0]   ending_valid,
+  output logic [15:0]  ending_tile
 );
 
   // two-row skid buffer: the port register and the row behind it
@@ -84,6 +86,10 @@ module asq_top_consumer_port (
   end
 
   assign cons_valid = filled[0];
+
+  // last and error rows still held here, whose index is freed only once they are taken
+  assign ending_valid = {filled[1] && behind_last, filled[0] && cons_last};
+  assign ending_tile = {behind_tile, cons_tile};
 
   // entries
   // Both entries load through enables rather than clock gates. cons_ready comes 420 ps into the

@@ -51,6 +51,8 @@ module asq_top_tile_manager (
   input  logic [3:0]   done_slot,
   input  logic         done_has_slot,
   input  logic         delivery_cut,
+  input  logic [1:0]   ending_valid,
+  input  logic [15:0]  ending_tile,
 
   // transfers
   output logic         xfer_start,
@@ -563,7 +565,7 @@ module asq_top_tile_manager (
             end
           end
           DECIDE: begin
-            // an earlier request for this index still in delivery owns the table entry
+            // an earlier request for this index owns the table entry until its last row is taken
             if (!head_hit && head_indexed && !head_delivering) begin
               head_step <= READ;
             end else begin
@@ -586,6 +588,20 @@ module asq_top_tile_manager (
     end
   end
 
+  // Last rows waiting in the consumer port are compared with both sources of the lookup, so
+  // that they add no load to lookup_tile.
+  logic head_ending;
+  logic push_ending;
+
+  always_comb begin
+    head_ending = 1'b0;
+    push_ending = 1'b0;
+    for (int e = 0; e < 2; e++) begin
+      head_ending = head_ending || (ending_valid[e] && ending_tile[8*e +: 8] == head_tile);
+      push_ending = push_ending || (ending_valid[e] && ending_tile[8*e +: 8] == push_tile);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (head_step == LOOK) begin
       head_delivering <= 1'b0;
@@ -596,6 +612,9 @@ module asq_top_tile_manager (
         if (delivery_mask[e] && entry_tile[e] == lookup_tile) begin
           head_delivering <= 1'b1;
         end
+      end
+      if (head_valid ? head_ending : push_ending) begin
+        head_delivering <= 1'b1;
       end
       head_indexed <= tile_valid[lookup_tile];
     end
@@ -776,7 +795,9 @@ module asq_top_tile_manager (
   assign spill_ready = spill_wanted && victim_ok && flight_space && !commit_pending && !xfer_busy && !closed;
   assign fill_start = fill_ready && (!spill_ready || !last_was_fill);
   assign spill_start = spill_ready && !fill_start;
-  assign alloc_block = (scan_step == SCAN_READY) && !xfer_busy;
+  // A ready fill keeps the producer off the free slots also while a transfer runs, so the slot
+  // that a running spill frees goes to the fill.
+  assign alloc_block = (scan_step == SCAN_READY);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -823,7 +844,10 @@ module asq_top_tile_manager (
       flight_lost <= '0;
     end else begin
       for (int f = 0; f < 8; f++) begin
-        if (spill_done_ready && flight_tile[f] == spill_done_tile) begin
+        // A spill that is lost, or is being lost in this cycle, is left for its clean even when its
+        // last response arrives, so the tile ends lost, as it was counted. The lane reset stands in
+        // for loss_start here to keep load off the lost count.
+        if (spill_done_ready && !lane_rst && !flight_lost[f] && flight_tile[f] == spill_done_tile) begin
           flight_valid[f] <= 1'b0;
         end
         if (grant_clean && clean_index == f[2:0]) begin

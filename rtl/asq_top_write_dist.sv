@@ -110,7 +110,9 @@ module asq_top_write_dist #(
   end
 
   // A first row that will wait closes the port while it is still in the skid buffer, so at
-  // most two rows of a waiting tile are taken in.
+  // most two rows of the waiting tile are taken in. A first row held only once it is in the head
+  // register, because a fill took the last free slot or became ready, leaves three (the head row
+  // and two in the skid buffer), and they are stored in order.
   logic next_first;
   logic first_blocked;
 
