@@ -12,6 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 # reset synchronizers are in use in functional mode
 set_case_analysis 0 [get_ports test_mode]
+set reset_synchronized 1
 # the lanes are powered and not isolated
 set_case_analysis 0 [get_ports lane_iso_en]
 

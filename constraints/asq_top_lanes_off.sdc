@@ -12,6 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 set_case_analysis 0 [get_ports scan_en]
 # reset synchronizers are in use with the lanes off
 set_case_analysis 0 [get_ports test_mode]
+set reset_synchronized 1
 # the lane outputs are clamped in this mode
 set_case_analysis 1 [get_ports lane_iso_en]
 

@@ -89,13 +89,28 @@ set ring_bound [get_property [get_clocks ring_clk] period]
 
 # The zero input delays give each asynchronous pin its capturing clock, which check_setup asks for.
 # The maximum delays below replace the timing that the delays would start.
-set_input_delay {*}$core 0 [get_ports {rst_n lane_rst_n lane_iso_en}]
-set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+set_input_delay {*}$core 0 [get_ports {lane_rst_n lane_iso_en}]
 
-# rst_n is asserted asynchronously and released through the reset synchronizer
-set_max_delay -ignore_clock_latency $core_bound -from [get_ports rst_n]
-# no hold check on the asynchronous core reset
-set_false_path -hold -from [get_ports rst_n]
+# core and ring resets
+# With test_mode at 1 the reset synchronizers pass rst_n and ring_rst_n straight to the
+# synchronous resets of their domains, so shift times both pins as tester inputs.
+if {$reset_synchronized} {
+    set_input_delay {*}$core 0 [get_ports rst_n]
+    set_input_delay {*}$ring 0 [get_ports ring_rst_n]
+    # rst_n is asserted asynchronously and released through the reset synchronizer
+    set_max_delay -ignore_clock_latency $core_bound -from [get_ports rst_n]
+    # no hold check on the asynchronous core reset
+    set_false_path -hold -from [get_ports rst_n]
+    # ring_rst_n is asserted asynchronously and released through the ring reset synchronizer
+    set_max_delay -ignore_clock_latency $ring_bound -from [get_ports ring_rst_n]
+    # no hold check on the asynchronous ring reset
+    set_false_path -hold -from [get_ports ring_rst_n]
+} else {
+    set_input_delay {*}$core -max $test_budget [get_ports rst_n]
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+    set_input_delay {*}$ring -max $test_budget [get_ports ring_rst_n]
+    set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+}
 # lane_rst_n enters through a two-flop synchronizer
 set_max_delay -ignore_clock_latency $core_bound -from [get_ports lane_rst_n]
 # no hold check on the asynchronous lane reset
@@ -104,10 +119,6 @@ set_false_path -hold -from [get_ports lane_rst_n]
 set_max_delay -ignore_clock_latency $core_bound -from [get_ports lane_iso_en]
 # no hold check on the asynchronous isolation enable
 set_false_path -hold -from [get_ports lane_iso_en]
-# ring_rst_n is asserted asynchronously and released through the ring reset synchronizer
-set_max_delay -ignore_clock_latency $ring_bound -from [get_ports ring_rst_n]
-# no hold check on the asynchronous ring reset
-set_false_path -hold -from [get_ports ring_rst_n]
 
 # The ring request crosses into clk through a two-flop synchronizer, and the command that
 # it qualifies is held until the acknowledge, so both are bounded by one core cycle.

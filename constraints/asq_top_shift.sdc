@@ -12,6 +12,7 @@ set_clock_uncertainty -hold 8 [get_clocks ring_clk]
 
 # the reset synchronizers are bypassed during shift
 set_case_analysis 1 [get_ports test_mode]
+set reset_synchronized 0
 
 # tester budgets
 set producer_budget 3000
