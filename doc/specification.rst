@@ -1329,7 +1329,10 @@ Testbench runs
        answered, and the offered row and request are taken in that first
        cycle. A ``SPILL_BASE`` written between the reset and the enable
        places the first spill. A ring reset and a lane reset alone, each in
-       mid-traffic, leave the enable at 1 and traffic flowing.
+       mid-traffic, leave the enable at 1 and traffic flowing. A lane reset
+       that acts 0 to 6 cycles before the last write response of a spill
+       leaves ``LOST_TILES`` counting the tile exactly when its request is
+       answered with an error row.
    * - lanes_off
      - The power-down and power-up sequences with bursts outstanding both
        ways and a slow AXI responder, and after a drain. Spilled tiles are
@@ -1345,7 +1348,10 @@ Testbench runs
    * - spill
      - More tiles than slots, consumed in write order. No requested tile may
        be spilled, and the W and R beat rates, the AXI-bound producer rate,
-       every burst and every region image are checked.
+       every burst and every region image are checked. At ``LOW_WATER`` 16,
+       twelve spilled tiles are requested while the producer writes tiles
+       that each spill, and at most one spill may start between two fills,
+       each fill within 400 cycles of the one before.
    * - short_tiles
      - Tiles of 1, 2, 3 and 4 rows at full offered rate, and a lost tile and
        a new one requested in each of the first 20 cycles after a lane reset.
@@ -1378,7 +1384,11 @@ Testbench runs
        one index, a second request for an index in each cycle from 0 to 23
        around the end of its first read, then a rewrite, with both tiles
        returned every time, a spill error and a fill error with held
-       responses, and write responses in the cycle after the last beat.
+       responses, and write responses in the cycle after the last beat. A
+       second request for an index right behind the error row of its first
+       tile (after an overflow, a loss while resident or in delivery, a spill
+       error or a fill error), with the error row held 1 to 30 cycles, reads
+       the tile written next with that index.
 
 The testbench also relies on two properties of the AXI master and checks
 them in every run. The W beats of a burst follow one another without a gap
