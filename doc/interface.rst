@@ -914,8 +914,8 @@ counted over 4,096 consecutive rows at each port after the first 1,024.
    * - traffic
      - rate
      - figure
-   * - at most 8 nonzero bytes in each lane's 16 bytes of every row, tiles of
-       4 to 64 rows
+   * - at least 32 zero bytes in every row, wherever they lie, tiles of 4 to
+       64 rows
      - 1 row per cycle
      - ``bench_sparse_rows_per_cycle``
    * - no zero byte, tiles of 4 to 64 rows

@@ -381,10 +381,23 @@ Bank arbiter
 ------------
 
 Each value bank takes one access per cycle. Refill reads go first, packer
-writes second and spill or fill transfers last, and the packer and transfer
-sides each have a two-word buffer. The bitmap SRAM serves the bitmap fetch of
-the refill first, packer bitmap writes second and transfers last, except that
-a full packer bitmap buffer goes ahead of the fetch.
+writes second and spill or fill transfers last. The packer side has a
+three-word buffer and the transfer side a two-word buffer. The two oldest
+words of the packer's buffer are offered to the banks. The oldest is written
+unless the refill reads its bank, and the second is written in the same cycle
+when neither the refill nor the oldest word holds its bank, so the packer can
+write two words in one cycle and makes up a cycle that the refill took. The
+third entry is not offered. It holds the word that arrives while both others
+wait, such as the partial word that the last row of a tile pushes with a full
+one. The bitmap SRAM serves the bitmap fetch of the refill first, packer
+bitmap writes second and transfers last, except that a full packer bitmap
+buffer goes ahead of the fetch.
+
+The second word can therefore reach its bank before the oldest, even across
+a tile boundary. The completion trackers of ``wr_done`` count the words from
+the head of the buffer up to the tile's last word, so a write of the second
+word lowers only the counts of 2 or more, and a tile is reported only when
+every word up to its last is in its bank.
 
 Refill
 ------
@@ -1219,14 +1232,22 @@ Throughput
 The rates and their conditions are given in the interface reference (section
 Throughput). They follow from the design as below.
 
-Sparse rows, with at most 8 nonzero bytes in each lane's share of a row, need
-at most half a value word per row in each direction, so the banks and the
-32-byte windows keep one row per cycle. The look-ahead depth of at least 7
+A lane's share of a row needs at most one value word in each direction, since
+it has at most 16 nonzero bytes. The refill reads at most one bank per cycle,
+and the packer writes up to two words to the other banks, so the packer makes
+up a cycle that a refill read took from its oldest word. A lane with 16
+nonzero bytes in every row packs exactly one word per row and has no slack,
+so it depends on these two-word writes. A lane with 9 to 15 nonzero bytes ends
+most tiles with a row that pushes a full and a partial word together, and the
+third entry of the packer's buffer takes the partial word while the refill
+holds the bank of the second. Rows with at least 32 zero bytes, wherever they
+lie, therefore keep one row per cycle. The look-ahead depth of at least 7
 covers the refill credit loop, and the receive buffers of 5 and 8 entries
-cover the 5-cycle credit loops of the crossings. Dense rows need a full value
-word per row each way, two accesses per row on four single-port banks. The
-promised rate of one row per two cycles leaves margin for bank collisions and
-the refill's priority.
+cover the 5-cycle credit loops of the crossings.
+
+Dense rows need a full value word per row each way in every lane, like a lane
+with 16 nonzero bytes above. The promised rate of one row per two cycles
+leaves margin for spills and fills, which take the banks last.
 
 Tiles shorter than 4 rows are limited by the slot-table update of each tile,
 by the head of the queue, which serves at most one request every two cycles,

@@ -17,9 +17,9 @@ set_voltage_domain -name CORE -power VDD -ground VSS -secondary_power VDD_LANE
 # drawn directly, because pdngen cuts every net of a layer around a macro grid and would split VSS at
 # each lane; the mesh is laid out from the crossing of the lane channels, so that the always-on rail
 # reaches the cells in both channels from above
-# both layers run power and VSS straps at half the bump pitch, each a bundle of MESH_STRAPS straps of
-# the kit's widest M8 and M9 (2 um) at its widest spacing; power bumps sit on every other power strap
-# of M9, and VSS bumps on every other VSS strap, half a bump pitch up
+# both layers alternate power and VSS bundles of the kit's widest M8 and M9 straps (2 um); M8 has a
+# power bundle every half bump pitch, and M9 one every two thirds of it, so that bump columns one pitch
+# apart land on power and VSS bundles in turn
 set tech [[ord::get_db] getTech]
 set core [$block getCoreArea]
 set die [$block getDieArea]
@@ -41,7 +41,8 @@ foreach inst $lanes {
 set crossing_x [expr {([lindex $column_channel 0] + [lindex $column_channel 1]) / 2}]
 set crossing_y [expr {([lindex $row_channel 0] + [lindex $row_channel 1]) / 2}]
 set bump_pitch [dbu $env(BUMP_PITCH)]
-set step [expr {$bump_pitch / 2}]
+set step8 [expr {$bump_pitch / 2.0}]
+set step9 [expr {$bump_pitch * 2 / 3.0}]
 set mesh_gap [dbu $env(MESH_GAP)]
 set strap_width [dbu $env(MESH_STRAP_WIDTH)]
 set strap_pitch [dbu $env(MESH_STRAP_PITCH)]
@@ -109,15 +110,15 @@ proc ground_bundle {layer vertical middle count low high} {
 # the lanes
 set layer9 [$tech findLayer M9]
 set layer8 [$tech findLayer M8]
-set count $env(MESH_STRAPS)
-set span [expr {($count - 1) * $strap_pitch + $strap_width}]
+set count9 $env(MESH_STRAPS_M9)
 set x_core [list [$core xMin] [$core xMax]]
 set y_core [list [$core yMin] [$core yMax]]
 set x_array [list [$array xMin] [$array xMax]]
 set y_array [list [$array yMin] [$array yMax]]
-foreach {layer vertical crossing low high cross_core along_core cross_array along_array crossed along} [list \
-        $layer9 1 $crossing_x [$core xMin] [$core xMax] $y_core $x_core $y_array $x_array $row_channel $column_channel \
-        $layer8 0 $crossing_y [$core yMin] [$core yMax] $x_core $y_core $x_array $y_array $column_channel $row_channel] {
+foreach {layer vertical step count crossing low high cross_core along_core cross_array along_array crossed along} [list \
+        $layer9 1 $step9 $count9 $crossing_x [$core xMin] [$core xMax] $y_core $x_core $y_array $x_array $row_channel $column_channel \
+        $layer8 0 $step8 $env(MESH_STRAPS_M8) $crossing_y [$core yMin] [$core yMax] $x_core $y_core $x_array $y_array $column_channel $row_channel] {
+    set span [expr {($count - 1) * $strap_pitch + $strap_width}]
     set first [expr {-int(($crossing - $low) / $step) - 1}]
     set last [expr {int(($high - $crossing) / $step) + 1}]
     for {set index $first} {$index <= $last} {incr index} {
@@ -139,9 +140,12 @@ foreach position [list [expr {$crossing_y - $side}] [expr {$crossing_y + $side}]
 }
 
 # bumps
+# one array on the bump pitch, laid out from the crossing; its columns fall on power and VSS bundles in
+# turn, with a power column in the column channel, and its rows start half a pitch north of the crossing,
+# so that no bump lands in the row channel
 # each bump is a pad of BUMP_PAD um on the straps of one M9 bundle, fed on each strap at the pad's middle
-# and at BUMP_FEED_SPREAD either side; a bump lies over the rail of the bundle under it, and a pad must
-# lie on the die; the list goes to sign-off as the rails' sources
+# and at BUMP_FEED_SPREAD either side; a bump feeds the rail of the bundle under it, and a pad must lie
+# on the die; the list goes to sign-off as the rails' sources
 proc strap_net {x y} {
     foreach net {VDD VDD_LANE VSS} {
         foreach box [$::mesh($net) getWires] {
@@ -154,28 +158,30 @@ proc strap_net {x y} {
 }
 set pad [dbu [expr {$env(BUMP_PAD) / 2.0}]]
 set feed [dbu $env(BUMP_FEED_SPREAD)]
-foreach net {VDD VDD_LANE VSS} { set sources($net) {} }
-set bump_count 0
-foreach {offset_x offset_y} [list 0 0 [expr {$step / 2}] $step] {
-    set first_x [expr {-int(($crossing_x - [$die xMin]) / $bump_pitch) - 1}]
-    set first_y [expr {-int(($crossing_y - [$die yMin]) / $bump_pitch) - 1}]
-    for {set column $first_x} {$crossing_x + $column * $bump_pitch + $offset_x <= [$die xMax]} {incr column} {
-        set x [expr {$crossing_x + $column * $bump_pitch + $offset_x}]
-        if {$x - $pad < [$die xMin] || $x + $pad > [$die xMax]} continue
-        for {set row $first_y} {$crossing_y + $row * $bump_pitch + $offset_y <= [$die yMax]} {incr row} {
-            set y [expr {$crossing_y + $row * $bump_pitch + $offset_y}]
-            if {$y - $pad < [$die yMin] || $y + $pad > [$die yMax]} continue
-            set net [strap_net [expr {round($x + [lindex [bundle $count] 0])}] $y]
-            if {$net eq "" || ($offset_x == 0) == ($net eq "VSS")} {
-                error [format "bump at %.3f %.3f um lands on [expr {$net eq {} ? {no strap} : $net}]" [um $x] [um $y]]
-            }
-            incr bump_count
-            foreach offset [bundle $count] {
-                set strap [expr {round($x + $offset)}]
-                foreach point [list [expr {$y - $feed}] $y [expr {$y + $feed}]] {
-                    if {[strap_net $strap $point] eq $net} {
-                        lappend sources($net) [format {["M9", %.3f, %.3f]} [um $strap] [um $point]]
-                    }
+foreach net {VDD VDD_LANE VSS} {
+    set sources($net) {}
+    set bump_count($net) 0
+}
+set origin_x $crossing_x
+set origin_y [expr {$crossing_y + $bump_pitch / 2.0}]
+set first_x [expr {-int(($origin_x - [$die xMin]) / $bump_pitch) - 1}]
+set first_y [expr {-int(($origin_y - [$die yMin]) / $bump_pitch) - 1}]
+for {set column $first_x} {$origin_x + $column * $bump_pitch <= [$die xMax]} {incr column} {
+    set x [expr {round($origin_x + $column * $bump_pitch)}]
+    if {$x - $pad < [$die xMin] || $x + $pad > [$die xMax]} continue
+    for {set row $first_y} {$origin_y + $row * $bump_pitch <= [$die yMax]} {incr row} {
+        set y [expr {round($origin_y + $row * $bump_pitch)}]
+        if {$y - $pad < [$die yMin] || $y + $pad > [$die yMax]} continue
+        set net [strap_net $x $y]
+        if {$net eq ""} {
+            error [format "bump at %.3f %.3f um lands on no strap" [um $x] [um $y]]
+        }
+        incr bump_count($net)
+        foreach offset [bundle $count9] {
+            set strap [expr {round($x + $offset)}]
+            foreach point [list [expr {$y - $feed}] $y [expr {$y + $feed}]] {
+                if {[strap_net $strap $point] eq $net} {
+                    lappend sources($net) [format {["M9", %.3f, %.3f]} [um $strap] [um $point]]
                 }
             }
         }
@@ -191,8 +197,9 @@ foreach net {VDD VDD_LANE VSS} {
     puts $bumps "\]"
 }
 close $bumps
-puts [format "%d bumps, %d VDD, %d VDD_LANE and %d VSS feed points" $bump_count \
-    [llength $sources(VDD)] [llength $sources(VDD_LANE)] [llength $sources(VSS)]]
+foreach net {VDD VDD_LANE VSS} {
+    puts [format "%s: %d bumps, %d feed points" $net $bump_count($net) [llength $sources($net)]]
+}
 
 # always-on grid: rails on M1 and M2, straps on M5 and M6 as in the lane, M7 up to the mesh
 define_pdn_grid -name top -voltage_domains CORE
