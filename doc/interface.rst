@@ -917,7 +917,7 @@ counted over 4,096 consecutive rows at each port after the first 1,024.
    * - at least 32 zero bytes in every row, wherever they lie, tiles of 4 to
        64 rows
      - 1 row per cycle
-     - ``bench_sparse_rows_per_cycle``
+     - ``bench_sparse_rows_per_cycle``, ``bench_half_zero_rows_per_cycle``
    * - no zero byte, tiles of 4 to 64 rows
      - 1 row per 2 cycles
      - ``bench_dense_rows_per_cycle``

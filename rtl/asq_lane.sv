@@ -115,6 +115,10 @@ module asq_lane #(
   logic [9:0]   packer_address;
   logic [127:0] packer_data;
   logic         packer_grant;
+  logic         packer_next_valid;
+  logic [9:0]   packer_next_address;
+  logic [127:0] packer_next_data;
+  logic         packer_next_grant;
   logic         packer_bitmap_valid;
   logic         packer_bitmap_full;
   logic [7:0]   packer_bitmap_address;
@@ -142,6 +146,10 @@ module asq_lane #(
     .value_address        (packer_address),
     .value_data           (packer_data),
     .value_grant          (packer_grant),
+    .next_valid           (packer_next_valid),
+    .next_address         (packer_next_address),
+    .next_data            (packer_next_data),
+    .next_grant           (packer_next_grant),
     .bitmap_valid         (packer_bitmap_valid),
     .bitmap_full          (packer_bitmap_full),
     .bitmap_write_address (packer_bitmap_address),
@@ -296,6 +304,10 @@ module asq_lane #(
     .packer_address          (packer_address),
     .packer_data             (packer_data),
     .packer_grant            (packer_grant),
+    .packer_next_valid       (packer_next_valid),
+    .packer_next_address     (packer_next_address),
+    .packer_next_data        (packer_next_data),
+    .packer_next_grant       (packer_next_grant),
     .transfer_valid          (transfer_valid),
     .transfer_write          (transfer_write),
     .transfer_address        (transfer_address),

@@ -7,6 +7,11 @@ module asq_lane_bank_arbiter (
   input  logic [127:0]          packer_data,
   output logic                  packer_grant,
 
+  input  logic                  packer_next_valid,
+  input  logic [9:0]            packer_next_address,
+  input  logic [127:0]          packer_next_data,
+  output logic                  packer_next_grant,
+
   input  logic                  transfer_valid,
   input  logic                  transfer_write,
   input  logic [9:0]            transfer_address,
@@ -44,6 +49,8 @@ module asq_lane_bank_arbiter (
   logic [3:0] refill_hit;
   logic [3:0] packer_wants;
   logic [3:0] packer_hit;
+  logic [3:0] next_wants;
+  logic [3:0] next_hit;
   logic [3:0] transfer_hit;
 
   // the write data select ignores the refill, whose read makes it a don't-care
@@ -52,21 +59,34 @@ module asq_lane_bank_arbiter (
       refill_hit[k] = refill_valid && (refill_address[1:0] == 2'(k));
       packer_wants[k] = packer_valid && (packer_address[1:0] == 2'(k));
       packer_hit[k] = packer_wants[k] && !refill_hit[k];
-      transfer_hit[k] = transfer_valid && (transfer_address[1:0] == 2'(k)) && !refill_hit[k] && !packer_wants[k];
-      bank_enable[k] = refill_hit[k] || packer_hit[k] || transfer_hit[k];
-      bank_write[k] = packer_hit[k] || (transfer_hit[k] && transfer_write);
+      // the packer's second word takes a bank that neither the refill nor its head holds
+      next_wants[k] = packer_next_valid && (packer_next_address[1:0] == 2'(k));
+      next_hit[k] = next_wants[k] && !refill_hit[k] && !packer_wants[k];
+      transfer_hit[k] = transfer_valid && (transfer_address[1:0] == 2'(k)) && !refill_hit[k] && !packer_wants[k]
+                     && !next_hit[k];
+      bank_enable[k] = refill_hit[k] || packer_hit[k] || next_hit[k] || transfer_hit[k];
+      bank_write[k] = packer_hit[k] || next_hit[k] || (transfer_hit[k] && transfer_write);
       if (refill_hit[k]) begin
         bank_address[k] = refill_address[9:2];
       end else if (packer_wants[k]) begin
         bank_address[k] = packer_address[9:2];
+      end else if (next_hit[k]) begin
+        bank_address[k] = packer_next_address[9:2];
       end else begin
         bank_address[k] = transfer_address[9:2];
       end
-      bank_write_data[k] = packer_wants[k] ? packer_data : transfer_data;
+      if (packer_wants[k]) begin
+        bank_write_data[k] = packer_data;
+      end else if (next_hit[k]) begin
+        bank_write_data[k] = packer_next_data;
+      end else begin
+        bank_write_data[k] = transfer_data;
+      end
     end
   end
 
   assign packer_grant = |packer_hit;
+  assign packer_next_grant = |next_hit;
   assign transfer_grant = |transfer_hit;
 
   // bitmap memory, where a full packer queue goes ahead of the bitmap fetch

@@ -22,6 +22,11 @@ module asq_lane_write_queue (
   output logic [127:0] value_data,
   input  logic         value_grant,
 
+  output logic         next_valid,
+  output logic [9:0]   next_address,
+  output logic [127:0] next_data,
+  input  logic         next_grant,
+
   output logic         bitmap_valid,
   output logic         bitmap_full,
   output logic [7:0]   bitmap_write_address,
@@ -34,6 +39,7 @@ module asq_lane_write_queue (
 );
 
   logic       fire;
+  logic [1:0] value_taken;
   logic [1:0] value_count;
   logic [1:0] value_next;
   logic [1:0] value_free;
@@ -44,13 +50,14 @@ module asq_lane_write_queue (
   logic       bitmap_tail;
   logic       tracker_full;
 
-  // acceptance counts the word leaving in this cycle
-  assign value_free = 2'd2 - value_count + {1'b0, value_grant};
+  // acceptance counts the words leaving in this cycle, from either entry
+  assign value_taken = {1'b0, value_grant} + {1'b0, next_grant};
+  assign value_free = 2'd3 - value_count + value_taken;
   assign push_ready = (push_words <= value_free)
                    && (!bitmap_push || !bitmap_full || bitmap_grant)
                    && (!tile_end || !tracker_full);
   assign fire = push_valid && push_ready;
-  assign value_next = value_count + (fire ? push_words : 2'd0) - {1'b0, value_grant};
+  assign value_next = value_count + (fire ? push_words : 2'd0) - value_taken;
   assign bitmap_next = bitmap_count + {1'b0, fire && bitmap_push} - {1'b0, bitmap_grant};
 
   always_ff @(posedge clk) begin
@@ -67,18 +74,25 @@ module asq_lane_write_queue (
     end
   end
 
-  // value words, up to two per push; the head stays in entry 0 so that the
-  // memory address and data come straight from flops
+  // value words, up to two per push and two per grant. The head and the second
+  // entry drive the memory address and data straight from flops, and the third
+  // holds a word that arrives while both wait, such as a tile's partial last word.
   logic [137:0] value_head;
   logic [137:0] value_second;
-  logic         head_shift;
+  logic [137:0] value_third;
+  logic         pushed_one;
+  logic         pushed_two;
   logic         head_load;
   logic         second_load;
+  logic         third_load;
 
-  assign value_kept = value_count - {1'b0, value_grant};
-  assign head_shift = value_grant && (value_count == 2'd2);
-  assign head_load = head_shift || (fire && (value_kept == 2'd0) && (push_words != 2'd0));
-  assign second_load = fire && (((value_kept == 2'd1) && (push_words != 2'd0)) || ((value_kept == 2'd0) && (push_words == 2'd2)));
+  assign value_kept = value_count - value_taken;
+  assign pushed_one = fire && (push_words != 2'd0);
+  assign pushed_two = fire && (push_words == 2'd2);
+  assign head_load = (value_grant && (value_kept != 2'd0)) || ((value_kept == 2'd0) && pushed_one);
+  assign second_load = ((value_kept >= 2'd2) && (value_taken != 2'd0)) || ((value_kept == 2'd1) && pushed_one)
+                    || ((value_kept == 2'd0) && pushed_two);
+  assign third_load = ((value_kept == 2'd2) && pushed_one) || ((value_kept == 2'd1) && pushed_two);
 
   asq_lane_register #(
     .WIDTH (138)
@@ -86,7 +100,7 @@ module asq_lane_write_queue (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (head_load),
-    .d       (head_shift ? value_second : {first_address, first_word}),
+    .d       ((value_kept == 2'd0) ? {first_address, first_word} : next_grant ? value_third : value_second),
     .q       (value_head)
   );
 
@@ -96,12 +110,25 @@ module asq_lane_write_queue (
     .clk     (clk),
     .scan_en (scan_en),
     .enable  (second_load),
-    .d       ((value_kept == 2'd1) ? {first_address, first_word} : {second_address, second_word}),
+    .d       ((value_kept >= 2'd2) ? value_third
+              : (value_kept == 2'd1) ? {first_address, first_word} : {second_address, second_word}),
     .q       (value_second)
+  );
+
+  asq_lane_register #(
+    .WIDTH (138)
+  ) u_value_third (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (third_load),
+    .d       ((value_kept == 2'd2) ? {first_address, first_word} : {second_address, second_word}),
+    .q       (value_third)
   );
 
   assign value_valid = (value_count != 2'd0);
   assign {value_address, value_data} = value_head;
+  assign next_valid = (value_count >= 2'd2);
+  assign {next_address, next_data} = value_second;
 
   // bitmap entries
   logic [71:0] bitmap_slot_entry [2];
@@ -123,15 +150,18 @@ module asq_lane_write_queue (
   assign {bitmap_write_address, bitmap_data} = bitmap_slot_entry[bitmap_head];
 
   // completion trackers count the writes still ahead of a finished tile. Grants
-  // are applied a cycle late to keep the trackers off the arbiter path.
+  // are applied a cycle late to keep the trackers off the arbiter path. A tracker
+  // counts a prefix of the queue, so a write of the second entry does not lower a
+  // count of 1, which stands for the head alone.
   logic       value_granted;
+  logic       next_granted;
   logic       bitmap_granted;
-  logic [1:0] value_ahead;
+  logic [2:0] value_ahead;
   logic [1:0] bitmap_ahead;
   logic       tracker_valid [2];
   logic [3:0] tracker_slot [2];
   logic [6:0] tracker_words [2];
-  logic [1:0] tracker_values [2];
+  logic [2:0] tracker_values [2];
   logic [1:0] tracker_bitmaps [2];
   logic       tracker_head;
   logic       tracker_tail;
@@ -141,10 +171,10 @@ module asq_lane_write_queue (
   assign allocate = fire && tile_end;
   assign tracker_full = tracker_valid[0] && tracker_valid[1];
   assign release_head = tracker_valid[tracker_head]
-                     && (tracker_values[tracker_head] == 2'd0)
+                     && (tracker_values[tracker_head] == 3'd0)
                      && (tracker_bitmaps[tracker_head] == 2'd0);
 
-  assign value_ahead = value_count + push_words;
+  assign value_ahead = {1'b0, value_count} + {1'b0, push_words};
   assign bitmap_ahead = bitmap_count + {1'b0, bitmap_push};
 
   always_ff @(posedge clk) begin
@@ -152,11 +182,13 @@ module asq_lane_write_queue (
       tracker_head <= 1'b0;
       tracker_tail <= 1'b0;
       value_granted <= 1'b0;
+      next_granted <= 1'b0;
       bitmap_granted <= 1'b0;
     end else begin
       tracker_head <= tracker_head ^ release_head;
       tracker_tail <= tracker_tail ^ allocate;
       value_granted <= value_grant;
+      next_granted <= next_grant;
       bitmap_granted <= bitmap_grant;
     end
   end
@@ -165,7 +197,7 @@ module asq_lane_write_queue (
     always_ff @(posedge clk) begin
       if (rst) begin
         tracker_valid[index] <= 1'b0;
-        tracker_values[index] <= 2'd0;
+        tracker_values[index] <= 3'd0;
         tracker_bitmaps[index] <= 2'd0;
       end else if (allocate && (tracker_tail == 1'(index))) begin
         tracker_valid[index] <= 1'b1;
@@ -175,9 +207,9 @@ module asq_lane_write_queue (
         if (release_head && (tracker_head == 1'(index))) begin
           tracker_valid[index] <= 1'b0;
         end
-        if (value_granted && (tracker_values[index] != 2'd0)) begin
-          tracker_values[index] <= tracker_values[index] - 2'd1;
-        end
+        tracker_values[index] <= tracker_values[index]
+                              - {2'b00, value_granted && (tracker_values[index] != 3'd0)}
+                              - {2'b00, next_granted && (tracker_values[index] >= 3'd2)};
         if (bitmap_granted && (tracker_bitmaps[index] != 2'd0)) begin
           tracker_bitmaps[index] <= tracker_bitmaps[index] - 2'd1;
         end
