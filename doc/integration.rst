@@ -93,27 +93,27 @@ Supplies and bumps
 The block has three supply pins, ``VDD`` (always on), ``VDD_LANE`` (the
 lanes) and ``VSS`` (common to both, joined in metal). Each pin is the set of
 the rail's straps on M9. The M8 and M9 mesh covers the whole die and is laid
-out from the crossing of the lane channels. Every M9 strap is a bundle of four
-2 um straps at 3 um pitch, with a power bundle every 25 um and a ``VSS``
-bundle half way between two power bundles.
+out from the crossing of the lane channels. M9 alternates power and ``VSS``
+bundles of five 2 um straps at 3 um pitch every 16.67 um, so each net has an
+M9 bundle every 33.33 um.
 
-The bumps stand on a 50 um pitch for each rail. With the crossing at
-(215.565, 203.985) um as origin, a power bump stands at (50 i, 50 j) um and a
-``VSS`` bump at (12.5 + 50 i, 25 + 50 j) um for whole numbers i and j, and a
-bump whose 16 um pad would reach past the die is left out. A power bump is
-``VDD_LANE`` where it lands over a lane and ``VDD`` in the bands and the
-channels. Each bump feeds the four straps under it at its middle and 4 um to
-either side, so every bump has 12 feed points.
+The bumps form one array on a 50 um pitch, shared by the three rails. With
+the crossing at (215.565, 203.985) um as origin, a site stands at (50 i,
+25 + 50 j) um for whole numbers i and j, and a site whose 16 um pad would
+reach past the die is left out, which leaves 8 columns and 8 rows. A site in
+an even column (i even) is a power bump and one in an odd column a ``VSS``
+bump. A power bump is ``VDD_LANE`` where it lands over a lane and ``VDD`` in
+the bands and the column channel. Each bump feeds the five straps under it at
+its middle and 4 um to either side, so every bump has 15 feed points.
 
 ===============  =======  ===========  ===================================================
 rail             bumps    feed points  bump positions (um)
 ===============  =======  ===========  ===================================================
-``VDD``          48       576          power sites x 15.565 to 365.565, y 53.985 to 403.985,
-                                       outside the lanes
-``VDD_LANE``     16       192          power sites over the lanes, four a lane, x 115.565,
-                                       165.565, 265.565, 315.565 and y 103.985, 153.985,
-                                       253.985, 303.985
-``VSS``          64       768          x 28.065 to 378.065, y 28.985 to 378.985
+``VDD``          20       300          x 15.565 and 215.565 at y 28.985 to 378.985, and
+                                       x 115.565 and 315.565 at y 28.985 and 378.985
+``VDD_LANE``     12       180          x 115.565 and 315.565 at y 78.985 to 328.985
+``VSS``          32       480          x 65.565, 165.565, 265.565 and 365.565 at y 28.985
+                                       to 378.985
 ===============  =======  ===========  ===================================================
 
 The feed points of every bump are listed in ``signoff/asq_top_bumps.toml``,

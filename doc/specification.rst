@@ -873,29 +873,33 @@ the top's current through them. An M8 and M9 mesh covers the die. It is laid
 out from the middle of the channel crossing, so that the always-on rail
 reaches the cells in both channels from above:
 
-* M9 runs upright and M8 across. On both layers power and ``VSS`` bundles
-  alternate every 12.5 um, so each net has a bundle every 25 um, half the bump
-  pitch. A bundle is four straps of 2 um, the kit's widest on these layers,
-  on a 3 um pitch.
+* M9 runs upright and M8 across. M8 has a power bundle every 25 um, half the
+  bump pitch, with a ``VSS`` bundle halfway between, and each bundle is four
+  straps of 2 um, the kit's widest on these layers, on a 3 um pitch. M9
+  alternates power and ``VSS`` bundles every 16.7 um, a third of the bump
+  pitch, so that bump columns one pitch apart fall on power and ``VSS`` in
+  turn. Each net has an M9 bundle every 33.3 um, of five straps on the same
+  pitch, which is about the metal of four straps every 25 um.
 * The row channel is too low for a whole bundle and its ``VSS``. M8 carries
   two ``VDD`` straps in its middle and a 1 um ``VSS`` strap 4 um either side,
   since the stubs there are too short to meet a ``VSS`` bundle over the lanes.
 * A power bundle is ``VDD_LANE`` where it crosses the lane array and ``VDD``
   elsewhere. The bundles in the channels are ``VDD``. Every other bundle that
   crosses a channel carries a short piece of ``VDD`` there instead of
-  ``VDD_LANE`` (a bump's landing on M9, a feed to the stubs on M8), and the
-  bundles between keep ``VDD_LANE`` in one piece over the four lanes.
+  ``VDD_LANE`` (a feed to the cells in the channel), and the bundles between
+  keep ``VDD_LANE`` in one piece over the four lanes.
 
-The bumps stand on a 50 um pitch for each rail. Power bumps sit on every other
-M9 power bundle, every 50 um along it from the crossing, and ``VSS`` bumps on
-every other ``VSS`` bundle, 12.5 um across and 25 um along from them. A bump
-feeds the rail of the bundle under it, so the bumps over the lanes feed
-``VDD_LANE`` and those in the channels and bands feed ``VDD``. A bump is a
-16-um pad fed on each strap of its bundle at its middle and 4 um either side,
-and one closer than half a pad to the die edge is left out. The floorplan
-stage writes the feed points, and the layout stops if they differ from the
-sign-off configuration's copy (128 bumps: 48 for ``VDD``, 16 for
-``VDD_LANE`` and 64 for ``VSS``).
+The bumps form one array on the 50 um pitch, 64 sites on the die. Its columns
+stand at the crossing and every 50 um from it, on power and ``VSS`` bundles
+in turn, so that a power column runs along the column channel. Its rows stand
+25 um north of the crossing and every 50 um from there, so that no bump lands
+in the row channel. A bump feeds the rail of the bundle under it: the power
+sites over the lanes feed ``VDD_LANE``, and those in the channel and the bands
+feed ``VDD``. A bump is a 16-um pad fed on each strap of its bundle at its
+middle and 4 um either side, and a site closer than half a pad to the die edge
+is left out. The floorplan stage writes the feed points, and the layout stops
+if they differ from the sign-off configuration's copy (64 bumps: 20 for
+``VDD``, 12 for ``VDD_LANE`` and 32 for ``VSS``).
 
 The requirement is a static drop within 3% of 0.7 V at 1.25 times the
 workload's power. Static drop is linear in current, so the limit at the
@@ -1398,6 +1402,12 @@ Testbench runs
        within the sequences, short pulses of it alone, ``lane_rst_n``
        released while ``lane_iso_en`` is still high, and isolation while
        64-row tiles are read.
+   * - half_zero
+     - Rows with exactly 32 nonzero bytes laid out unevenly over the lanes
+       (two lanes of 16 in each placement, 12, 12, 8 and 0, and others), at
+       full offered rate both ways and measured as the interface reference
+       measures throughput. The worst layout gives
+       ``bench_half_zero_rows_per_cycle``, which must be 1 row per cycle.
    * - order
      - A request before the write, a rewrite before the read, requests served
        in order, the 14-request limit, the first-row latency of resident
