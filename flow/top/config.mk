@@ -76,8 +76,8 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export LANE_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export TREE_CLOCK_GATE = ICGx2_ASAP7_75t_L
 # insertion delay of the lane behind its clock pin at SS, in ps, with the late derate: the routed lane's mean
-# register arrival, 273.8 ps, times 1.05
-export LANE_CLOCK_INSERTION = 288
+# register arrival, 269.2 ps, times 1.05
+export LANE_CLOCK_INSERTION = 283
 # the most by which a lane's registers may come from the mean of the top's, in ps, on placement estimates
 export LANE_CLOCK_TOLERANCE = 30
 # buffers ahead of the top's register tree: with one a lane came 39.5 ps after the top's mean at best,
@@ -90,8 +90,10 @@ export CLOCK_NDR = half
 export RING_WIRE_REACH = 100
 # a clock gate whose registers feed all four lanes, copied for each lane
 export PER_LANE_CLOCK_GATES = u_write_dist.u_lane_gate.u_icg
-# the most that the registers of one clock gate may span, half the perimeter of their box, in um
-export GATE_SPAN = 160
+# the most that the registers of one clock gate may span, half the perimeter of their box, in um; the
+# builder balances every branch against the deepest gated one, and at 160 um the lane register gates'
+# rows of 135 um took 140 ps below their gates
+export GATE_SPAN = 100
 export MIN_CLOCK_LAYER = M4
 
 # hold repair after the tree, at both corners, in ps
