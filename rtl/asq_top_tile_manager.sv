@@ -795,9 +795,10 @@ module asq_top_tile_manager (
   assign spill_ready = spill_wanted && victim_ok && flight_space && !commit_pending && !xfer_busy && !closed;
   assign fill_start = fill_ready && (!spill_ready || !last_was_fill);
   assign spill_start = spill_ready && !fill_start;
-  // A ready fill keeps the producer off the free slots also while a transfer runs, so the slot
-  // that a running spill frees goes to the fill.
-  assign alloc_block = (scan_step == SCAN_READY);
+  // A ready fill keeps the producer off the free slots. While a transfer runs it does so only once
+  // at most two are free, since free_slots lags the slot table by up to two cycles, so the slot
+  // that a running spill frees goes to the fill and the producer waits only when slots are scarce.
+  assign alloc_block = (scan_step == SCAN_READY) && (!xfer_busy || (free_slots <= 5'd2));
 
   always_ff @(posedge clk) begin
     if (rst) begin
