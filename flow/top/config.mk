@@ -76,8 +76,8 @@ export LANE_CLOCK_BUFFER = BUFx12f_ASAP7_75t_L
 export LANE_CLOCK_GATE = ICGx1_ASAP7_75t_L
 export TREE_CLOCK_GATE = ICGx2_ASAP7_75t_L
 # insertion delay of the lane behind its clock pin at SS, in ps, with the late derate: the routed lane's mean
-# register arrival, 269.2 ps, times 1.05
-export LANE_CLOCK_INSERTION = 283
+# register arrival, 259.2 ps, times 1.05
+export LANE_CLOCK_INSERTION = 272
 # the most by which a lane's registers may come from the mean of the top's, in ps, on placement estimates
 export LANE_CLOCK_TOLERANCE = 30
 # buffers ahead of the top's register tree: with one a lane came 39.5 ps after the top's mean at best,
