@@ -364,13 +364,16 @@ Producer port
   not all returned (``STATUS.ports_closed``)
 - ``CONTROL.enable`` is 0, as it is from a core reset until software sets
   it, or ``CONTROL.drain`` is 1
-- the first row of a tile waits for its index to be freed or for a free slot
+- the first row of a tile waits for its index to be freed or for a free slot,
+  or a fill is ready and either no spill or fill transfer runs or at most two
+  slots are free
 - the lanes' write buffers are full
 
 Because ``prod_ready`` comes from a flop, a stall can begin after up to two
 rows of the new tile have been accepted, or three when a fill takes the last
-free slot as the first row arrives. They are held in the port's registers
-and stored in order once the stall ends, so no row is lost or reordered.
+free slot, or becomes ready, as the first row arrives. They are held in the
+port's registers and stored in order once the stall ends, so no row is lost
+or reordered.
 Rows that are being dropped (after an overflow or a loss) are accepted at
 full rate.
 

@@ -579,8 +579,12 @@ depth at or below the slot count.
 Fills for queued requests start as soon as a slot is free, in queue order. A
 fill scan walks the queue and takes the first request whose tile is spilled,
 when the sequencer is idle and any slot is free, and it may take the last
-free slot. A free slot goes to a ready fill before the producer. Spill and
-fill take turns a tile at a time when both wait.
+free slot. A free slot goes to a ready fill before the producer. While no
+transfer runs the fill starts at once, and the producer's first row waits for
+it. While a transfer runs, the ready fill holds the producer off only while at
+most two slots are free, because the free-slot count lags the slot table by up
+to two cycles, so the slot that the running spill frees goes to the fill.
+Spill and fill take turns a tile at a time when both wait.
 
 Spill and fill sequencing
 -------------------------
@@ -976,14 +980,14 @@ Clocking
 top's tree drives the top's registers and the four lane clock gates, which
 stand beside each lane's west clock pin. Each lane gate is fed by two buffers
 of its own, one beside the tree buffer that it taps and one halfway to the
-gate. The lane's own tree is about 274 ps deep at SS and the top's register
+gate. The lane's own tree is about 270 ps deep at SS and the top's register
 tree about 400 ps, so the register tree starts two buffers after the root
 (``TOP_TREE_DELAY``). The tap is chosen once the tree is built. Each buffer on
 the way from the root to the leaf nearest the gate that comes early enough is
 tried in place on placement estimates, and the one that brings the lane's
 registers nearest the mean arrival of the top's registers is kept. The lane's
 registers are taken at ``LANE_CLOCK_INSERTION`` behind its pin, the routed
-lane's mean register arrival at SS times the late derate (288 ps). A lane that
+lane's mean register arrival at SS, 269.2 ps, times the late derate (283 ps). A lane that
 no tap brings within ``LANE_CLOCK_TOLERANCE`` (30 ps) of the mean stops the
 flow. A trial global route, on which release 1.4 chose the taps, read the tree
 11% late and fed two lanes 60 ps late, and placement estimates came within 5%
@@ -994,9 +998,11 @@ of the whole tree follows the branch below the worst clock gate. A gate whose
 registers lie far apart is therefore copied before the tree is built. The
 write distribution's lane registers feed all four lanes, so their gate is
 copied once for each lane, and each copy clocks the 139 registers beside that
-lane's write pins. Any other gate whose registers span more than
-``GATE_SPAN`` (160 um, half the perimeter of their box) is cut in two halves
-across the longer side of the box until each part fits. A copy shares the
+lane's write pins. Any gate whose registers span more than ``GATE_SPAN``
+(100 um, half the perimeter of their box), the lane copies included, is cut in
+two halves across the longer side of the box until each part fits. At 160 um
+the lane copies' rows of 135 um took 140 ps below their gates, and every
+branch was balanced against them (record ``clock_03``). A copy shares the
 original's clock, enable and test enable, and is placed at the middle of its
 own registers, where the legalizer then finds it a row. The builder places a
 buffer at least every ``CLOCK_BUFFER_DISTANCE`` (150 um) and gives the upper
