@@ -816,3 +816,61 @@ second reading of the constraints sound.
        the builder's non-default rule and the estimate's accuracy from
        record ``clock_02``.
      - specification, section Clocking
+
+Fault and grid review
+=====================
+
+Release 1.6 mends three faults of the tile manager, lets the lane's packer
+write two words a cycle, lays the top's bumps as one array on the 50 um pitch,
+times the core and ring resets in shift as tester inputs, and copies clock
+gates to 100 um. The changes were reviewed before the release run by a review
+that had no part in them and read only the requirements, the specification,
+the interface reference and the change. It worked the packer's buffer through
+every combination of held entries, grants and pushes, and ran a randomized
+model of the write queue for 200,000 cycles (18,489 tiles, 22,051 cycles with
+two grants) with no data or order mismatch and no early ``wr_done``. It found
+the wait behind a last or error row, the lost spills, the shift exceptions and
+the bump positions sound. Its findings and what answered them are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 7 33 9 31 20
+
+   * - finding
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - FR-1
+     - A ready fill held the producer's first rows for the whole of a
+       running spill, even with 11 slots free. At ``LOW_WATER`` 16, with
+       six 64-row tiles spilling in turn, tile 0 requested and four new
+       64-row tiles offered, 256 producer rows took 338 cycles with a gap
+       of 82, a stall that Producer port did not list.
+     - serious
+     - While a transfer runs the fill holds the producer off only while at
+       most two slots are free (the free-slot count lags the slot table by
+       up to two cycles). The rows then take 257 cycles. Producer port
+       lists the case.
+     - spill run
+   * - FR-2
+     - The specification gave the clock gate copies' span and the lane's
+       insertion of release 1.5 (160 um, 288 ps).
+     - minor
+     - The specification gives 100 um and 272 ps, with the lane's mean of
+       259.2 ps.
+     - specification, section Clocking
+   * - FR-3
+     - The integration notes gave IR drops of the 128-bump grid, and the
+       new array leaves ``VDD_LANE`` and ``VSS`` about 0.2% of the top's
+       1.8% on a trial.
+     - minor
+     - The integration notes give the drops of the release run.
+     - sign-off of ``make_signoff_08`` (ir)
+
+The review also noted that no power bump stands in the east band, whose
+always-on cells are fed sideways through the mesh, and that the lane's
+``push_ready`` now depends on the second word's grant in the same cycle. Both
+are left to the release run's IR and timing checks. No layout, IR, timing,
+gate-level simulation, equivalence, coverage or mutant check was part of the
+review.

@@ -980,14 +980,14 @@ Clocking
 top's tree drives the top's registers and the four lane clock gates, which
 stand beside each lane's west clock pin. Each lane gate is fed by two buffers
 of its own, one beside the tree buffer that it taps and one halfway to the
-gate. The lane's own tree is about 270 ps deep at SS and the top's register
+gate. The lane's own tree is about 260 ps deep at SS and the top's register
 tree about 400 ps, so the register tree starts two buffers after the root
 (``TOP_TREE_DELAY``). The tap is chosen once the tree is built. Each buffer on
 the way from the root to the leaf nearest the gate that comes early enough is
 tried in place on placement estimates, and the one that brings the lane's
 registers nearest the mean arrival of the top's registers is kept. The lane's
 registers are taken at ``LANE_CLOCK_INSERTION`` behind its pin, the routed
-lane's mean register arrival at SS, 269.2 ps, times the late derate (283 ps). A lane that
+lane's mean register arrival at SS, 259.2 ps, times the late derate (272 ps). A lane that
 no tap brings within ``LANE_CLOCK_TOLERANCE`` (30 ps) of the mean stops the
 flow. A trial global route, on which release 1.4 chose the taps, read the tree
 11% late and fed two lanes 60 ps late, and placement estimates came within 5%
