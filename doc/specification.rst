@@ -1382,7 +1382,9 @@ Testbench runs
        every burst and every region image are checked. At ``LOW_WATER`` 16,
        twelve spilled tiles are requested while the producer writes tiles
        that each spill, and at most one spill may start between two fills,
-       each fill within 400 cycles of the one before.
+       each fill within 400 cycles of the one before. With a fill ready
+       behind a running spill and six slots free, 256 sparse rows may wait
+       at most 8 cycles.
    * - short_tiles
      - Tiles of 1, 2, 3 and 4 rows at full offered rate, and a lost tile and
        a new one requested in each of the first 20 cycles after a lane reset.
