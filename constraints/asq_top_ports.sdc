@@ -110,6 +110,11 @@ if {$reset_synchronized} {
     set_input_delay {*}$core -min 0 [get_ports rst_n]
     set_input_delay {*}$ring -max $test_budget [get_ports ring_rst_n]
     set_input_delay {*}$ring -min 0 [get_ports ring_rst_n]
+    # The bypass then passes each pin straight on, and the synchronizer's own flops drive nothing, so
+    # the release of their asynchronous set needs no removal margin (scripts/reset_bypass_proof.sv).
+    set_false_path -hold -from [get_ports rst_n] -to [get_cells {u_reset_sync.meta* u_reset_sync.release_q*}]
+    set_false_path -hold -from [get_ports ring_rst_n] \
+        -to [get_cells {u_ring_node.u_reset_sync.meta* u_ring_node.u_reset_sync.release_q*}]
 }
 # lane_rst_n enters through a two-flop synchronizer
 set_max_delay -ignore_clock_latency $core_bound -from [get_ports lane_rst_n]

@@ -15,10 +15,24 @@ LANE_CHECK_DIR ?= $(CHECKS)/lane
 TOP_CHECK_DIR ?= $(CHECKS)/top
 
 .PHONY: scan-shift-lane scan-shift-top reset-sim-lane reset-sim-top lanes-off-sim lanes-off-rtl lane-pins checks-lane \
-	checks-top checks-bad-inputs lane-pins-bad
+	checks-top checks-bad-inputs lane-pins-bad reset-bypass-proof
 
 checks-lane: scan-shift-lane reset-sim-lane
-checks-top: scan-shift-top reset-sim-top lanes-off-sim
+checks-top: scan-shift-top reset-sim-top lanes-off-sim reset-bypass-proof
+
+# The shift mode's false path into the reset synchronizers rests on the bypass: with test_mode at 1 the
+# output follows the pin whatever the synchronizer's flops hold. RESET_SYNC_RTL takes a damaged copy.
+RESET_SYNC_RTL ?= rtl/asq_reset_sync.sv
+RESET_BYPASS_DIR ?= $(CHECKS)/reset_bypass
+reset-bypass-proof:
+	rm -rf $(RESET_BYPASS_DIR) && mkdir -p $(RESET_BYPASS_DIR)
+	if yosys -q -l $(RESET_BYPASS_DIR)/proof.log -p "read_verilog -sv -formal $(RESET_SYNC_RTL) scripts/reset_bypass_proof.sv; \
+	  prep -top reset_bypass_proof; flatten; async2sync; select reset_bypass_proof; \
+	  sat -prove-asserts -verify -seq 1 -set-init-undef -set-def-inputs" > /dev/null 2>&1; then \
+	  echo "reset bypass: PASS"; \
+	else \
+	  grep -m1 -E 'ERROR|fail' $(RESET_BYPASS_DIR)/proof.log | sed 's/^/FAIL /'; echo "reset bypass: FAIL"; exit 1; \
+	fi
 
 # scan shift: $(1) level, $(2) run folder, $(3) netlists, $(4) macro models, $(5) flow reports of the chains
 define scan_shift
@@ -126,6 +140,9 @@ checks-bad-top: $(TOP_CHECK_NETLIST) $(LANE_CHECK_NETLIST)
 	$(call expect_failure,reset-sim-top TOP_CHECK_NETLIST=$(BAD_TOP)/unreset_flop.v TOP_CHECK_DIR=$(BAD_TOP)/unreset_flop,$(BAD_TOP)/unreset_flop.log)
 	$(DAMAGE) unclamp-output --top asq_top --library $(LANE_CHECK_NETLIST) --input $(TOP_CHECK_NETLIST) --output $(BAD_TOP)/unclamp.v
 	$(call expect_failure,lanes-off-sim TOP_CHECK_NETLIST=$(BAD_TOP)/unclamp.v TOP_CHECK_DIR=$(BAD_TOP)/unclamp,$(BAD_TOP)/unclamp.log)
+	sed 's/test_mode ? !arst_n : release_q/test_mode ? release_q : !arst_n/' rtl/asq_reset_sync.sv > $(BAD_TOP)/swapped_bypass.sv
+	grep -q 'test_mode ? release_q' $(BAD_TOP)/swapped_bypass.sv
+	$(call expect_failure,reset-bypass-proof RESET_SYNC_RTL=$(BAD_TOP)/swapped_bypass.sv RESET_BYPASS_DIR=$(BAD_TOP)/swapped_bypass,$(BAD_TOP)/swapped_bypass.log)
 
 # the lane pin monitor on a lane clock that runs through isolation or never runs, and on a false
 # transfer report
