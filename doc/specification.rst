@@ -268,6 +268,17 @@ through the gate, which left 5,731 top and 9,305 lane endpoints untimed. Left
 free with the tester's budget, both the shift path and the capture path of
 every scan flop are timed at 10 ns.
 
+In func and lanes_off the resets and ``lane_iso_en`` are asynchronous. Each
+is bounded by one period with the clock latency ignored and has no hold check,
+because its synchronizer takes it. In shift, ``test_mode`` at 1 passes
+``rst_n`` and ``ring_rst_n`` straight to the synchronous resets of their
+domains, so both are timed as tester inputs, with the 3.0 ns budget and a
+minimum input delay of 0, as every other test input. Only the paths from each
+pin into its own synchronizer's two flops carry no hold or removal check in
+shift, because the bypass leaves those flops driving nothing, which ``make
+reset-bypass-proof`` proves for any state of the flops.
+``lane_rst_n`` is not bypassed and stays asynchronous in every mode.
+
 Tiles and storage
 =================
 
