@@ -1504,14 +1504,14 @@ Mutants and coverage
 
 The sign-off command's mutant and coverage checks are part of the landing
 checks, and a surviving mutant or an uncovered item is answered with a better
-test where one can reach it. The coverage check of the landing checks at
-commit ``53a427a`` gives these figures.
+test where one can reach it. The coverage check of release 1.6's sign-off
+(record ``make_signoff_08``) gives these figures.
 
 =====  ========================  ======================
 level  lines                     branches
 =====  ========================  ======================
-top    99.9% (1,593 of 1,595)    99.9% (729 of 730)
-lane   100% (360 of 360)         100% (150 of 150)
+top    99.9% (1,614 of 1,616)    99.9% (731 of 732)
+lane   100% (373 of 373)         100% (150 of 150)
 =====  ========================  ======================
 
 Two lines and one branch of the top stay uncovered, the saturation of the
@@ -1519,8 +1519,8 @@ Two lines and one branch of the top stay uncovered, the saturation of the
 can lose in its time.
 
 At the top the testbench catches 28 of the 30 mutants drawn over all modules
-and 16 of the 20 drawn in control logic, and in the lane 27 of 30 and 19 of
-20. Release 1.1 caught 17 of the top's 20: the fill scan's mutant below was
+and 15 of the 20 drawn in control logic, and in the lane 27 of 30 and 19 of
+20 (release 1.5: 16 of 20 at the top). Release 1.1 caught 17 of the top's 20: the fill scan's mutant below was
 caught then only by a coincidence of timing in the axi_errors run, which the
 opening of the queue over the ring at the start of each run of release 1.2
 moved by about 300 cycles. With the RTL of release 1.3 the mutant checks give the same scores and the same survivors,
@@ -1566,6 +1566,13 @@ and failed on both.
        traffic from tile writes) reached the situation but never that
        ordering, so none was added, and the mutant stays a known miss.
    * - top
+     - lane 0 bank 0's write enable stuck at 1 through the packer's second
+       word
+     - Every access of bank 0 then also writes. A read returns the old word,
+       and each value word is read once after it is written, by the refill
+       or by a spill, so the stray word lands on a word that is never read
+       again, as for the bitmap SRAM below.
+   * - top
      - lane 0 ``bitmap_granted`` stuck at 1
      - The lane's write tracker then counts a bitmap write as done while it
        still waits for its bank, so ``wr_done`` comes up to 3 cycles early.
@@ -1587,10 +1594,15 @@ and failed on both.
        bitmap entry is read once, for the consumer or for a spill, before
        the tile's next write, so the stray word is never read.
    * - lane
-     - the write tracker's value grant stuck at 1
-     - The tracker then counts down in every cycle and ``wr_done`` comes up
-       to 3 cycles early, which cannot reach an SRAM read, as for
-       ``bitmap_granted`` above.
+     - the second word's grant taken also when the oldest word wants the same
+       bank
+     - The second word is then counted as written while the bank writes the
+       oldest, and is lost. The two oldest words share a bank only across a
+       tile boundary, when a lane's last word of one tile stands in bank 0 and
+       a refill read held it back for a cycle as the next tile's first word
+       arrived. No run of the lane's testbench reached that order, nor the
+       ``half_zero`` run when it was tried there, so the mutant stays a known
+       miss.
 
 Own scripts
 -----------
