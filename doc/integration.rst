@@ -17,8 +17,9 @@ Outline
 =======
 
 The figures below are read from the final DEF of each level in the run of
-record ``make_signoff_06``; release 1.5 (record ``make_signoff_07``) keeps
-them, since it changes the clock trees alone. Release 1.4 keeps the outline, the rows, the
+record ``make_signoff_06``; releases 1.5 and 1.6 (records ``make_signoff_07``
+and ``make_signoff_08``) keep them, and the lane's LEF of release 1.6 is
+release 1.5's byte for byte. Release 1.4 keeps the outline, the rows, the
 macro positions and every signal pin of release 1.3 at both levels (the pin
 sections of both final DEFs are release 1.3's line for line), and the lane's
 LEF is release 1.3's byte for byte, which was release 1.2's, so the block
@@ -126,26 +127,23 @@ three rails only through bumps on the M9 straps at the positions above.
 
 Sign-off computes static IR drop from ideal supplies at these feed points,
 and inside a lane from the lane's M6 supply pins. The drops below are given
-in percent of 0.7 V, at the workload's power of 206.6 mW with the lanes
-(40.1 mW in each lane), in the run of record ``make_signoff_06``. The
-positions in the lane's rows are in the lane's own coordinates. The power is
-0.3 mW below release 1.3's and 47.2 mW below release 1.2's, because
-every SRAM's clock is gated by its chip enable since release 1.3 (the
-specification, section Power).
+in percent of 0.7 V, at the workload's power of 206.8 mW with the lanes
+(40.3 mW in each lane), in the run of record ``make_signoff_08``. The
+positions in the lane's rows are in the lane's own coordinates.
 
-=============  ==========  ====  =============================================  =====
-net            drop        mV    worst point (um)                               limit
-=============  ==========  ====  =============================================  =====
-``VDD``        0.69%       4.81  ``clkbuf_leaf_228_clk`` at (406.134, 391.230)  1.8%
-``VDD_LANE``   0.97%       6.81  ``u_lane3`` at (289.869, 127.257)              1.8%
-``VSS``        1.13%       7.91  ``u_lane0`` at (141.261, 278.613)              1.8%
-lane ``VDD``   0.42%       2.93  ``clkbuf_1_0__f_clk`` at (69.984, 66.690)      0.6%
-lane ``VSS``   0.46%       3.20  ``clkbuf_1_0__f_clk`` at (69.984, 66.960)      0.6%
-=============  ==========  ====  =============================================  =====
+============  =====  =====  =================================================  =====
+net           drop   mV     worst point (um)                                   limit
+============  =====  =====  =================================================  =====
+``VDD``       1.25%  8.76   ``u_lane3_clock_near10811`` at (113.562, 204.930)  1.8%
+``VDD_LANE``  1.61%  11.27  ``u_lane3`` at (289.869, 127.257)                  1.8%
+``VSS``       1.68%  11.73  ``clkbuf_leaf_128_clk`` at (5.346, 405.000)        1.8%
+lane ``VDD``  0.28%  1.94   ``clkbuf_1_0__f_clk`` at (65.178, 67.770)          0.6%
+lane ``VSS``  0.37%  2.58   ``clkbuf_0__08061_`` at (65.178, 68.040)           0.6%
+============  =====  =====  =================================================  =====
 
 The requirement of 3% at 1.25 times that power leaves 2.4% at the workload's
 power, and the two levels take all of it. The worst drops of the two levels
-add up to 1.59% on ``VSS``. Any drop in the package and the bumps comes on
+add up to 2.05% on ``VSS``. Any drop in the package and the bumps comes on
 top of the block's share.
 
 Power domains
@@ -248,19 +246,19 @@ The lane's own tree is built of LVT buffers, and the four lane clock gates in
 the top are LVT as well, like the top's tree. The way from ``clk`` to a
 lane's registers therefore shrinks from SS to FF nearly as the top's tree
 does. The lane's Liberty views hold its insertion from its ``clk`` pin as
-clock tree paths. For a rising edge with no transition at the pin they give
-216.5 to 273.9 ps at SS, as in release 1.4. Release 1.5 changes only the
-top's tree: its registers' mean insertion at SS fell from 535.0 to 439.2 ps
-and at FF from 326.1 to 283.3 ps, and the lanes are fed so that their
-registers meet the top's mean (record ``make_signoff_07``). The chip meets the
+clock tree paths. The lane's registers' mean insertion from its pin is
+259.2 ps at SS and 154.2 ps at FF (release 1.5: 273.8 ps and 158.0 ps), and
+the top's registers' mean insertion at SS is 442.8 ps and at FF 282.4 ps
+(release 1.5: 439.2 ps and 283.3 ps), with the lanes fed so that their
+registers meet the top's mean (record ``make_signoff_08``). The chip meets the
 lanes' trees only through the top's insertion below, and a chip flow that
-times the lanes from their own views must use release 1.5's top views.
+times the lanes from their own views must use release 1.6's top views.
 
 The port budgets count from a reference register near the mean clock arrival
 at the block's registers, which the constraints choose, and sign-off holds
 every register on a port path within 5% of the period (47 ps) of the port
 registers' mean. The figures below come from the final top of the run of
-record ``make_signoff_07``, the reference (its late arrival) from the
+record ``make_signoff_08``, the reference (its late arrival) from the
 reference table of the views that ``make views`` built from that run and
 the rest from the clock measurement of ``make measure-top``. Insertion is
 counted from the clock pin, skew is the spread from the earliest to the
@@ -280,39 +278,39 @@ register from their mean.
      - offset from the mean (ps)
    * - ``clk``
      - SS
-     - 482.4
+     - 492.6
      - 4,550
-     - 438.2
-     - 39.2
-     - 22.8
+     - 442.3
+     - 49.8
+     - 27.0
    * - ``clk``
      - FF
-     - 311.5
+     - 316.3
      - 4,550
-     - 282.9
-     - 35.7
-     - 19.5
+     - 282.7
+     - 39.5
+     - 23.6
    * - ``ring_clk``
      - SS
-     - 369.7
+     - 407.0
      - 46
-     - 332.4
-     - 0.7
-     - 0.4
+     - 368.5
+     - 1.3
+     - 0.9
    * - ``ring_clk``
      - FF
-     - 240.9
+     - 262.7
      - 46
-     - 215.0
-     - 0.9
-     - 0.5
+     - 236.9
+     - 1.7
+     - 1.1
 
 The budgets hold when the registers at the other end of each port are clocked
 at the reference in the table. The clock tree of the chip must therefore reach
 the ``clk`` pin of every copy earlier than those registers by that delay, at
-the slow and the fast corner alike. Release 1.5's reference of ``clk`` lies
-102.1 ps earlier at SS and 46.1 ps earlier at FF than release 1.4's, so a chip
-tree balanced for release 1.4 must be balanced again. The Liberty view of the
+the slow and the fast corner alike. Release 1.6's reference of ``clk`` lies
+10.2 ps later at SS and 4.8 ps later at FF than release 1.5's, so a chip tree
+balanced for release 1.5 must be balanced again. The Liberty view of the
 top holds this delay with a source latency of 0. A register outside that is
 clocked later than the reference takes that skew from the budget of the paths
 into the block, and one clocked earlier takes it from the paths out of the
@@ -426,29 +424,29 @@ lane clock gates and the SRAM clock gates pass the clock while ``scan_en``
 is 1. The top's four chains are stitched again once its clock tree is built,
 leaf by leaf, each keeping its registers, ports and inversion. The tables are
 printed by ``scripts/integration_tables.py`` from the final DEF and netlists
-of ``make_signoff_06``, and the scan shift check of the final netlists in that
+of ``make_signoff_08``, and the scan shift check of the final netlists in that
 run (``make checks-top``) traced and shifted the same 20 chains with the same
 lengths and inversions.
 
 =====  =================================  =======  ============  =====  =======
 chain  ports                              block    clock         flops  inverts
 =====  =================================  =======  ============  =====  =======
-0      ``scan_in[0]``, ``scan_out[0]``    u_lane0  ``clk``       1,828  no
-1      ``scan_in[1]``, ``scan_out[1]``    u_lane0  ``clk``       1,828  no
-2      ``scan_in[2]``, ``scan_out[2]``    u_lane0  ``clk``       1,828  no
-3      ``scan_in[3]``, ``scan_out[3]``    u_lane0  ``clk``       1,828  no
-4      ``scan_in[4]``, ``scan_out[4]``    u_lane1  ``clk``       1,828  no
-5      ``scan_in[5]``, ``scan_out[5]``    u_lane1  ``clk``       1,828  no
-6      ``scan_in[6]``, ``scan_out[6]``    u_lane1  ``clk``       1,828  no
-7      ``scan_in[7]``, ``scan_out[7]``    u_lane1  ``clk``       1,828  no
-8      ``scan_in[8]``, ``scan_out[8]``    u_lane2  ``clk``       1,828  no
-9      ``scan_in[9]``, ``scan_out[9]``    u_lane2  ``clk``       1,828  no
-10     ``scan_in[10]``, ``scan_out[10]``  u_lane2  ``clk``       1,828  no
-11     ``scan_in[11]``, ``scan_out[11]``  u_lane2  ``clk``       1,828  no
-12     ``scan_in[12]``, ``scan_out[12]``  u_lane3  ``clk``       1,828  no
-13     ``scan_in[13]``, ``scan_out[13]``  u_lane3  ``clk``       1,828  no
-14     ``scan_in[14]``, ``scan_out[14]``  u_lane3  ``clk``       1,828  no
-15     ``scan_in[15]``, ``scan_out[15]``  u_lane3  ``clk``       1,828  no
+0      ``scan_in[0]``, ``scan_out[0]``    u_lane0  ``clk``       1,863  yes
+1      ``scan_in[1]``, ``scan_out[1]``    u_lane0  ``clk``       1,863  yes
+2      ``scan_in[2]``, ``scan_out[2]``    u_lane0  ``clk``       1,863  yes
+3      ``scan_in[3]``, ``scan_out[3]``    u_lane0  ``clk``       1,864  no
+4      ``scan_in[4]``, ``scan_out[4]``    u_lane1  ``clk``       1,863  yes
+5      ``scan_in[5]``, ``scan_out[5]``    u_lane1  ``clk``       1,863  yes
+6      ``scan_in[6]``, ``scan_out[6]``    u_lane1  ``clk``       1,863  yes
+7      ``scan_in[7]``, ``scan_out[7]``    u_lane1  ``clk``       1,864  no
+8      ``scan_in[8]``, ``scan_out[8]``    u_lane2  ``clk``       1,863  yes
+9      ``scan_in[9]``, ``scan_out[9]``    u_lane2  ``clk``       1,863  yes
+10     ``scan_in[10]``, ``scan_out[10]``  u_lane2  ``clk``       1,863  yes
+11     ``scan_in[11]``, ``scan_out[11]``  u_lane2  ``clk``       1,864  no
+12     ``scan_in[12]``, ``scan_out[12]``  u_lane3  ``clk``       1,863  yes
+13     ``scan_in[13]``, ``scan_out[13]``  u_lane3  ``clk``       1,863  yes
+14     ``scan_in[14]``, ``scan_out[14]``  u_lane3  ``clk``       1,863  yes
+15     ``scan_in[15]``, ``scan_out[15]``  u_lane3  ``clk``       1,864  no
 16     ``scan_in[16]``, ``scan_out[16]``  asq_top  ``clk``       4,664  no
 17     ``scan_in[17]``, ``scan_out[17]``  asq_top  ``clk``       4,664  no
 18     ``scan_in[18]``, ``scan_out[18]``  asq_top  ``clk``       4,665  yes
@@ -470,10 +468,10 @@ generated again.
 =====  =================================  ================  =================
 chain  first stage                        from ``scan_in``  from ``scan_out``
 =====  =================================  ================  =================
-16     ``u_lane_rst_sync.meta``           4,039             626
-17     ``u_iso_sync.meta``                2,822             1,843
-17     ``u_config_regs.u_req_sync.meta``  4,112             553
-19     ``u_ring_node.u_ack_sync.meta``    37                53
+16     ``u_lane_rst_sync.meta``           4,103             562
+17     ``u_iso_sync.meta``                2,915             1,750
+17     ``u_config_regs.u_req_sync.meta``  4,625             40
+19     ``u_ring_node.u_ack_sync.meta``    33                57
 =====  =================================  ================  =================
 
 Spare cells
@@ -486,9 +484,9 @@ and each lane 22 groups (330 cells, 1,320 in the four lanes), all inputs tied
 low and all outputs open. The spare flops are scan flops on no chain and no
 clock tree, with their clock pins tied low, so a pattern generator finds them
 unclocked and a timer lists them among the unclocked register pins. The
-counts, which are release 1.3's, were measured by the layout measurement of
-``make measure-lane`` and ``make measure-top`` on the final DEFs of the run
-of record ``make_signoff_06``.
+counts were measured by the layout measurement of ``make measure-lane`` and
+``make measure-top`` on the final DEFs of the run of record
+``make_signoff_08``.
 
 System cache
 ============
@@ -705,21 +703,21 @@ between the two as the script computes it. The mode does not change the
 choice. The func rows are below.
 
 The table below is printed by ``scripts/integration_tables.py`` from the
-views of release 1.4, which ``make views`` built from the run of record
-``make_signoff_06`` at its commit, ``e8df238``.
+views of release 1.6, which ``make views`` built from the run of record
+``make_signoff_08`` at its commit, ``5a35be3``.
 
 ============  ============  ======  ==========  =========  ===========
 level         clock         corner  early (ps)  late (ps)  midway (ps)
 ============  ============  ======  ==========  =========  ===========
-``asq_top``   ``clk``       SS      504.0       584.5      544.2
-``asq_top``   ``clk``       TT      381.1       439.6      410.3
-``asq_top``   ``clk``       FF      311.8       357.6      334.7
-``asq_top``   ``ring_clk``  SS      312.0       358.8      335.4
-``asq_top``   ``ring_clk``  TT      249.5       286.3      267.9
-``asq_top``   ``ring_clk``  FF      213.9       244.5      229.2
-``asq_lane``  ``clk``       SS      247.2       298.3      272.8
-``asq_lane``  ``clk``       TT      182.9       215.1      199.0
-``asq_lane``  ``clk``       FF      145.8       170.5      158.2
+``asq_top``   ``clk``       SS      422.8       492.6      457.7
+``asq_top``   ``clk``       TT      326.2       381.8      354.0
+``asq_top``   ``clk``       FF      273.9       316.3      295.1
+``asq_top``   ``ring_clk``  SS      357.7       407.0      382.3
+``asq_top``   ``ring_clk``  TT      277.2       315.6      296.4
+``asq_top``   ``ring_clk``  FF      231.1       262.7      246.9
+``asq_lane``  ``clk``       SS      235.2       281.5      258.3
+``asq_lane``  ``clk``       TT      174.6       208.1      191.4
+``asq_lane``  ``clk``       FF      141.1       167.4      154.2
 ============  ============  ======  ==========  =========  ===========
 
 The script takes the register nearest the mean arrival, and several lie within
@@ -961,17 +959,15 @@ at FF to stop on the top's ``FF.spef``.
 What was run on the views
 -------------------------
 
-The views of release 1.5 come from the layouts and sign-off of the run of
-record ``make_signoff_07`` (commit ``b9bc770``). ``make -j 4 views`` ran in the
-run's own clone in 914 s and failed its check on one port: the top's timing
-model reads the setup of ``axi_arready`` at SS 8.0 ps apart from the netlist,
-against the bound of 6 ps, while its group's worst slack agrees within 0.1 ps
-and the other 10,927 port checks of the top and the lane's 1,824 are within the
-bound. The pins, constraints and supplies checks passed at both levels. The
-tables of port timing and pin positions below, and the checks that follow,
-are release 1.4's and were not written again for release 1.5, whose outline,
-pins and lane views are the same. The views of release 1.4 are described
-below.
+The views of release 1.6 come from the layouts and sign-off of the run of
+record ``make_signoff_08`` (commit ``5a35be3``). ``make -j 4 views`` ran in the
+run's own clone in 431 s and passed every part of its check at both levels:
+pins, constraints, supplies, and the timing models within 2.8 ps of the
+netlists (``axi_awready`` setup at SS at the top, bound 6 ps). It wrote the
+manifest, which notes the two paths that the sign-off run's record changed
+(``runs/signoff.csv`` and ``runs/measured.csv``). The lane's LEF is release
+1.5's byte for byte. The port timing below is release 1.6's, and the checks
+that follow are release 1.4's, whose outline and pins release 1.6 keeps.
 
 The views of release 1.4 come from the layouts and sign-off of the run of
 record ``make_signoff_06`` (commit ``e8df238``). ``make -j 4 views`` ran at
@@ -1040,8 +1036,8 @@ The checks below were run on the layouts of ``make_signoff_06`` (record
      - not run
      -
 
-The top's port groups at the binding corner of each check are below, in ps,
-as the report of the check of these views gives them (the worst slack of
+The top's port groups of release 1.6 at the binding corner of each check are
+below, in ps, as the report of its check of the views gives them (the worst slack of
 each group in each session). Setup of the scan ports covers ports 16 to 19
 only, because the lane chains' setup is false in the func mode. The report
 holds both checks at both corners.
@@ -1049,20 +1045,20 @@ holds both checks at both corners.
 ==========================  ==================  ====================  =================  ===================
 ports                       setup at SS, model  setup at SS, netlist  hold at FF, model  hold at FF, netlist
 ==========================  ==================  ====================  =================  ===================
-AXI, inputs                 +23.6               +23.6                 +20.6              +20.5
-AXI, outputs                +131.4              +131.9                +46.5              +46.6
-consumer requests, inputs   +81.6               +81.6                 +65.3              +64.9
-consumer requests, outputs  +153.7              +154.1                +149.7             +150.1
-consumer rows, inputs       +32.2               +32.2                 +30.0              +30.1
-consumer rows, outputs      +125.2              +125.6                +58.6              +58.7
-neighbor bus in, inputs     +65.1               +65.1                 +26.3              +26.4
-neighbor bus out, outputs   +228.4              +229.2                +51.1              +51.2
-producer, inputs            +68.8               +68.7                 +21.5              +21.7
-producer, outputs           +292.4              +293.1                +89.6              +89.6
-ring, inputs                +3624.2             +3624.2               +181.9             +180.4
-ring, outputs               +3803.8             +3803.8               +219.5             +219.5
-scan, inputs                +65.4               +65.4                 +27.6              +27.8
-scan, outputs               +144.6              +145.4                +83.6              +83.6
+AXI, inputs                 +32.0               +32.1                 +11.3              +11.2
+AXI, outputs                +107.6              +108.7                +54.6              +54.6
+consumer requests, inputs   +93.4               +93.1                 +59.1              +57.7
+consumer requests, outputs  +163.9              +164.6                +156.7             +156.7
+consumer rows, inputs       +62.0               +61.8                 +16.5              +16.7
+consumer rows, outputs      +75.5               +75.9                 +54.4              +54.3
+neighbor bus in, inputs     +112.3              +112.2                +18.4              +18.3
+neighbor bus out, outputs   +236.6              +237.5                +45.4              +45.3
+producer, inputs            +82.6               +82.3                 +5.7               +6.0
+producer, outputs           +306.9              +307.9                +85.5              +85.6
+ring, inputs                +3707.3             +3707.5               +162.3             +161.9
+ring, outputs               +3841.1             +3841.8               +217.8             +217.6
+scan, inputs                +135.2              +135.0                +14.6              +14.9
+scan, outputs               +140.0              +140.9                +93.1              +93.0
 ==========================  ==================  ====================  =================  ===================
 
 Known limitations
@@ -1097,8 +1093,8 @@ below concern the chip.
        is lost, even with every beat staged. The power-down sequence avoids
        this by waiting for ``STATUS.axi_idle``.
    * - verification gaps
-     - Six mutants survive at the top and four in the lane in the
-       sign-off's mutant check of ``make_signoff_06``, within its bars, and
+     - Seven mutants survive at the top and four in the lane in the
+       sign-off's mutant check of ``make_signoff_08``, within its bars, and
        the lane pin check catches two of the top's (the specification,
        section Mutants and coverage). The lane clock and ``xfer_done`` are
        checked only at the lane instances' pins, by that check, not by the
