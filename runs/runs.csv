@@ -81,3 +81,7 @@ clock_02,top,route,15.5,0,12.1,0,0,,b9bc770
 make_signoff_07,lane,signoff,117.2,0,6.4,0,0,4345,b9bc770
 make_signoff_07,top,signoff,19.1,0,8.0,0,0,9935,b9bc770
 release_1_5,lane,signoff,117.2,0,6.4,0,0,4345,b9bc770
+bumps_01,top,ir,,,,,,,2392d06
+clock_03,top,route,30.9,0,12.1,0,0,,7004b38
+make_signoff_08,lane,signoff,118.9,0,9.3,0,0,4471,5a35be3
+make_signoff_08,top,signoff,32.1,0,2.8,0,0,10054,5a35be3
