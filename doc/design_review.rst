@@ -253,7 +253,8 @@ run), which gave RR-6 to RR-9, and release 1.3 before release 1.4 (records,
 scripts, the SRAM gates and the record of its views), which gave RR-10 to
 RR-13, and release 1.4 before release 1.5 (records, the pending list, the
 review table and the README, with no flow run), which gave RR-14 to RR-16.
-RR-8 and RR-9 stay open for the next functional release.
+RR-8 and RR-9 stay open. Release 1.6 mends only the faults that it names
+and adds no other test or function.
 
 .. list-table::
    :header-rows: 1
