@@ -206,7 +206,7 @@ which tool runs each step). The build folder is `build/`. The chip team's refere
 | `make lane-route`, `make lane-abstract` | the lane to GDS and its LEF and timing views |
 | `make top-route` | the top to GDS, on the lane's views |
 | `make pin-tables` | the tables of pin positions of both levels, from a release's final DEFs (`PIN_RELEASE_BUILD`) |
-| `make checks-lane`, `make checks-top` | scan shift, four-state reset and lanes-off simulations of the final netlists |
+| `make checks-lane`, `make checks-top` | scan shift, four-state reset and lanes-off simulations of the final netlists, and at the top the proof of the reset synchronizers' bypass (`make reset-bypass-proof`); `make checks-bad-top` shows each failing on a damaged input |
 | `make lane-pins` | every testbench run with a monitor on the lanes' clock and transfer pins |
 | `make flat-timing`, `make measure-top`, `make measure-lane` | flat timing and the layout and clock figures that sign-off leaves out |
 | `make hold-goal` | each level's hold cells against its goal, and the top with its four lanes, from the measurement |
