@@ -70,7 +70,9 @@ the range, gives about 106,400 cells, the nearest to the planned 120,000.
 ``LOOKAHEAD_DEPTH`` is therefore 12. Synthesized at depth 12 the lane has
 18,117 cells, as predicted, and 19,423 (7,312 registers) with the deeper
 receive FIFOs of the lane boundary (see Credit loops), so the total is about
-111,850 cells with the top's figure from its first synthesis.
+111,850 cells with the top's figure from its first synthesis. Release 1.6's
+three-word packer buffer brings the lane to 19,434 cells (7,453 registers),
+and with the top's 41,227 the total is 118,963.
 
 The total stays about 8,150 cells (7%) under the plan because the lane
 came in 34% under its estimate of 26,000, since the byte crossbars and prefix
