@@ -23,7 +23,9 @@ Release 1.5's check had failed on ``axi_arready``'s setup at SS, 8.0 ps between 
 netlist; on this layout that port is within the bound, so the pending row ``views_check_timing``
 is closed. Its cause was not looked into. ``make views-check-bad`` failed on each of its eleven
 damaged views and ``make views-spef-bad`` on both of its damaged parasitics, as they must (the
-first run of both since release 1.4).
+first run of both since release 1.4). ``make checks-bad-top`` failed on each of its five damaged
+inputs as it must, the synchronizer with its bypass swapped, on which ``make reset-bypass-proof``
+fails, among them.
 
 ``make power-breakdown`` agrees with sign-off within 0.54% in the lane and 0.09% at the top, and
 fails on its goal, as it must while the goal is open:
