@@ -45,5 +45,11 @@ Release bars
 
    SIGNOFF PASS asq_lane: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-The lane's release run passed. The top's release run had not ended when this record was written;
-under the release bars nothing may stay open, so it must fail at least on its open power goal.
+   FAIL  goals        4 of 5 items passed
+           fail power_mw: 206.81 (at most 202.7) [open: ...]
+   SIGNOFF FAIL asq_top (not signed off): 28 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt, faults
+
+The lane's release run passed. The top's failed on its open power goal alone, as it must, since
+nothing may stay open under the release bars; every other check passed, its slack check
+included, whose release bars the top's +2.8 ps of hold at FF meets. The two runs shared the
+machine with the views, the power breakdown, the damaged checks and a landing check.

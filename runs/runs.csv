@@ -85,3 +85,5 @@ bumps_01,top,ir,,,,,,,2392d06
 clock_03,top,route,30.9,0,12.1,0,0,,7004b38
 make_signoff_08,lane,signoff,118.9,0,9.3,0,0,4471,5a35be3
 make_signoff_08,top,signoff,32.1,0,2.8,0,0,10054,5a35be3
+release_1_6,lane,signoff,118.9,0,9.3,0,0,4471,5a35be3
+release_1_6,top,signoff,32.1,0,2.8,0,0,10054,5a35be3

@@ -46,7 +46,7 @@ project's bar of +5 ps. Each figure below names the record or check that gave it
 |---|---|---|---|
 | lane sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | `make_signoff_08` |
 | top sign-off | SIGNOFF PASS | SIGNOFF OPEN, 27 checks pass, the power goal open | `make_signoff_08` |
-| release bars, both levels | SIGNOFF PASS under `--release` | lane SIGNOFF PASS, 28 checks; the top must fail there on its open power goal, and its run had not ended when this was written | `release_1_6` |
+| release bars, both levels | SIGNOFF PASS under `--release` | lane SIGNOFF PASS, 28 checks; top SIGNOFF FAIL on its open power goal alone (28 checks pass), as it must while that goal is open | `release_1_6` |
 | one row per cycle with at least half the bytes zero | 1.0 rows per cycle | 1.0 for every row with at least 32 zero bytes, worst layout of the `half_zero` run (0.981 in release 1.5) | bench runs `half_zero`, `workload` |
 | bumps | one array on a 50 um pitch, each feeding the rail where it lies | 64 bumps 50 um apart: 20 `VDD`, 12 `VDD_LANE`, 32 `VSS` (128 in two interleaved arrays before) | `bumps_01` |
 | resets in shift | timed as tester inputs | `rst_n` and `ring_rst_n` with the 3.0 ns budget and hold from 0; the shift mode passes at every corner (+4.03 ns setup at SS over all its paths) | `make_signoff_08` |
