@@ -52,4 +52,5 @@ Release bars
 The lane's release run passed. The top's failed on its open power goal alone, as it must, since
 nothing may stay open under the release bars; every other check passed, its slack check
 included, whose release bars the top's +2.8 ps of hold at FF meets. The two runs shared the
-machine with the views, the power breakdown, the damaged checks and a landing check.
+machine with the views, the power breakdown, the damaged checks and a landing check, and took
+30.3 minutes (lane) and 62.0 minutes (top).
