@@ -906,9 +906,11 @@ Throughput
 
 The rates below hold each way at once, with ``prod_valid`` and
 ``cons_ready`` held high, the request queue kept non-empty, tiles requested
-in write order, and no spill (at most 16 - ``LOW_WATER`` tiles in use, which
-is 14 at reset). A rate is the lower of the two ports' rows per cycle,
-counted over 4,096 consecutive rows at each port after the first 1,024.
+in write order, each tile's last row taken at the producer port at least 32
+cycles before the previous tile's last row is taken at the consumer port, and
+no spill (at most 16 - ``LOW_WATER`` tiles in use, which is 14 at reset). A
+rate is the lower of the two ports' rows per cycle, counted over 4,096
+consecutive rows at each port after the first 1,024.
 
 .. list-table::
    :header-rows: 1
@@ -932,7 +934,10 @@ A request for a resident tile, made with the queue empty and ``cons_ready``
 high, has its first row taken at most on the 16th rising edge of ``clk``
 after the edge of the request's transfer. With nothing else in flight (no row
 arriving at the producer port, no other tile being read, no spill or fill,
-and the queue empty), it is taken on exactly the 15th.
+and the queue empty), it is taken on exactly the 15th. A tile is read only
+once it is complete. With its request waiting and nothing else in flight, its
+first row is taken on the 29th or 30th rising edge after the edge at which its
+last row is taken at the producer port.
 
 While every new tile forces a spill, the producer can move at most R / B rows
 per cycle for tiles of R rows and B beats. With ``axi_awready``,
