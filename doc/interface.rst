@@ -906,11 +906,11 @@ Throughput
 
 The rates below hold each way at once, with ``prod_valid`` and
 ``cons_ready`` held high, the request queue kept non-empty, tiles requested
-in write order, each tile's last row taken at the producer port at least 32
-cycles before the previous tile's last row is taken at the consumer port, and
-no spill (at most 16 - ``LOW_WATER`` tiles in use, which is 14 at reset). A
-rate is the lower of the two ports' rows per cycle, counted over 4,096
-consecutive rows at each port after the first 1,024.
+in write order, no spill (at most 16 - ``LOW_WATER`` tiles in use, which is 14
+at reset), and, for tiles of 4 to 64 rows, each tile's last row taken at the
+producer port at least 32 cycles before the previous tile's last row is taken
+at the consumer port. A rate is the lower of the two ports' rows per cycle,
+counted over 4,096 consecutive rows at each port after the first 1,024.
 
 .. list-table::
    :header-rows: 1
