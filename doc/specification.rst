@@ -1415,7 +1415,13 @@ Testbench runs
    * - ring
      - Every register, forwarding of other nodes' packets and of responses
        with gaps, unknown addresses, counter clearing, ``CONTROL.enable`` and
-       drain, ``LOW_WATER`` above 16 and the 40-cycle bound. With
+       drain, ``LOW_WATER`` above 16 and the 40-cycle bound. In two cases a
+       packet starts in the cycle after the last byte of a request, while
+       that request is open. A write for this node is dropped and changes no
+       register, another node's packet is forwarded except for the bytes
+       that meet the response, and in both cases the open request is
+       answered with its own address and value. A request whose first byte
+       comes in the first cycle of a response is performed and answered. With
        ``test_mode`` high, ring resets straight from the pin with a packet
        on the first ``ring_clk`` edge after each release.
    * - iso_phase

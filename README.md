@@ -122,6 +122,13 @@ twice its 16,000; the specification (section Levels) says why.
 - `eco/` keeps release 1.2's metal-only change (its patch, checksums and stage scripts), outside
   the build and CI; it runs at commit `910b61a`.
 
+## Changed since release 1.6
+
+- Testbench: the `ring` run sends a request, or another node's packet, in the cycle after
+  the last byte of a request that is still open, and checks that the open request is
+  answered with its own address and value (specification, section Testbench runs). The RTL
+  and the release figures are unchanged.
+
 ## Open items
 
 - The standard cells alone, 82.56 mW against the goal of 78.5 mW, and with them the top's
